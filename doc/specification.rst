@@ -1,0 +1,206 @@
+Bianca-DISP specification
+=========================
+
+Bianca-DISP is the DPU's stateful eBPF flow dispatcher. It takes flow
+descriptors from the packet parser on two ingress lanes, hashes each 320-bit
+flow key with CRC-32 and steers it to one of four flow shards. The shard reads
+the flow's 128-bit context, updates it, and either returns it for dispatch or
+parks the packet while an earlier packet of the same flow is still on an engine.
+The top then reads the program entry and dispatches the packet to one of sixteen
+eBPF engines by credit. Engines come back with tail-calls, which are dispatched
+again from the program table, and with write-backs, which merge into the flow's
+context and release the next parked packet.
+
+The block is built for ASAP7 at 850 MHz (``core_clk`` at 1.176 ns) as a top,
+``bianca_disp``, and four instances of one hardened partition, ``flow_shard``.
+The ports, formats and the outcome of every race seen at the ports are in the
+interface specification (doc/interface.rst). This document describes how the
+block is built, and the sizes and margins behind it.
+
+Units
+-----
+
+================  =========  ====================================================
+Unit              Level      Function
+================  =========  ====================================================
+``ing_port``      top        ingress register per lane, descriptor kind decode
+``crc32_key``     top        CRC-32 of the key in two stages, per lane
+``steer``         top        shard decode and the lookup bus, per lane
+``cfg_ctrl``      top        configuration commands and their responses
+``result_collect`` top       a queue for each shard, lane filling
+``prog_table``    top        program table of one lane, two 256x64 macros
+``engine_credit`` top        credit counters and engine choice
+``dispatch_lane`` top        lane arbitration, table read, dispatch register
+``wb_route``      top        write-back register and bus, per lane
+``stats``         top        the top's counters
+``reset_sync``    top        reset synchronizer and its test bypass
+``lk_in``         shard      lookup FIFO of 4, per lane
+``bank_sched``    shard      access to one bank, with its write buffer of 4
+``ctx_bank``      shard      wrapper of one 256x128 context macro
+``fwd_select``    shard      write-buffer forwarding on the bank read data
+``ctx_update``    shard      signature compare, install, counters, timestamp
+``chain_table``   shard      MID_CHAIN entries of flows in the engine pool
+``park_store``    shard      64 parked records in two 64x64 two-port macros
+``wb_merge``      shard      merge of a write-back, release or free, per lane
+``rs_out``        shard      result FIFO of 4
+``shard_stats``   shard      the shard's counters
+``clock_gate``    both       wrapper of the kit's integrated clock gate
+================  =========  ====================================================
+
+Top pipeline
+------------
+
+The table gives the edge at which each register is loaded, counting from the
+ingress handshake at edge 0, with no contention.
+
+=====  ============  ========================================================
+Edge   Place         Register
+=====  ============  ========================================================
+0      west strip    ingress register
+1      west strip    CRC stage 1, eight partial sums of 32 bits
+2      west strip    CRC stage 2, shard decode, lookup bus register
+3      shard         ``lk_in`` FIFO, after a cycle of spine wire
+4      shard         S0: bank arbitration, the bank macro latches the address
+5      shard         S1: bank read data, forwarding select
+6      shard         S2: signature compare, update, park or issue, ``rs_out``
+7      east strip    collector queue, after a cycle of spine wire
+8      east strip    lane arbitration, the table macro latches the address
+9      east strip    entry read, engine choice, dispatch register
+=====  ============  ========================================================
+
+A descriptor is dispatched 9 cycles after it is accepted, against a bound of 12.
+The other three cycles are kept for register stages on the long wires, should
+placement show them to be needed. A tail-call is registered at edge 0, wins its
+lane and addresses the table at edge 1, and is dispatched at edge 2, against a
+bound of 5.
+
+The CRC is linear, so stage 1 computes the contribution of each 5-byte group of
+the key on its own and stage 2 adds the eight of them with the constant that the
+initial value and the final XOR give.
+
+Each ready output is a register. The ingress, tail-call and write-back paths are
+elastic: a stage takes a new word when it is empty or its word moves on, and the
+ready for the next cycle is high unless every stage of the path is full. The
+cycle lost when a stall ends costs nothing in the workload, which sees no stall.
+
+The macros latch their address at the clock edge, so the bank and table reads
+use the macro as the pipeline register. Their address pins are driven by the
+arbitration logic straight from registers. A dispatch lane whose word waits for
+a credit keeps reading the same table row, because the macro's output is not
+held when its enable is low.
+
+Configuration descriptors leave the lane 0 pipeline at stage 2. Table commands
+and reads of the top's counters are carried out by ``cfg_ctrl``. Context reads
+and reads of a shard's counters are sent to that shard as lookups with
+operation 1 or 2, and the shard's read response comes back through the
+collector to ``cfg_ctrl``, which sends the response on lane 0. ``cfg_ctrl``
+holds one command at a time. A table write takes one cycle of both lanes' table
+ports, and the lanes do not read the table in that cycle.
+
+Shard pipeline
+--------------
+
+S0 (edge 4) issues at most two operations a cycle, at most one to each bank,
+taken in this order: a released record, the head of ``lk_in`` 0, the head of
+``lk_in`` 1. A lane's head that cannot go holds that lane only. An operation is
+issued only with a result slot reserved in ``rs_out``. A packet lookup also
+reserves a chain entry, a park record and a place in the park write queue. S2
+returns whichever of them it does not use. Without them the lookup waits in
+``lk_in``, and ``lk{L}_ready`` falls when the FIFO is full.
+
+S1 (edge 5) takes the bank read data. The bank's write buffer is searched with
+the registered flow index, and the newest entry for that row, if any, replaces
+the macro's data. A write-buffer entry stays visible until the edge at which the
+macro latches it, so no read can fall between the two. The select is a 2:1
+multiplexer after the 4:1 bank multiplexer, and sits between the bank pairs.
+
+S2 (edge 6) searches the chain table with the registered flow index. A packet
+lookup whose index has an entry is parked, whatever its signature, and its
+record goes to the park write queue. Otherwise it is updated, its index gets the
+chain entry that it reserved with the updated context as the copy, and the
+result goes to ``rs_out``. A released record skips the search. It is updated
+from the context read at S1, dispatched, and refreshes the copy of the entry
+that it came from. Read operations only return the context or the counter.
+
+Write-backs enter through a register per lane. In the next cycle ``wb_merge``
+finds the entry by flow index and merges the engine-owned fields of the
+write-back into the copy. The merged context goes to the bank's write buffer at
+the end of that cycle. If the entry has parked records, or a packet of the same
+entry is parked at S2 in the same cycle, the oldest of them is released and the
+count becomes the old count plus the parks minus one. Otherwise the entry is
+freed. Head and tail follow the same rule, so a same-cycle park is released
+later rather than stranded.
+
+A release waits in ``chain_table`` until a result slot can be reserved and its
+record has been written to the park store, then reads the record and enters S0
+ahead of new lookups.
+
+A context is written to its bank only when a write-back is merged. This departs
+from the architecture plan, which also wrote each update at S2. An issued packet
+makes its index mid-chain, so no packet of that index reads the bank again
+before the merge, and the merge writes the whole context from the chain copy.
+The S2 write would be dead. Leaving it out halves the bank writes, takes the
+S2 result out of the forwarding set (so a parked packet's context can never be
+forwarded), and leaves the merges as the only writers of a write buffer.
+
+Each bank's write buffer takes up to two merges a cycle. The bank serves a read
+first unless its buffer holds two or more entries, in which case the oldest
+write goes first, so reads cannot starve writes. ``sw{L}_ready`` is high only
+while every write buffer has room for the merges already accepted and two more.
+
+The park store is one write port and one read port wide. Two packets can park in
+one cycle, so parked records go through a write queue of 4 and each record has a
+written flag that a release waits for.
+
+Memories
+--------
+
+=================  ===================  ===========  =====================  ===========
+Use                Macro                Size (um)    Count                  IR power
+=================  ===================  ===========  =====================  ===========
+Flow contexts      fakeram_256x128      16.72 x 84   4 a shard, 16 in all   3.5 mW
+Program table      fakeram_256x64       16.72 x 42   2 a lane, 4 in all     2.5 mW
+Parked records     fakeregfile_64x64    8.36 x 28    2 a shard, 8 in all    1.5 mW
+=================  ===================  ===========  =====================  ===========
+
+Every macro sits behind a wrapper module (``ctx_bank``, ``table_bank`` and
+``park_bank``). The kit's model of fakeregfile_64x64 has the wrong ports, and
+the kit's fakeram models OR a write into the old word, so the project writes its
+own simulation models of all three macros in sim/ from their LEF and Liberty
+pins. A park record is never read in the cycle it is written. After reset the
+scrub writes every context row invalid and every program-table row to its reset
+entry, which takes 256 cycles.
+
+The timing views of the three macros are typical only, so slack through them is
+an estimate, and they carry a 10% derate.
+
+Reset
+-----
+
+``rst_n`` passes a two-flop synchronizer (``reset_sync``, bypassed by
+``test_mode``), so assertion is asynchronous and release is synchronous. Every
+other flop is reset synchronously, through one register stage at the top and
+one in each shard. The minimum assertion is 8 cycles: two for the synchronizer,
+one for each distribution stage, one for the clock-gate latches, and three of
+margin.
+
+Scan and clock gating
+---------------------
+
+The design has full scan with 36 chains, each inside one level: 8 in each shard
+and 4 at the top, none over 1,500 flip-flops. A shard can therefore hold at most
+12,000 flip-flops and the top 6,000. The reset synchronizer flops are the only
+flops off the chains, and the macros are not scanned.
+
+Clock gates (``clock_gate``, the kit's ICGx1 with its test enable on
+``scan_en``) gate each chain entry, each pipeline stage that has a valid bit and
+each counter group. Every gate's enable includes the level's reset, so a
+synchronous reset reaches the flops behind it.
+
+Size
+----
+
+MID_CHAIN, the number of chain entries in a shard, may be 16 to 48, and 32 is
+planned. It is set at the first synthesis to bring the cell count nearest the
+estimates of 23,000 a shard and 16,000 at the top, subject to the flip-flop caps
+above. An entry holds about 157 flip-flops.

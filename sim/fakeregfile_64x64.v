@@ -1,0 +1,31 @@
+// Simulation model of fakeregfile_64x64, written from its LEF and Liberty pins
+module fakeregfile_64x64 (
+    input  wire        rclk,
+    input  wire        ren_in,
+    input  wire [5:0]  raddr_in,
+    output reg  [63:0] rdata_out,
+    input  wire        wclk,
+    input  wire        wen_in,
+    input  wire [5:0]  waddr_in,
+    input  wire [63:0] wdata_in,
+    input  wire [63:0] wmask_in
+);
+
+    reg [63:0] mem [0:63];
+
+    always @(posedge wclk) begin
+        if (wen_in) begin
+            mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+        end
+    end
+
+    // Reading a word in the cycle it is written is not defined
+    always @(posedge rclk) begin
+        if (ren_in && !(wen_in && waddr_in == raddr_in)) begin
+            rdata_out <= mem[raddr_in];
+        end else begin
+            rdata_out <= {64{1'bx}};
+        end
+    end
+
+endmodule
