@@ -20,32 +20,32 @@ block is built, and the sizes and margins behind it.
 Units
 -----
 
-================  =========  ====================================================
-Unit              Level      Function
-================  =========  ====================================================
-``ing_port``      top        ingress register per lane, descriptor kind decode
-``crc32_key``     top        CRC-32 of the key in two stages, per lane
-``steer``         top        shard decode and the lookup bus, per lane
-``cfg_ctrl``      top        configuration commands and their responses
-``result_collect`` top       a queue for each shard, lane filling
-``prog_table``    top        program table of one lane, two 256x64 macros
-``engine_credit`` top        credit counters and engine choice
-``dispatch_lane`` top        lane arbitration, table read, dispatch register
-``wb_route``      top        write-back register and bus, per lane
-``stats``         top        the top's counters
-``reset_sync``    top        reset synchronizer and its test bypass
-``lk_in``         shard      lookup FIFO of 4, per lane
-``bank_sched``    shard      access to one bank, with its write buffer of 4
-``ctx_bank``      shard      wrapper of one 256x128 context macro
-``fwd_select``    shard      write-buffer forwarding on the bank read data
-``ctx_update``    shard      signature compare, install, counters, timestamp
-``chain_table``   shard      MID_CHAIN entries of flows in the engine pool
-``park_store``    shard      64 parked records in two 64x64 two-port macros
-``wb_merge``      shard      merge of a write-back, release or free, per lane
-``rs_out``        shard      result FIFO of 4
-``shard_stats``   shard      the shard's counters
-``clock_gate``    both       wrapper of the kit's integrated clock gate
-================  =========  ====================================================
+==================  =========  ====================================================
+Unit                Level      Function
+==================  =========  ====================================================
+``ing_port``        top        ingress register per lane, descriptor kind decode
+``crc32_key``       top        CRC-32 of the key in two stages, per lane
+``steer``           top        shard decode and the lookup bus, per lane
+``cfg_ctrl``        top        configuration commands and their responses
+``result_collect``  top        a queue for each shard, lane filling
+``prog_table``      top        program table of one lane, two 256x64 macros
+``engine_credit``   top        credit counters and engine choice
+``dispatch_lane``   top        lane arbitration, table read, dispatch register
+``wb_route``        top        write-back register and bus, per lane
+``stats``           top        the top's counters
+``reset_sync``      top        reset synchronizer and its test bypass
+``lk_in``           shard      lookup FIFO of 4, per lane
+``bank_sched``      shard      access to one bank, with its write buffer of 4
+``ctx_bank``        shard      wrapper of one 256x128 context macro
+``fwd_select``      shard      write-buffer forwarding on the bank read data
+``ctx_update``      shard      signature compare, install, counters, timestamp
+``chain_table``     shard      MID_CHAIN entries of flows in the engine pool
+``park_store``      shard      64 parked records in two 64x64 two-port macros
+``wb_merge``        shard      merge of a write-back, release or free, per lane
+``rs_out``          shard      result FIFO of 4
+``shard_stats``     shard      the shard's counters
+``clock_gate``      both       wrapper of the kit's integrated clock gate
+==================  =========  ====================================================
 
 Top pipeline
 ------------
@@ -78,10 +78,19 @@ The CRC is linear, so stage 1 computes the contribution of each 5-byte group of
 the key on its own and stage 2 adds the eight of them with the constant that the
 initial value and the final XOR give.
 
-Each ready output is a register. The ingress, tail-call and write-back paths are
-elastic: a stage takes a new word when it is empty or its word moves on, and the
-ready for the next cycle is high unless every stage of the path is full. The
-cycle lost when a stall ends costs nothing in the workload, which sees no stall.
+Each ready output is a register, so a path that stalls must be able to take
+one more word after its ready falls. The lookup and write-back paths end in a
+spare register for that word, behind the bus register, and the bus handshake
+with a shard uses only the two bus registers' enables, because the shard's
+ready arrives after a long spine wire. With the spare, the ingress and
+write-back paths take a word every cycle while the shards keep up. The
+tail-call path has no spare (it would cost 346 flip-flops), so a lane takes
+tail-calls in two cycles out of three under a continuous offer. No requirement
+asks more of the tail-call rate than its latency.
+
+Configuration descriptors carry their 84 command bits in place of the partial
+sums of CRC stage 1. Kinds 2 and 3, and configuration descriptors on lane 1,
+are counted and never stored.
 
 The macros latch their address at the clock edge, so the bank and table reads
 use the macro as the pipeline register. Their address pins are driven by the
@@ -204,3 +213,128 @@ MID_CHAIN, the number of chain entries in a shard, may be 16 to 48, and 32 is
 planned. It is set at the first synthesis to bring the cell count nearest the
 estimates of 23,000 a shard and 16,000 at the top, subject to the flip-flop caps
 above. An entry holds about 157 flip-flops.
+
+Clocking
+--------
+
+The ``core_clk`` pin is on the south edge, in the middle of the 12 um channel
+between ``u_shard2`` and ``u_shard3``. The top routes the clock up that channel
+to the centre of the spine and drives a balanced tree from there to the four
+shard clock pins and to its own flops and macros. Each shard's clock pin is in
+the middle of its spine edge. The macros' clock pins are taken off the tree
+builder's macro tree and hung on the register tree, so that a macro is clocked
+with the flops around it.
+
+At SS we plan 200 ps from the block pin to a shard pin and 280 ps from there to
+the shard's flops and macros, with the top's own flops balanced to the same
+total. That is 480 ps against the cap of 590 ps, and a global skew of 70 ps
+against 100 ps. The project's own script measures insertion delay and skew
+flat over both levels.
+
+Floorplan
+---------
+
+The die is a slicing floorplan, ``W S2 S3 V P H S0 S1 V H V E V`` as a
+normalized Polish expression of its slicing tree (the form described in "Floorplan Representation in VLSI: Placement Based
+Representations", section Slicing Tree). A west strip W, the centre and an
+east strip E stand side by side, and the centre stacks the south row of shards,
+the spine P and the north row.
+
+===========================================  ===================
+Region                                       First size (um)
+===========================================  ===================
+Die                                          468 x 238 (1.97:1)
+West strip W                                 18 wide
+East strip E                                 42 wide
+Spine P                                      48 tall
+Shard                                        198 x 95
+Channel between S0 and S1, and S2 and S3     12
+===========================================  ===================
+
+These sizes assume 54% shard utilization. The shard outline is set again from
+the cell area measured at the first synthesis, and the die follows from it. The
+spine is the top's placement region. North shards are placed R0 with their pin
+edge to the south, and south shards MX with their pin edge to the north.
+
+Data flows from west to east. The ingress pins on the west edge feed W, which
+holds the ingress registers, the CRC and the lookup bus registers. The lookup
+buses run east along the spine and turn into each shard. Results come back to
+the spine and run east to E, which holds the collector, the program tables,
+engine choice, dispatch, and the tail-call and write-back inputs. Write-backs
+run west along the spine. The engine-link pins are on the east edge, the scan
+inputs, ``scan_en`` and ``test_mode`` on the west edge beside the ingress
+group, and ``scan_out`` on the east edge.
+
+Every west-east wire runs in the spine, because the shards own M1 to M6, the
+top's M7 is vertical and M8 carries power. At the cut just west of E there are
+about 950 wires (656 result bits, two 142-bit write-back buses, scan and
+control) against about 1,750 tracks on M4 and M6, so the spine has no M6 power
+straps.
+
+Inside a shard, placed R0 with the spine to the south, the columns from west to
+east are: bank pair B0 (MY) and B1 (R0) with their pins facing a 12 um channel,
+the forwarding and update logic (about 30 um), bank pair B2 and B3 in the same
+way, and then the chain table, park store, write-back merge and result FIFO
+(about 77 um, full height). The banks stand against the north edge, and the
+strip under them holds the input registers. All shard pins are on the south
+edge.
+
+Power
+-----
+
+A shard has M1 and M2 rails and M5 and M6 straps, and its power pins are the
+M6 straps. The top has the same grid in its own regions, M7 straps in VDD and
+VSS pairs every 10.8 um over the shards, and an M8 and M9 mesh over the whole
+die. The M7 straps land on the shard M6 straps at the same shard-relative places
+in all four instances, so each shard's x origin is on that pitch. The spine has
+M5, M7 and M8 straps but no M6.
+
+The static drop of 3% allowed on each rail is split between the levels, because
+their drops add: 2.25% for the top down to the M7 landing points and 0.75% for a
+shard. The top's sign-off run is fed at pads on M9 at the chip's bump pitch,
+given in the integration notes. The shard's own run is fed only at the M7
+landing points, so the drop along the shard's M6 between landing points is
+counted there. The macro powers for the analysis are 3.5 mW for a 256x128 bank,
+2.5 mW for a 256x64 table macro and 1.5 mW for a 64x64 register file.
+
+Timing budgets
+--------------
+
+The top's port budgets are the specification's limits: in ``func`` the
+``ing*`` ports get 470 ps outside the block and every other port 640 ps, and in
+``shift`` every port gets 40% of the period. Every port delay counts from the
+mean clock arrival at that level's registers at each corner (signoff's
+at_mean_arrival), so insertion delay is not spent from the budget.
+
+Every shard port is registered inside the shard. A path across the boundary
+gives 65% of the period to the top and 35% to the shard, so the shard's input
+and output delays in ``func`` are 0.765 ns, which leaves 0.411 ns inside the
+shard for a port register's setup or clock-to-output and its wire. Flat timing
+of both levels on extracted parasitics is the project's own run, and it closes
+every boundary path. The project's own script also holds SLVT cells to at most
+32% at each level.
+
+Testbench figures
+-----------------
+
+In ``+test=workload`` both ingress lanes offer a descriptor every cycle, with
+random flows over 65,536 keys and no tail-calls. The engine model returns each
+credit 8 cycles and each write-back 20 cycles after dispatch. An entry then
+lives about 27 cycles, so a shard holds about 14 entries on average, with peaks
+under 32. The run prints ``FIGURE lookups_per_cycle X``, the descriptors
+accepted per cycle over cycles 2,000 to 12,000, and
+``FIGURE ingress_stall_cycles N``, the cycles in that window in which a lane
+offered and its ready was low.
+
+``+test=latency`` sends one descriptor and one tail-call at a time, and prints
+``FIGURE dispatch_latency N`` and ``FIGURE tailcall_latency N``, each the
+largest in the run. The goals are at least 2.0 lookups a cycle, a dispatch
+latency of at most 12 cycles and a tail-call latency of at most 5.
+
+Protocol models
+---------------
+
+Per-flow order is a main job of the block, so the chain protocol is
+model-checked in Murphi: one model of the messages and one of the shard
+pipeline cycle by cycle. Both are described, with their results, in
+doc/protocol_models.rst, and ``make model`` runs them.

@@ -1,0 +1,214 @@
+// Result queues of the four shards and the choice of results for both lanes
+//
+// Each shard's packet results land in a queue of two entries. Every cycle the
+// collector offers the head of the longest queue to lane 0 and the next result
+// in the same order to lane 1, which takes the first one instead when lane 0
+// does not take it. Ties in length are broken round-robin from the queue after
+// the one served last, and two results can leave one queue together. Both
+// offers are chosen from registers only, so the late take of lane 0 only
+// switches lane 1 between them. Read responses skip the queues and go to the
+// configuration controller.
+module result_collect (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_en,
+
+    input  wire [3:0]   rs_valid,
+    output reg  [3:0]   rs_ready,
+    input  wire [655:0] rs_data,
+
+    output wire         first_valid,
+    output wire [163:0] first_word,
+    input  wire         first_take,
+
+    output wire         lane1_valid,
+    output wire [163:0] lane1_word,
+    input  wire         lane1_take,
+
+    output wire         read_valid,
+    output wire [127:0] read_data
+);
+
+    // First requested queue at or after start
+    function [3:0] round_robin;
+        input [3:0] request;
+        input [1:0] start;
+        integer offset;
+        reg [1:0] index;
+        reg found;
+        begin
+            round_robin = 4'd0;
+            found = 1'b0;
+            for (offset = 0; offset < 4; offset = offset + 1) begin
+                index = start + offset[1:0];
+                if (request[index] && !found) begin
+                    round_robin[index] = 1'b1;
+                    found = 1'b1;
+                end
+            end
+        end
+    endfunction
+
+    function [1:0] encode;
+        input [3:0] onehot;
+        integer index;
+        begin
+            encode = 2'd0;
+            for (index = 0; index < 4; index = index + 1) begin
+                encode = encode | (onehot[index] ? index[1:0] : 2'd0);
+            end
+        end
+    endfunction
+
+    // Arrivals
+    wire [3:0] arrived;
+    wire [3:0] is_packet;
+    wire [3:0] is_read;
+
+    genvar shard;
+    generate
+        for (shard = 0; shard < 4; shard = shard + 1) begin : arrivals
+            assign arrived[shard] = rs_valid[shard] & rs_ready[shard];
+            assign is_packet[shard] = (rs_data[164 * shard +: 2] == 2'd0);
+            assign is_read[shard] = (rs_data[164 * shard +: 2] == 2'd1);
+        end
+    endgenerate
+
+    wire [3:0] push = arrived & is_packet;
+    wire [3:0] read_arrived = arrived & is_read;
+
+    // Only one read is outstanding, so an OR of the masked contexts selects it
+    assign read_valid = |read_arrived;
+    assign read_data = ({128{read_arrived[0]}} & rs_data[36 +: 128])
+                     | ({128{read_arrived[1]}} & rs_data[164 + 36 +: 128])
+                     | ({128{read_arrived[2]}} & rs_data[328 + 36 +: 128])
+                     | ({128{read_arrived[3]}} & rs_data[492 + 36 +: 128]);
+
+    // Queue state: head slot and count of each queue
+    reg [3:0] head;
+    reg [7:0] count;
+    reg [1:0] pointer;
+
+    wire [3:0] nonempty;
+    wire [3:0] full;
+
+    generate
+        for (shard = 0; shard < 4; shard = shard + 1) begin : state
+            assign nonempty[shard] = (count[2 * shard +: 2] != 2'd0);
+            assign full[shard] = (count[2 * shard +: 2] == 2'd2);
+        end
+    endgenerate
+
+    // Offers, from registers only
+    wire [3:0] first_queue = (|full) ? round_robin(full, pointer) : round_robin(nonempty, pointer);
+    wire       second_same = |(first_queue & full);
+    wire [3:0] other_queue = round_robin(nonempty & ~first_queue, pointer);
+    wire [3:0] second_queue = second_same ? first_queue : other_queue;
+    wire       second_valid = second_same | (|other_queue);
+    wire [1:0] first_shard = encode(first_queue);
+    wire [1:0] second_shard = encode(second_queue);
+
+    // Slot 2s+k is entry k of shard s's queue
+    wire [7:0] first_slot;
+    wire [7:0] second_slot;
+
+    generate
+        for (shard = 0; shard < 4; shard = shard + 1) begin : slots
+            assign first_slot[2 * shard] = first_queue[shard] & !head[shard];
+            assign first_slot[2 * shard + 1] = first_queue[shard] & head[shard];
+            assign second_slot[2 * shard] = second_queue[shard] & !(head[shard] ^ second_same);
+            assign second_slot[2 * shard + 1] = second_queue[shard] & (head[shard] ^ second_same);
+        end
+    endgenerate
+
+    // Entries: context, reference and flow index of a result
+    wire [1295:0] entries;
+
+    genvar slot;
+    generate
+        for (slot = 0; slot < 8; slot = slot + 1) begin : queue_entries
+            wire        slot_clk;
+            wire        tail = head[slot / 2] ^ count[2 * (slot / 2)];
+            wire        write = push[slot / 2] & ((slot % 2 == 1) ? tail : !tail);
+            reg [161:0] entry;
+
+            clock_gate u_entry_gate (
+                .clk         (clk),
+                .enable      (write | !rst_n),
+                .test_enable (scan_en),
+                .gated_clk   (slot_clk)
+            );
+
+            always @(posedge slot_clk) begin
+                if (!rst_n) begin
+                    entry <= 162'd0;
+                end else begin
+                    entry <= rs_data[164 * (slot / 2) + 2 +: 162];
+                end
+            end
+
+            assign entries[162 * slot +: 162] = entry;
+        end
+    endgenerate
+
+    function [161:0] select_entry;
+        input [1295:0] candidates;
+        input [7:0] onehot;
+        integer index;
+        begin
+            select_entry = 162'd0;
+            for (index = 0; index < 8; index = index + 1) begin
+                select_entry = select_entry | (candidates[162 * index +: 162] & {162{onehot[index]}});
+            end
+        end
+    endfunction
+
+    wire [161:0] first_entry = select_entry(entries, first_slot);
+    wire [161:0] second_entry = select_entry(entries, second_slot);
+
+    // Lane word: context, reference, flow id with the shard in its low bits
+    wire [163:0] second_word = {second_entry[161:10], second_entry[9:0], second_shard};
+
+    assign first_valid = |nonempty;
+    assign first_word = {first_entry[161:10], first_entry[9:0], first_shard};
+    assign lane1_valid = first_take ? second_valid : first_valid;
+    assign lane1_word = first_take ? second_word : first_word;
+
+    // Departures
+    wire [7:0] lane1_slot = first_take ? second_slot : first_slot;
+    wire [7:0] popped = (first_slot & {8{first_take}}) | (lane1_slot & {8{lane1_take}});
+    wire [1:0] lane1_shard = first_take ? second_shard : first_shard;
+    wire [1:0] served_shard = lane1_take ? lane1_shard : first_shard;
+
+    // Queue update. The ready for the next cycle allows for one more arrival.
+    reg [7:0] count_next;
+    reg [3:0] head_next;
+    reg [3:0] ready_next;
+    integer   queue;
+
+    always @(*) begin
+        for (queue = 0; queue < 4; queue = queue + 1) begin
+            count_next[2 * queue +: 2] = count[2 * queue +: 2] + {1'b0, push[queue]}
+                                       - {1'b0, popped[2 * queue]} - {1'b0, popped[2 * queue + 1]};
+            head_next[queue] = head[queue] ^ (popped[2 * queue] ^ popped[2 * queue + 1]);
+            ready_next[queue] = (count_next[2 * queue +: 2] != 2'd2);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            head <= 4'd0;
+            count <= 8'd0;
+            pointer <= 2'd0;
+            rs_ready <= 4'd0;
+        end else begin
+            head <= head_next;
+            count <= count_next;
+            rs_ready <= ready_next;
+            if (first_take | lane1_take) begin
+                pointer <= served_shard + 2'd1;
+            end
+        end
+    end
+
+endmodule
