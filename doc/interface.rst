@@ -22,7 +22,9 @@ block comes straight from a register and never depends on an input in the same
 cycle. A ``ready`` may be high while ``valid`` is low.
 
 The dispatch link has no ready. ``dsp{L}_valid`` is high for one cycle for each
-dispatch, and the engine pool must take the word in that cycle.
+dispatch, and the engine pool must take the word in that cycle. A data output
+(``dsp{L}_data``, and a shard's ``rs_data``) is undefined while its valid is
+low.
 
 Top-level ports
 ---------------

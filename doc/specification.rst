@@ -106,6 +106,16 @@ collector to ``cfg_ctrl``, which sends the response on lane 0. ``cfg_ctrl``
 holds one command at a time. A table write takes one cycle of both lanes' table
 ports, and the lanes do not read the table in that cycle.
 
+The collector keeps two results for each shard, and ``rs_ready`` stays high
+unless that queue will hold two. Lane 0 gets the first pick and lane 1 the
+second, or the first when lane 0 takes nothing, and the round-robin pointer
+moves past the last queue served. Read responses from a shard go straight to
+``cfg_ctrl``. Credit pulses and counter events are registered before they are
+counted, because of the 640 ps input budget. Both lanes' round-robin pointers
+start at engine 15, so engine 0 is chosen first after reset. One scrub counter
+in ``cfg_ctrl`` writes all four table macros, and a table read response takes
+its data from the table as the response is dispatched.
+
 Shard pipeline
 --------------
 
@@ -152,14 +162,41 @@ The S2 write would be dead. Leaving it out halves the bank writes, takes the
 S2 result out of the forwarding set (so a parked packet's context can never be
 forwarded), and leaves the merges as the only writers of a write buffer.
 
-Each bank's write buffer takes up to two merges a cycle. The bank serves a read
-first unless its buffer holds two or more entries, in which case the oldest
-write goes first, so reads cannot starve writes. ``sw{L}_ready`` is high only
-while every write buffer has room for the merges already accepted and two more.
+Each bank's write buffer takes up to two merges a cycle. A bank serves its
+oldest write first when the buffer holds two or more entries. With one entry
+the write waits while any S0 candidate (a lane's head or a release) targets
+that bank, whether or not it issues, which keeps the arbitration off the drain's
+timing path. ``sw{L}_ready`` is one register for both lanes. It is high when,
+for every bank, the next buffer count plus the write-backs accepted at this
+edge for that bank is at most two.
 
 The park store is one write port and one read port wide. Two packets can park in
 one cycle, so parked records go through a write queue of 4 and each record has a
-written flag that a release waits for.
+written flag that a release waits for. A record holds bits 93:2 of the lookup
+word.
+
+Two issue slots run through S0, S1 and S2. Slot 0 carries a released record or
+lane 0's head, and slot 1 carries lane 0's or lane 1's head, so only slot 0 can
+carry a release. S2 gives slot 0 the lowest free entry and record and slot 1
+the highest.
+
+A chain entry holds a valid flag, the flow index, the 100 dispatcher-owned bits
+of the copy (signature, counts and timestamp, since valid is always 1 after an
+update), a parked flag, and the head and tail of its list. That is 125
+flip-flops an entry. The write-back register keeps the flow index, operation
+bit 0 and the 27 engine-owned bits.
+
+A release goes from the merge to a pending flag on its entry, then to a
+candidate register, then waits one cycle for a registered copy of the record's
+written flag, and is fetched. The fetch reserves the result slot, frees the
+record and pops the head. The record goes to a release register and enters S0
+in slot 0. One release is in flight at a time.
+
+The shard's counters take their events through a register, so a count is one
+cycle late, which the interface's window allows. Lookups count packet lookups
+at S2, parked or issued, and not released records. Misses include installs by
+released records. Counters 6 and 7 read as zero, operation 3 is taken as a
+context read, and a counter read uses a bank read slot like any lookup.
 
 Memories
 --------
@@ -188,8 +225,12 @@ Reset
 
 ``rst_n`` passes a two-flop synchronizer (``reset_sync``, bypassed by
 ``test_mode``), so assertion is asynchronous and release is synchronous. Every
-other flop is reset synchronously, through one register stage at the top and
-one in each shard. The minimum assertion is 8 cycles: two for the synchronizer,
+control flop (valid bits, states, pointers, counts, credits, counters and
+readies) is reset synchronously, through one register stage at the top and one
+in each shard. Registers that hold only data, whose every use is qualified by a
+control flop, carry no reset. That takes about 7,800 loads off a shard's reset
+net and 4,500 off the top's. The head entry of each bank's write buffer keeps
+its reset, because the scrub writes its data into the bank. The minimum assertion is 8 cycles: two for the synchronizer,
 one for each distribution stage, one for the clock-gate latches, and three of
 margin.
 
@@ -212,7 +253,9 @@ Size
 MID_CHAIN, the number of chain entries in a shard, may be 16 to 48, and 32 is
 planned. It is set at the first synthesis to bring the cell count nearest the
 estimates of 23,000 a shard and 16,000 at the top, subject to the flip-flop caps
-above. An entry holds about 157 flip-flops.
+above and to the workload, which needs MID_CHAIN well above the mean occupancy
+of about 14 entries plus the reservations in flight. An entry holds 125
+flip-flops.
 
 Clocking
 --------

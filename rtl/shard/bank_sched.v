@@ -60,13 +60,15 @@ module bank_sched (
 
     always @(posedge clk) begin
         if (!reset_n) begin
-            count       <= 3'd0;
-            forward_row <= 8'd0;
+            count <= 3'd0;
         end else begin
             count <= count_next;
-            if (read) begin
-                forward_row <= read_row;
-            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (read) begin
+            forward_row <= read_row;
         end
     end
 
@@ -93,7 +95,9 @@ module bank_sched (
                 .gated_clk   (gated_clk)
             );
 
-            if (k < 3) begin : g_data_shift
+            // The scrub writes the head entry to the bank, so the head entry
+            // keeps its reset and the scrub writes zeros
+            if (k == 0) begin : g_data_head
                 always @(posedge gated_clk) begin
                     if (!reset_n) begin
                         data <= 136'd0;
@@ -105,11 +109,19 @@ module bank_sched (
                         data <= entries[(k+1)*136 +: 136];
                     end
                 end
+            end else if (k < 3) begin : g_data_shift
+                always @(posedge gated_clk) begin
+                    if (take_push0[k]) begin
+                        data <= {push0_data, push0_row};
+                    end else if (take_push1[k]) begin
+                        data <= {push1_data, push1_row};
+                    end else begin
+                        data <= entries[(k+1)*136 +: 136];
+                    end
+                end
             end else begin : g_data_last
                 always @(posedge gated_clk) begin
-                    if (!reset_n) begin
-                        data <= 136'd0;
-                    end else if (take_push0[k]) begin
+                    if (take_push0[k]) begin
                         data <= {push0_data, push0_row};
                     end else begin
                         data <= {push1_data, push1_row};

@@ -144,21 +144,27 @@ module chain_table #(
     // candidate's record, so a new candidate waits one cycle for it.
     assign cand_ready = cand_valid & ~cand_fresh;
 
+    // cand_record keeps its reset, because the park store reads the written
+    // flag at cand_record every cycle, candidate or not
     always @(posedge clk) begin
         if (!reset_n) begin
             cand_valid  <= 1'b0;
             cand_fresh  <= 1'b0;
-            cand_entry  <= {ENTRY_BITS{1'b0}};
             cand_record <= 6'd0;
         end else begin
             cand_fresh <= |pick;
             if (|pick) begin
                 cand_valid  <= 1'b1;
-                cand_entry  <= pick_entry;
                 cand_record <= pick_head;
             end else if (fetch) begin
                 cand_valid  <= 1'b0;
             end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (|pick) begin
+            cand_entry <= pick_entry;
         end
     end
 
@@ -237,10 +243,7 @@ module chain_table #(
             );
 
             always @(posedge copy_clk) begin
-                if (!reset_n) begin
-                    index <= 10'd0;
-                    copy  <= 100'd0;
-                end else if (take0) begin
+                if (take0) begin
                     index <= slot0_index;
                     copy  <= slot0_copy;
                 end else begin

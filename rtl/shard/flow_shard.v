@@ -363,27 +363,15 @@ module flow_shard #(
     );
 
     always @(posedge s1_clk0) begin
-        if (!reset_n) begin
-            s1_released <= 1'b0;
-            s1_entry    <= {ENTRY_BITS{1'b0}};
-            s1_word0    <= 94'd0;
-            s1_context0 <= 128'd0;
-        end else begin
-            s1_released <= s0_released;
-            s1_entry    <= s0_entry;
-            s1_word0    <= s0_word0;
-            s1_context0 <= s1_next_context0;
-        end
+        s1_released <= s0_released;
+        s1_entry    <= s0_entry;
+        s1_word0    <= s0_word0;
+        s1_context0 <= s1_next_context0;
     end
 
     always @(posedge s1_clk1) begin
-        if (!reset_n) begin
-            s1_word1    <= 94'd0;
-            s1_context1 <= 128'd0;
-        end else begin
-            s1_word1    <= s0_word1;
-            s1_context1 <= s1_next_context1;
-        end
+        s1_word1    <= s0_word1;
+        s1_context1 <= s1_next_context1;
     end
 
     // S2 update

@@ -157,23 +157,13 @@ module issue_ctrl #(
     );
 
     always @(posedge slot0_clk) begin
-        if (!reset_n) begin
-            s0_released <= 1'b0;
-            s0_entry    <= {ENTRY_BITS{1'b0}};
-            s0_word0    <= 94'd0;
-        end else begin
-            s0_released <= go_release;
-            s0_entry    <= release_entry;
-            s0_word0    <= slot0_word;
-        end
+        s0_released <= go_release;
+        s0_entry    <= release_entry;
+        s0_word0    <= slot0_word;
     end
 
     always @(posedge slot1_clk) begin
-        if (!reset_n) begin
-            s0_word1 <= 94'd0;
-        end else begin
-            s0_word1 <= slot1_word;
-        end
+        s0_word1 <= slot1_word;
     end
 
 endmodule

@@ -71,9 +71,7 @@ module lk_in (
 
             if (k < 3) begin : g_data_shift
                 always @(posedge gated_clk) begin
-                    if (!reset_n) begin
-                        data <= 94'd0;
-                    end else if (take_next[k]) begin
+                    if (take_next[k]) begin
                         data <= entries[(k+1)*94 +: 94];
                     end else begin
                         data <= in_data;
@@ -81,11 +79,7 @@ module lk_in (
                 end
             end else begin : g_data_last
                 always @(posedge gated_clk) begin
-                    if (!reset_n) begin
-                        data <= 94'd0;
-                    end else begin
-                        data <= in_data;
-                    end
+                    data <= in_data;
                 end
             end
 

@@ -198,9 +198,7 @@ module park_store #(
 
             if (k < 3) begin : g_data_shift
                 always @(posedge gated_clk) begin
-                    if (!reset_n) begin
-                        data <= 98'd0;
-                    end else if (take_park0[k]) begin
+                    if (take_park0[k]) begin
                         data <= {park0_data, record0};
                     end else if (take_park1[k]) begin
                         data <= {park1_data, record1};
@@ -210,9 +208,7 @@ module park_store #(
                 end
             end else begin : g_data_last
                 always @(posedge gated_clk) begin
-                    if (!reset_n) begin
-                        data <= 98'd0;
-                    end else if (take_park0[k]) begin
+                    if (take_park0[k]) begin
                         data <= {park0_data, record0};
                     end else begin
                         data <= {park1_data, record1};
@@ -250,14 +246,16 @@ module park_store #(
 
     always @(posedge clk) begin
         if (!reset_n) begin
-            fetching       <= 1'b0;
-            fetching_entry <= {ENTRY_BITS{1'b0}};
-            release_valid  <= 1'b0;
+            fetching      <= 1'b0;
+            release_valid <= 1'b0;
         end else begin
-            fetching       <= fetch;
-            fetching_entry <= fetch_entry;
-            release_valid  <= fetching | (release_valid & ~release_take);
+            fetching      <= fetch;
+            release_valid <= fetching | (release_valid & ~release_take);
         end
+    end
+
+    always @(posedge clk) begin
+        fetching_entry <= fetch_entry;
     end
 
     wire release_clk;
@@ -270,13 +268,8 @@ module park_store #(
     );
 
     always @(posedge release_clk) begin
-        if (!reset_n) begin
-            release_entry <= {ENTRY_BITS{1'b0}};
-            release_data  <= 92'd0;
-        end else begin
-            release_entry <= fetching_entry;
-            release_data  <= read_data[91:0];
-        end
+        release_entry <= fetching_entry;
+        release_data  <= read_data[91:0];
     end
 
 endmodule

@@ -79,9 +79,7 @@ module rs_out (
 
             if (k < 3) begin : g_data_shift
                 always @(posedge gated_clk) begin
-                    if (!reset_n) begin
-                        data <= 164'd0;
-                    end else if (take_push0[k]) begin
+                    if (take_push0[k]) begin
                         data <= push0_data;
                     end else if (take_push1[k]) begin
                         data <= push1_data;
@@ -91,9 +89,7 @@ module rs_out (
                 end
             end else begin : g_data_last
                 always @(posedge gated_clk) begin
-                    if (!reset_n) begin
-                        data <= 164'd0;
-                    end else if (take_push0[k]) begin
+                    if (take_push0[k]) begin
                         data <= push0_data;
                     end else begin
                         data <= push1_data;

@@ -41,17 +41,10 @@ module wb_merge (
     );
 
     always @(posedge gated_clk) begin
-        if (!reset_n) begin
-            index         <= 10'd0;
-            evict         <= 1'b0;
-            program_index <= 9'd0;
-            program_state <= 18'd0;
-        end else begin
-            index         <= in_data[137:128];
-            evict         <= in_data[138];
-            program_index <= in_data[29:21];
-            program_state <= in_data[127:110];
-        end
+        index         <= in_data[137:128];
+        evict         <= in_data[138];
+        program_index <= in_data[29:21];
+        program_state <= in_data[127:110];
     end
 
     // Merge: dispatcher-owned fields from the copy, engine-owned from the write-back

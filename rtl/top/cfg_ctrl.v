@@ -129,23 +129,13 @@ module cfg_ctrl (
     );
 
     always @(posedge command_clk) begin
-        if (!rst_n) begin
-            status <= 2'd0;
-            engine <= 4'd0;
-            held_argument <= 12'd0;
-            reference <= 24'd0;
-            table_command <= 1'b0;
-            table_read <= 1'b0;
-            context_read <= 1'b0;
-        end else begin
-            status <= status_next;
-            engine <= command[7:4];
-            held_argument <= argument;
-            reference <= command_reference;
-            table_command <= is_write | is_read;
-            table_read <= is_read;
-            context_read <= is_context;
-        end
+        status <= status_next;
+        engine <= command[7:4];
+        held_argument <= argument;
+        reference <= command_reference;
+        table_command <= is_write | is_read;
+        table_read <= is_read;
+        context_read <= is_context;
     end
 
     // Data register: the entry written, a counter, or a shard's read response
@@ -160,9 +150,7 @@ module cfg_ctrl (
     );
 
     always @(posedge data_clk) begin
-        if (!rst_n) begin
-            data <= 128'd0;
-        end else if (accept) begin
+        if (accept) begin
             data <= data_next;
         end else begin
             data <= read_data;

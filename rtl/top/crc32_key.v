@@ -118,17 +118,10 @@ module crc32_key #(
     );
 
     always @(posedge stage_clk) begin
-        if (!rst_n) begin
-            partial <= 256'd0;
-            reference <= 24'd0;
-            length <= 14'd0;
-            timestamp <= 24'd0;
-        end else begin
-            partial <= stage_next;
-            reference <= in_reference;
-            length <= in_length;
-            timestamp <= in_timestamp;
-        end
+        partial <= stage_next;
+        reference <= in_reference;
+        length <= in_length;
+        timestamp <= in_timestamp;
     end
 
     generate
@@ -136,11 +129,7 @@ module crc32_key #(
             reg is_config;
 
             always @(posedge stage_clk) begin
-                if (!rst_n) begin
-                    is_config <= 1'b0;
-                end else begin
-                    is_config <= in_config;
-                end
+                is_config <= in_config;
             end
 
             // Command: entry in key bits 127:64, opcode, engine and argument in 19:0

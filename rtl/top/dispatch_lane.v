@@ -121,11 +121,7 @@ module dispatch_lane #(
     );
 
     always @(posedge tail_clk) begin
-        if (!rst_n) begin
-            tail_word <= 173'd0;
-        end else begin
-            tail_word <= tc_data[172:0];
-        end
+        tail_word <= tc_data[172:0];
     end
 
     // Lane register
@@ -139,19 +135,11 @@ module dispatch_lane #(
     );
 
     always @(posedge lane_clk) begin
-        if (!rst_n) begin
-            lane_tail <= 1'b0;
-            lane_flow_id <= 12'd0;
-            lane_reference <= 24'd0;
-            lane_index <= 9'd0;
-            lane_context <= 128'd0;
-        end else begin
-            lane_tail <= tail_valid;
-            lane_flow_id <= source_flow_id;
-            lane_reference <= source_reference;
-            lane_index <= source_index;
-            lane_context <= source_context;
-        end
+        lane_tail <= tail_valid;
+        lane_flow_id <= source_flow_id;
+        lane_reference <= source_reference;
+        lane_index <= source_index;
+        lane_context <= source_context;
     end
 
     // Engine choice. A response goes to the engine named in its command.
@@ -174,13 +162,8 @@ module dispatch_lane #(
     );
 
     always @(posedge dispatch_clk) begin
-        if (!rst_n) begin
-            dispatch_body <= 198'd0;
-            dispatch_tail <= 1'b0;
-        end else begin
-            dispatch_body <= {dispatch_context, code_address, lane_index, lane_reference, lane_flow_id, credit_engine};
-            dispatch_tail <= lane_tail;
-        end
+        dispatch_body <= {dispatch_context, code_address, lane_index, lane_reference, lane_flow_id, credit_engine};
+        dispatch_tail <= lane_tail;
     end
 
     assign dsp_data = {dispatch_body, dispatch_response, dispatch_tail};
@@ -193,19 +176,11 @@ module dispatch_lane #(
             reg dispatch_is_response;
 
             always @(posedge lane_clk) begin
-                if (!rst_n) begin
-                    lane_is_response <= 1'b0;
-                end else begin
-                    lane_is_response <= !tail_valid & response_valid;
-                end
+                lane_is_response <= !tail_valid & response_valid;
             end
 
             always @(posedge dispatch_clk) begin
-                if (!rst_n) begin
-                    dispatch_is_response <= 1'b0;
-                end else begin
-                    dispatch_is_response <= lane_is_response;
-                end
+                dispatch_is_response <= lane_is_response;
             end
 
             assign lane_response = lane_is_response;

@@ -62,17 +62,10 @@ module ing_port #(
     );
 
     always @(posedge descriptor_clk) begin
-        if (!rst_n) begin
-            out_key <= 320'd0;
-            out_reference <= 24'd0;
-            out_length <= 14'd0;
-            out_timestamp <= 24'd0;
-        end else begin
-            out_key <= ing_data[321:2];
-            out_reference <= ing_data[345:322];
-            out_length <= ing_data[359:346];
-            out_timestamp <= ing_data[383:360];
-        end
+        out_key <= ing_data[321:2];
+        out_reference <= ing_data[345:322];
+        out_length <= ing_data[359:346];
+        out_timestamp <= ing_data[383:360];
     end
 
     generate
@@ -80,11 +73,7 @@ module ing_port #(
             reg is_config;
 
             always @(posedge descriptor_clk) begin
-                if (!rst_n) begin
-                    is_config <= 1'b0;
-                end else begin
-                    is_config <= kind[0];
-                end
+                is_config <= kind[0];
             end
 
             assign out_config = is_config;

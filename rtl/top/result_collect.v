@@ -140,11 +140,7 @@ module result_collect (
             );
 
             always @(posedge slot_clk) begin
-                if (!rst_n) begin
-                    entry <= 162'd0;
-                end else begin
-                    entry <= rs_data[164 * (slot / 2) + 2 +: 162];
-                end
+                entry <= rs_data[164 * (slot / 2) + 2 +: 162];
             end
 
             assign entries[162 * slot +: 162] = entry;

@@ -80,11 +80,7 @@ module steer #(
     );
 
     always @(posedge head_clk) begin
-        if (!rst_n) begin
-            head_word <= 92'd0;
-        end else begin
-            head_word <= spare_valid ? spare_word : arrive_word[93:2];
-        end
+        head_word <= spare_valid ? spare_word : arrive_word[93:2];
     end
 
     // Spare register
@@ -98,13 +94,8 @@ module steer #(
     );
 
     always @(posedge spare_clk) begin
-        if (!rst_n) begin
-            spare_shard <= 2'd0;
-            spare_word <= 92'd0;
-        end else begin
-            spare_shard <= arrive_shard;
-            spare_word <= arrive_word[93:2];
-        end
+        spare_shard <= arrive_shard;
+        spare_word <= arrive_word[93:2];
     end
 
     // Operation bits: packets are 0, so only lane 0 has them
@@ -114,19 +105,11 @@ module steer #(
             reg [1:0] spare_operation;
 
             always @(posedge head_clk) begin
-                if (!rst_n) begin
-                    head_operation <= 2'd0;
-                end else begin
-                    head_operation <= spare_valid ? spare_operation : arrive_word[1:0];
-                end
+                head_operation <= spare_valid ? spare_operation : arrive_word[1:0];
             end
 
             always @(posedge spare_clk) begin
-                if (!rst_n) begin
-                    spare_operation <= 2'd0;
-                end else begin
-                    spare_operation <= arrive_word[1:0];
-                end
+                spare_operation <= arrive_word[1:0];
             end
 
             assign lk_data = {head_word, head_operation};

@@ -65,11 +65,7 @@ module wb_route (
     );
 
     always @(posedge bus_clk) begin
-        if (!rst_n) begin
-            bus_word <= 38'd0;
-        end else begin
-            bus_word <= spare_valid ? spare_word : arrive_word;
-        end
+        bus_word <= spare_valid ? spare_word : arrive_word;
     end
 
     // Spare register
@@ -83,13 +79,8 @@ module wb_route (
     );
 
     always @(posedge spare_clk) begin
-        if (!rst_n) begin
-            spare_shard <= 2'd0;
-            spare_word <= 38'd0;
-        end else begin
-            spare_shard <= arrive_shard;
-            spare_word <= arrive_word;
-        end
+        spare_shard <= arrive_shard;
+        spare_word <= arrive_word;
     end
 
     // Bus word: operation, flow index, context with only the engine-owned fields
