@@ -1,0 +1,6 @@
+# Bianca-DISP, scan shift at 100 MHz: 40% of the period at every port
+set core_period 10000
+set ingress_budget 4000
+set port_budget 4000
+set test_value 1
+source [file join [file dirname [info script]] bianca_disp.sdc]

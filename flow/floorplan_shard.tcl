@@ -1,0 +1,99 @@
+# Flow shard floorplan
+
+source flow/common.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Measured area, with each flop counted as its scan twin
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^DFFHQNx(\d)_(ASAP7_75t_\w+)$} [$master getName] -> size suffix]} {
+        set master [$db findMaster SDFHx${size}_$suffix]
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set shard_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
+
+# Outline. The die is 18 + 2w + 12 + 42 um wide (west strip, two shards,
+# channel, east strip) and 2h + 48 um tall (two shards and the spine), so a
+# die of 2:1 needs w = 12 + 2h.
+set height [expr {(-12.0 + sqrt(144.0 + 8.0 * $shard_area)) / 4.0}]
+set row_height 0.27
+set site_width 0.054
+set height [expr {ceil($height / $row_height) * $row_height}]
+set width [expr {ceil($shard_area / $height / $site_width) * $site_width}]
+
+# Top M7 straps repeat every 10.8 um and must meet every shard at the same
+# places, so shard width plus channel is a multiple of 10.8 with a channel
+# of 6 to 12 um.
+set strap_pitch 10.8
+set rest [expr {fmod($width, $strap_pitch)}]
+if {$rest > 4.8 && $rest < 9.6} {
+    set width [expr {$width + 9.6 - $rest}]
+}
+set width [expr {round($width / $site_width) * $site_width}]
+puts [format "shard: cells %.0f um2, macros %.0f um2, outline %.3f x %.3f um" $cell_area $macro_area $width $height]
+
+initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site $::env(PLACE_SITE)
+source $::env(MAKE_TRACKS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Context banks: pairs B0 (MY) and B1 (R0) west and B2 and B3 east of the
+# forwarding logic, their pins facing a 12 um channel inside each pair
+set bank_width 16.72
+set bank_height 84.0
+set bank_channel 12.0
+set logic_column 30.0
+set banks [lsort -dictionary [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+    $inst getName
+}]]
+set bank_y [expr {$height - $bank_height}]
+set pair_x [list 0.0 [expr {2 * $bank_width + $bank_channel + $logic_column}]]
+foreach {west east} $banks pair_start $pair_x {
+    place_macro -macro_name $west -location "$pair_start $bank_y" -orientation MY
+    place_macro -macro_name $east -location "[expr {$pair_start + $bank_width + $bank_channel}] $bank_y" -orientation R0
+}
+
+# Park store against the east edge, under the north edge, pins to the west.
+# The macros are snapped to tracks, so a micron is left between them.
+set park_width 8.36
+set park_height 28.0
+set park_y [expr {$height + 1.0}]
+foreach name [lsort -dictionary [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
+    $inst getName
+}]] {
+    set park_y [expr {$park_y - $park_height - 1.0}]
+    place_macro -macro_name $name -location "[expr {$width - $park_width}] $park_y" -orientation R0
+}
+
+# Rows and taps
+cut_rows -halo_width_x $::env(MACRO_ROWS_HALO_X) -halo_width_y $::env(MACRO_ROWS_HALO_Y)
+tapcell -distance $::env(TAPCELL_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) \
+    -endcap_master $::env(TAP_CELL_NAME) \
+    -halo_width_x $::env(MACRO_ROWS_HALO_X) -halo_width_y $::env(MACRO_ROWS_HALO_Y)
+
+# Pins: the clock in the middle of the south edge, the rest along it
+place_pin -pin_name core_clk -layer $::env(IO_PLACER_V) -location "[expr {$width / 2}] 0" -force_to_die_boundary
+# Scan outputs at the east end, nearest the east strip where the top's
+# scan_out pins are, because in func they carry a flop's output on a
+# full-period path through the top
+set scan_outputs [lmap port [$block getBTerms] {
+    if {![string match scan_out* [$port getName]]} continue
+    $port getName
+}]
+set_io_pin_constraint -pin_names $scan_outputs -region "bottom:[expr {0.85 * $width}]-$width"
+place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) \
+    -exclude left:* -exclude right:* -exclude top:*
+
+report_stage 1_floorplan
+save_stage 1_floorplan

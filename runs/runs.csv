@@ -1,0 +1,11 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,slvt_pct,note
+r01,flow_shard,detailed placement,-0.054,-11.24,0.042,0.10,not run,13151,,0.0,first RTL; RVT and LVT
+r01,bianca_disp,detailed placement,-0.185,-184.09,0.041,0.10,not run,101691,,0.0,scan_en timed at the functional period
+r02,flow_shard,detailed placement,-0.056,-12.90,0.034,0.10,not run,13038,,0.0,test controls timed as in shift
+r02,bianca_disp,detailed placement,-0.093,-0.51,0.041,0.10,not run,101621,,0.0,shard scan_out to top scan_out
+r03,flow_shard,detailed placement,-0.036,-6.21,0.041,0.10,not run,13051,,0.0,chains end nearest their scan_out pin
+r03,bianca_disp,detailed placement,0.005,0.00,0.044,0.10,not run,101765,,0.0,
+r04,flow_shard,detailed placement,-0.068,-19.34,0.020,0.10,not run,,,0.0,clean rebuild on updated RTL; rs_ready paths
+r04,bianca_disp,detailed placement,-0.041,-0.11,0.019,0.10,not run,,,0.0,shard scan_out to top scan_out
+r05,flow_shard,detailed placement,0.005,0.00,0.020,0.10,not run,13152,42987,5.9,SLVT for repair only; scan_out pins at the east end
+r05,bianca_disp,detailed placement,0.011,0.00,0.019,0.10,not run,101889,25166,3.0,after r06 grid fix
