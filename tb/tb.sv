@@ -1,0 +1,2229 @@
+`timescale 1ns/1ps
+
+// Self-checking testbench of bianca_disp, written against its ports
+module tb;
+
+    import bench_pkg::*;
+
+    localparam int FLOWS          = 4096;
+    localparam int SLOTS          = 16384;
+    localparam int VECTORS        = 64;
+    localparam int UPDATE_VECTORS = 32;
+    localparam int MERGE_VECTORS  = 32;
+
+    // Acceptance offset of a descriptor after a write-back at which the
+    // descriptor's read stage meets the write-back register (erratum E1)
+    localparam int E1_OFFSET = -3;
+
+    // Bounds that the guard against erratum E1 relies on: a write-back merges
+    // within MERGE_WINDOW cycles of its handshake, a flow is not offered for
+    // REOFFER_GAP cycles after its write-back, and at most LOOKUP_DEPTH lookups
+    // of one lane and shard wait ahead of the shard's update stage.
+    localparam int MERGE_WINDOW = 32;
+    localparam int REOFFER_GAP  = 28;
+    localparam int LOOKUP_DEPTH = 16;
+
+    // Shard tallies behind the shard counters
+    localparam int T_ACC       = 0;
+    localparam int T_DISP      = 1;
+    localparam int T_MISS      = 2;
+    localparam int T_PARK_SURE = 3;
+    localparam int T_PARK_NO   = 4;
+    localparam int T_MERGE     = 5;
+    localparam int T_DROP      = 6;
+    localparam int TALLIES     = 36;
+
+    typedef struct packed {
+        logic [391:0] word;
+        logic [31:0]  due;
+    } ingress_item_t;
+
+    typedef struct packed {
+        logic [175:0] word;
+        logic [31:0]  due;
+    } tailcall_job_t;
+
+    typedef struct packed {
+        logic [175:0] word;
+        logic [31:0]  accept;
+        logic         follow;
+    } tailcall_expect_t;
+
+    typedef struct packed {
+        logic [143:0] word;
+        logic [31:0]  due;
+        logic [1:0]   lane;
+        logic         forced;
+    } writeback_job_t;
+
+    typedef struct packed {
+        logic [3:0]   opcode;
+        logic [3:0]   engine;
+        logic [11:0]  argument;
+        logic [63:0]  entry;
+        logic [23:0]  reference;
+        logic [31:0]  accept;
+        logic [31:0]  low;
+    } command_t;
+
+    typedef struct packed {
+        logic [23:0] reference;
+        logic [31:0] sequence_number;
+    } pending_lookup_t;
+
+    // Run settings
+    string           test_name;
+    real             period_ns;
+    longint unsigned random_state;
+
+    // Ports
+    logic         clk;
+    logic         rst_n;
+    logic         ing_valid [0:1];
+    wire          ing_ready [0:1];
+    logic [391:0] ing_data  [0:1];
+    wire          dsp_valid [0:1];
+    wire  [199:0] dsp_data  [0:1];
+    logic [15:0]  dsp_crd;
+    logic         tc_valid  [0:1];
+    wire          tc_ready  [0:1];
+    logic [175:0] tc_data   [0:1];
+    logic         wb_valid  [0:1];
+    wire          wb_ready  [0:1];
+    logic [143:0] wb_data   [0:1];
+    logic         scan_en;
+    logic         test_mode;
+    logic [35:0]  scan_in;
+    wire  [35:0]  scan_out;
+
+    bianca_disp dut (
+        .core_clk   (clk),
+        .rst_n      (rst_n),
+        .ing0_valid (ing_valid[0]),
+        .ing0_ready (ing_ready[0]),
+        .ing0_data  (ing_data[0]),
+        .ing1_valid (ing_valid[1]),
+        .ing1_ready (ing_ready[1]),
+        .ing1_data  (ing_data[1]),
+        .dsp0_valid (dsp_valid[0]),
+        .dsp0_data  (dsp_data[0]),
+        .dsp1_valid (dsp_valid[1]),
+        .dsp1_data  (dsp_data[1]),
+        .dsp_crd    (dsp_crd),
+        .tc0_valid  (tc_valid[0]),
+        .tc0_ready  (tc_ready[0]),
+        .tc0_data   (tc_data[0]),
+        .tc1_valid  (tc_valid[1]),
+        .tc1_ready  (tc_ready[1]),
+        .tc1_data   (tc_data[1]),
+        .wb0_valid  (wb_valid[0]),
+        .wb0_ready  (wb_ready[0]),
+        .wb0_data   (wb_data[0]),
+        .wb1_valid  (wb_valid[1]),
+        .wb1_ready  (wb_ready[1]),
+        .wb1_data   (wb_data[1]),
+        .scan_en    (scan_en),
+        .test_mode  (test_mode),
+        .scan_in    (scan_in),
+        .scan_out   (scan_out)
+    );
+
+    // Cycle count, reset state and verdict
+    int   cycle;
+    int   release_cycle;
+    int   judge_from;
+    logic in_reset;
+    logic hold_drivers;
+    logic ready_seen [0:5];
+    logic dispatch_quiet;
+    int   errors;
+    int   error_limit;
+    logic finished;
+    int   idle_cycles;
+    int   last_progress;
+
+    // Values for the ports at the next falling edge
+    logic         ing_next_valid [0:1];
+    logic [391:0] ing_next_data  [0:1];
+    logic         tc_next_valid  [0:1];
+    logic [175:0] tc_next_data   [0:1];
+    logic         wb_next_valid  [0:1];
+    logic [143:0] wb_next_data   [0:1];
+    logic [15:0]  crd_next;
+
+    // Words held by the drivers until accepted
+    logic            ing_current_on   [0:1];
+    logic [391:0]    ing_current      [0:1];
+    int              ing_current_flow [0:1];
+    logic            tc_current_on    [0:1];
+    logic [175:0]    tc_current       [0:1];
+    logic            wb_current_on    [0:1];
+    writeback_job_t  wb_current       [0:1];
+
+    ingress_item_t    ing_queue  [0:1][$];
+    tailcall_job_t    tc_jobs    [0:1][$];
+    tailcall_expect_t tc_expect  [0:1][$];
+    writeback_job_t   wb_jobs    [$];
+    command_t         commands   [$];
+    pending_lookup_t  lookups    [0:1][0:3][$];
+
+    // Packets in flight, by reference
+    logic        pk_alive  [SLOTS];
+    logic        pk_sent   [SLOTS];
+    logic [23:0] pk_ref    [SLOTS];
+    logic [11:0] pk_flow   [SLOTS];
+    logic        pk_lane   [SLOTS];
+    logic [19:0] pk_sig    [SLOTS];
+    logic [13:0] pk_len    [SLOTS];
+    logic [23:0] pk_time   [SLOTS];
+    int          pk_accept [SLOTS];
+    int          pk_seq    [SLOTS];
+    int          pk_next   [SLOTS];
+    int          pk_past   [SLOTS];
+    int          pk_calls  [SLOTS];
+    int          packets_alive;
+
+    // Flows
+    logic [127:0] fl_ctx       [FLOWS];
+    logic         fl_known     [FLOWS];
+    logic [127:0] fl_sent_ctx  [FLOWS];
+    logic         fl_pool      [FLOWS];
+    int           fl_pool_slot [FLOWS];
+    logic         fl_ever      [FLOWS];
+    int           fl_wb_cycle  [FLOWS];
+    int           fl_head      [0:1][FLOWS];
+    int           fl_tail      [0:1][FLOWS];
+    logic         fl_directed  [FLOWS];
+    logic         fl_hold      [FLOWS];
+    logic         fl_unguarded [FLOWS];
+    logic         fl_no_calls  [FLOWS];
+    int           fl_reads     [FLOWS];
+    int           fl_offset    [FLOWS];
+    int           lookup_seq   [0:1][0:3];
+
+    // Program table
+    logic [63:0] table_entry   [0:511];
+    logic [63:0] table_next    [0:511];
+    logic        table_pending [0:511];
+
+    // Engine pool
+    int          engine_sent    [0:15];
+    int          engine_check   [0:15];
+    logic        engine_hold    [0:15];
+    int          engine_release [0:15];
+    logic [31:0] credit_due     [0:15][$];
+    logic [15:0] pulse_last;
+    logic [15:0] pulse_before;
+    logic        flush_need [0:1][0:3];
+    int          flush_last [0:1][0:3];
+    int          flushes;
+    int          rr_last  [0:1];
+    logic        rr_known [0:1];
+    logic        rr_strict;
+
+    // Counters
+    int tally       [TALLIES];
+    int tally_start [TALLIES];
+    int merge_ring  [0:63][0:3];
+    int drop_ring   [0:63][0:3];
+    int counter_seen [0:47];
+    logic counter_read [0:47];
+
+    // Traffic settings
+    logic gen_on [0:1];
+    int   gen_rate;
+    int   pool_base;
+    int   pool_size;
+    int   pool_list [$];
+    logic pool_listed;
+    int   tc_permille;
+    int   tc_max;
+    int   tc_program_low;
+    int   tc_program_high;
+    int   wb_program_low;
+    int   wb_program_high;
+    int   wb_delay_low;
+    int   wb_delay_high;
+    int   tc_delay_low;
+    int   tc_delay_high;
+    int   credit_delay_low;
+    int   credit_delay_high;
+    int   evict_permille;
+    int   ing_gap;
+    int   tc_gap;
+    int   wb_gap;
+    int   spurious_permille;
+    int   hold_permille;
+    int   config_permille;
+    int   drop_permille;
+
+    // Figures and statistics
+    int   max_dispatch_latency;
+    int   max_tailcall_latency;
+    int   window_low;
+    int   window_high;
+    int   window_accepted;
+    int   window_stalls;
+    int   stall_ingress;
+    int   stall_tailcall;
+    int   stall_writeback;
+    int   guard_releases;
+    int   wb_late_total;
+    int   wb_late_max;
+    int   dispatched_packets;
+    int   dispatched_calls;
+    int   dispatched_responses;
+    int   offer_misses;
+    int   reference_counter;
+    int   directed_key;
+
+    // Reference vectors from the model
+    logic [387:0] crc_vectors    [0:VECTORS-1];
+    logic [319:0] update_vectors [0:UPDATE_VECTORS-1];
+    logic [387:0] merge_vectors  [0:MERGE_VECTORS-1];
+
+    // -----------------------------------------------------------------
+    // Random numbers and keys
+
+    function automatic logic [31:0] random32();
+        random_state = random_state ^ (random_state >> 12);
+        random_state = random_state ^ (random_state << 25);
+        random_state = random_state ^ (random_state >> 27);
+        return 32'((random_state * 64'h2545f4914f6cdd1d) >> 32);
+    endfunction
+
+    function automatic int random_below(input int limit);
+        if (limit <= 1)
+            return 0;
+        return int'(random32() % 32'(limit));
+    endfunction
+
+    function automatic int random_range(input int low, input int high);
+        return low + random_below(high - low + 1);
+    endfunction
+
+    function automatic logic chance(input int permille);
+        return random_below(1000) < permille;
+    endfunction
+
+    function automatic logic [127:0] random128();
+        return {random32(), random32(), random32(), random32()};
+    endfunction
+
+    function automatic logic [31:0] mix32(input logic [31:0] value);
+        logic [31:0] h;
+        h = value;
+        h = h ^ (h >> 16);
+        h = h * 32'h85ebca6b;
+        h = h ^ (h >> 13);
+        h = h * 32'hc2b2ae35;
+        h = h ^ (h >> 16);
+        return h;
+    endfunction
+
+    function automatic logic [319:0] key_of(input logic [31:0] index);
+        logic [319:0] key;
+        for (int i = 0; i < 10; i++)
+            key[32*i +: 32] = mix32(index * 32'd10 + 32'(i) + 32'h6a09e667);
+        return key;
+    endfunction
+
+    function automatic logic [11:0] flow_of(input logic [319:0] key);
+        logic [31:0] crc;
+        crc = crc32_key(key);
+        return crc[11:0];
+    endfunction
+
+    function automatic int next_reference();
+        int slot;
+        for (int tries = 0; tries < SLOTS; tries++) begin
+            reference_counter = (reference_counter + 1) & 32'hffffff;
+            slot = reference_counter % SLOTS;
+            if (!pk_alive[slot])
+                return reference_counter;
+        end
+        return reference_counter;
+    endfunction
+
+    // -----------------------------------------------------------------
+    // Reporting
+
+    function automatic void finish_run();
+        if (finished)
+            return;
+        finished = 1'b1;
+        if (errors == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL: %0d errors in +test=%s", errors, test_name);
+        $finish;
+    endfunction
+
+    function automatic void fail(input string message);
+        if (finished)
+            return;
+        errors++;
+        $display("ERROR cycle %0d (%0d after reset): %s", cycle, cycle - release_cycle, message);
+        if (errors >= error_limit)
+            finish_run();
+    endfunction
+
+    function automatic string hit_text(input logic miss);
+        if (miss)
+            return "miss";
+        return "hit";
+    endfunction
+
+    function automatic string flow_note(input int flow);
+        if (fl_directed[flow] && fl_offset[flow] != 999)
+            return $sformatf(" [directed trial, descriptor accepted at offset %0d from the write-back]", fl_offset[flow]);
+        return "";
+    endfunction
+
+    // -----------------------------------------------------------------
+    // Model state
+
+    function automatic void clear_model();
+        for (int slot = 0; slot < SLOTS; slot++) begin
+            pk_alive[slot] = 1'b0;
+            pk_sent[slot] = 1'b0;
+            pk_next[slot] = -1;
+            pk_past[slot] = -1;
+            pk_calls[slot] = 0;
+        end
+        packets_alive = 0;
+        for (int flow = 0; flow < FLOWS; flow++) begin
+            fl_ctx[flow] = '0;
+            fl_known[flow] = 1'b0;
+            fl_sent_ctx[flow] = '0;
+            fl_pool[flow] = 1'b0;
+            fl_pool_slot[flow] = -1;
+            fl_ever[flow] = 1'b0;
+            fl_wb_cycle[flow] = -100000;
+            fl_head[0][flow] = -1;
+            fl_head[1][flow] = -1;
+            fl_tail[0][flow] = -1;
+            fl_tail[1][flow] = -1;
+            fl_hold[flow] = 1'b0;
+            fl_reads[flow] = 0;
+        end
+        for (int lane = 0; lane < 2; lane++) begin
+            ing_current_on[lane] = 1'b0;
+            ing_current_flow[lane] = -1;
+            tc_current_on[lane] = 1'b0;
+            wb_current_on[lane] = 1'b0;
+            ing_queue[lane].delete();
+            tc_jobs[lane].delete();
+            tc_expect[lane].delete();
+            rr_known[lane] = 1'b0;
+            for (int shard = 0; shard < 4; shard++) begin
+                lookups[lane][shard].delete();
+                lookup_seq[lane][shard] = 0;
+            end
+        end
+        wb_jobs.delete();
+        commands.delete();
+        for (int index = 0; index < 512; index++) begin
+            table_entry[index] = RESET_ENTRY;
+            table_next[index] = RESET_ENTRY;
+            table_pending[index] = 1'b0;
+        end
+        for (int engine = 0; engine < 16; engine++) begin
+            engine_sent[engine] = 0;
+            engine_check[engine] = 0;
+            engine_hold[engine] = 1'b0;
+            credit_due[engine].delete();
+        end
+        pulse_last = '0;
+        pulse_before = '0;
+        for (int index = 0; index < TALLIES; index++) begin
+            tally[index] = 0;
+            tally_start[index] = 0;
+        end
+        for (int index = 0; index < 64; index++) begin
+            for (int shard = 0; shard < 4; shard++) begin
+                merge_ring[index][shard] = 0;
+                drop_ring[index][shard] = 0;
+            end
+        end
+        for (int number = 0; number < 48; number++)
+            counter_read[number] = 1'b0;
+    endfunction
+
+    function automatic int shard_tally(input int shard, input int which);
+        return 8 + 7 * shard + which;
+    endfunction
+
+    // Counter bounds: the value read must lie between the count of events
+    // sure to have happened before the command and those that may have
+    // happened by its response.
+    function automatic int counter_low(input int number, input int accept_cycle);
+        int shard;
+        int field;
+        if (number < 8)
+            return tally_start[number] + (number == 2 ? 1 : 0);
+        shard = (number - 16) / 8;
+        field = (number - 16) % 8;
+        case (field)
+            0: return tally_start[shard_tally(shard, T_DISP)];
+            1: return tally_start[shard_tally(shard, T_MISS)];
+            2: return tally_start[shard_tally(shard, T_PARK_SURE)];
+            3: return tally_start[shard_tally(shard, T_PARK_SURE)];
+            4: return merge_ring[(accept_cycle + 1) % 64][shard];
+            default: return drop_ring[(accept_cycle + 1) % 64][shard];
+        endcase
+    endfunction
+
+    function automatic int counter_high(input int number);
+        int shard;
+        int field;
+        if (number < 8)
+            return tally[number];
+        shard = (number - 16) / 8;
+        field = (number - 16) % 8;
+        case (field)
+            0: return tally[shard_tally(shard, T_ACC)];
+            1: return tally[shard_tally(shard, T_MISS)] + tally[shard_tally(shard, T_ACC)]
+                      - tally[shard_tally(shard, T_DISP)];
+            2: return tally[shard_tally(shard, T_ACC)] - tally[shard_tally(shard, T_PARK_NO)];
+            3: return tally[shard_tally(shard, T_ACC)] - tally[shard_tally(shard, T_PARK_NO)];
+            4: return tally[shard_tally(shard, T_MERGE)];
+            default: return tally[shard_tally(shard, T_DROP)];
+        endcase
+    endfunction
+
+    // -----------------------------------------------------------------
+    // Guard against erratum E1
+    //
+    // A write-back of a flow is offered when no packet of the flow waits or
+    // is being offered, or when a waiting packet is known to have passed the
+    // shard's update stage and so to be parked. The flow is not offered for
+    // REOFFER_GAP cycles after its write-back. A lookup passed the update
+    // stage once a later lookup of the same lane and shard was dispatched,
+    // or LOOKUP_DEPTH later ones were accepted.
+
+    function automatic logic flow_offered(input int flow);
+        for (int lane = 0; lane < 2; lane++)
+            if (ing_current_on[lane] && ing_current_flow[lane] == flow)
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
+    function automatic logic guard_clear(input int flow);
+        int slot;
+        if (fl_unguarded[flow])
+            return 1'b1;
+        if (fl_head[0][flow] < 0 && fl_head[1][flow] < 0)
+            return !flow_offered(flow);
+
+        // A waiting packet past the update stage is parked, so the merge
+        // releases it and the flow keeps its chain entry
+        for (int lane = 0; lane < 2; lane++) begin
+            slot = fl_head[lane][flow];
+            if (slot >= 0 && pk_past[slot] >= 0)
+                return 1'b1;
+        end
+        return 1'b0;
+    endfunction
+
+    function automatic logic flow_may_offer(input int flow);
+        if (fl_unguarded[flow])
+            return 1'b1;
+        for (int lane = 0; lane < 2; lane++)
+            if (wb_current_on[lane] && int'(wb_current[lane].word[139:128]) == flow)
+                return 1'b0;
+        if (cycle < fl_wb_cycle[flow] + REOFFER_GAP)
+            return 1'b0;
+        return 1'b1;
+    endfunction
+
+    function automatic void mark_past(input int lane, input int shard, input int upto, input int when);
+        pending_lookup_t front;
+        int slot;
+        while (lookups[lane][shard].size() > 0) begin
+            front = lookups[lane][shard][0];
+            if (int'(front.sequence_number) > upto)
+                break;
+            slot = front.reference % SLOTS;
+            if (pk_alive[slot] && pk_ref[slot] == front.reference && pk_past[slot] < 0)
+                pk_past[slot] = when;
+            void'(lookups[lane][shard].pop_front());
+        end
+    endfunction
+
+    // -----------------------------------------------------------------
+    // Acceptance at the ingress, tail-call and write-back links
+
+    function automatic void accept_descriptor(input int lane, input logic [391:0] word);
+        logic [1:0]   kind;
+        logic [319:0] key;
+        logic [31:0]  crc;
+        int           flow;
+        int           shard;
+        int           slot;
+        command_t     command;
+
+        kind = word[1:0];
+        if (kind == KIND_PACKET) begin
+            key = word[321:2];
+            crc = crc32_key(key);
+            flow = int'(crc[11:0]);
+            shard = int'(crc[1:0]);
+            slot = int'(word[345:322]) % SLOTS;
+            tally[lane]++;
+            tally[shard_tally(shard, T_ACC)]++;
+            if (pk_alive[slot]) begin
+                fail($sformatf("bench: reference slot %0d still in use", slot));
+                return;
+            end
+            pk_alive[slot] = 1'b1;
+            pk_sent[slot] = 1'b0;
+            pk_ref[slot] = word[345:322];
+            pk_flow[slot] = crc[11:0];
+            pk_lane[slot] = lane[0];
+            pk_sig[slot] = crc[31:12];
+            pk_len[slot] = word[359:346];
+            pk_time[slot] = word[383:360];
+            pk_accept[slot] = cycle;
+            pk_seq[slot] = lookup_seq[lane][shard];
+            pk_next[slot] = -1;
+            pk_past[slot] = -1;
+            pk_calls[slot] = 0;
+            packets_alive++;
+            lookup_seq[lane][shard]++;
+            lookups[lane][shard].push_back('{reference: word[345:322], sequence_number: 32'(pk_seq[slot])});
+            mark_past(lane, shard, pk_seq[slot] - LOOKUP_DEPTH, cycle);
+            if (fl_tail[lane][flow] >= 0)
+                pk_next[fl_tail[lane][flow]] = slot;
+            else
+                fl_head[lane][flow] = slot;
+            fl_tail[lane][flow] = slot;
+            if (cycle - release_cycle >= window_low && cycle - release_cycle < window_high)
+                window_accepted++;
+        end else if (kind == KIND_CONFIG && lane == 0) begin
+            tally[2]++;
+            command.opcode = word[5:2];
+            command.engine = word[9:6];
+            command.argument = word[21:10];
+            command.entry = word[129:66];
+            command.reference = word[345:322];
+            command.accept = 32'(cycle);
+            command.low = '0;
+            if (command.opcode == OP_COUNTER_READ && counter_exists(int'(command.argument[7:0])))
+                command.low = 32'(counter_low(int'(command.argument[7:0]), cycle));
+            if (command.opcode == OP_TABLE_WRITE && entry_mask(command.entry) != 16'd0) begin
+                table_next[command.argument[8:0]] = command.entry;
+                table_pending[command.argument[8:0]] = 1'b1;
+            end
+            commands.push_back(command);
+        end else begin
+            tally[3]++;
+        end
+        ing_current_on[lane] = 1'b0;
+    endfunction
+
+    function automatic void accept_tailcall(input int lane, input logic [175:0] word, input logic follow);
+        tally[6]++;
+        tc_expect[lane].push_back('{word: word, accept: 32'(cycle), follow: follow});
+        tc_current_on[lane] = 1'b0;
+    endfunction
+
+    function automatic void accept_writeback(input int lane, input logic [143:0] word);
+        int flow;
+        int shard;
+        int slot;
+        flow = int'(word[139:128]);
+        shard = flow % 4;
+        tally[7]++;
+        if (fl_pool[flow]) begin
+            fl_ctx[flow] = ctx_merge(fl_sent_ctx[flow], word[127:0], word[140]);
+            fl_known[flow] = 1'b1;
+            fl_pool[flow] = 1'b0;
+            slot = fl_pool_slot[flow];
+            if (slot >= 0 && pk_alive[slot]) begin
+                pk_alive[slot] = 1'b0;
+                packets_alive--;
+            end
+            fl_pool_slot[flow] = -1;
+            tally[shard_tally(shard, T_MERGE)]++;
+        end else begin
+            tally[shard_tally(shard, T_DROP)]++;
+        end
+        fl_wb_cycle[flow] = cycle;
+        if (wb_current_on[lane]) begin
+            wb_late_total += cycle - 1 - int'(wb_current[lane].due);
+            if (cycle - 1 - int'(wb_current[lane].due) > wb_late_max)
+                wb_late_max = cycle - 1 - int'(wb_current[lane].due);
+        end
+        wb_current_on[lane] = 1'b0;
+    endfunction
+
+    // -----------------------------------------------------------------
+    // Engine model: follow-up work for a packet or tail-call it received
+
+    function automatic void schedule_followup(input int slot);
+        logic [127:0] ctx;
+        logic [143:0] word;
+        int           flow;
+        int           lane;
+        flow = int'(pk_flow[slot]);
+        if (!fl_no_calls[flow] && pk_calls[slot] < tc_max && chance(tc_permille)) begin
+            pk_calls[slot]++;
+            lane = random_below(2);
+            tc_jobs[lane].push_back('{
+                word: make_tailcall(random128(), pk_flow[slot], pk_ref[slot],
+                                    9'(random_range(tc_program_low, tc_program_high)), 3'(random32())),
+                due: 32'(cycle + random_range(tc_delay_low, tc_delay_high))});
+        end else begin
+            ctx = random128();
+            ctx[29:21] = 9'(random_range(wb_program_low, wb_program_high));
+            word = make_writeback(ctx, pk_flow[slot], {3'(random32()), chance(evict_permille)});
+            wb_jobs.push_back('{word: word, due: 32'(cycle + random_range(wb_delay_low, wb_delay_high)),
+                               lane: 2'd2, forced: 1'b0});
+        end
+    endfunction
+
+    // -----------------------------------------------------------------
+    // Dispatch checks
+
+    function automatic void check_entry(input int program_index, input logic [20:0] code, input int engine,
+                                        input string what);
+        logic [63:0] entry;
+        logic [15:0] mask;
+        logic        old_ok;
+        logic        new_ok;
+        entry = table_entry[program_index];
+        mask = entry_mask(entry);
+        old_ok = code === entry_code(entry) && mask[engine] === 1'b1;
+        new_ok = 1'b0;
+        if (table_pending[program_index]) begin
+            entry = table_next[program_index];
+            mask = entry_mask(entry);
+            new_ok = code === entry_code(entry) && mask[engine] === 1'b1;
+        end
+        if (!old_ok && !new_ok)
+            fail($sformatf("%s: code address %h and engine %0d do not match program_index entry %0d (%h)",
+                           what, code, engine, program_index, table_entry[program_index]));
+    endfunction
+
+    function automatic void check_round_robin(input int lane, input int engine, input int program_index);
+        logic [15:0] mask;
+        int          expect_engine;
+        if (rr_strict && rr_known[lane] && !table_pending[program_index]) begin
+            mask = entry_mask(table_entry[program_index]);
+            expect_engine = -1;
+            for (int step = 1; step <= 16; step++) begin
+                int candidate;
+                candidate = (rr_last[lane] + step) % 16;
+                if (mask[candidate] && engine_check[candidate] < ENGINE_CREDITS) begin
+                    expect_engine = candidate;
+                    break;
+                end
+            end
+            if (engine != expect_engine)
+                fail($sformatf("lane %0d chose engine %0d, round-robin after %0d gives %0d (mask %h)",
+                               lane, engine, rr_last[lane], expect_engine, mask));
+        end
+        rr_last[lane] = engine;
+        rr_known[lane] = 1'b1;
+    endfunction
+
+    function automatic void check_packet(input int lane, input logic [199:0] word, input int engine);
+        int           slot;
+        int           flow;
+        int           shard;
+        int           latency;
+        logic [127:0] expected;
+        logic         miss;
+        logic [23:0]  reference;
+
+        reference = word[41:18];
+        slot = int'(reference) % SLOTS;
+        if (!pk_alive[slot] || pk_ref[slot] !== reference || pk_sent[slot]) begin
+            fail($sformatf("dispatch lane %0d: packet reference %h was not accepted or was already dispatched",
+                           lane, reference));
+            return;
+        end
+        flow = int'(pk_flow[slot]);
+        shard = flow % 4;
+        if (word[17:6] !== pk_flow[slot])
+            fail($sformatf("packet %h: flow id %h, expected %h", reference, word[17:6], pk_flow[slot]));
+        if (fl_head[pk_lane[slot]][flow] != slot)
+            fail($sformatf("packet %h of flow %h overtook an earlier packet of its flow on ingress lane %0d",
+                           reference, 12'(flow), pk_lane[slot]));
+        if (fl_pool[flow])
+            fail($sformatf("packet %h of flow %h dispatched while packet %h of that flow is in the engine pool",
+                           reference, 12'(flow), pk_ref[fl_pool_slot[flow]]));
+        miss = !ctx_hit(fl_ctx[flow], pk_sig[slot]);
+        expected = ctx_update(fl_ctx[flow], pk_sig[slot], pk_len[slot], pk_time[slot]);
+        if (word[199:72] !== expected)
+            fail($sformatf("packet %h of flow %h (%s): context %h, expected %h%s", reference, 12'(flow),
+                           hit_text(miss), word[199:72], expected, flow_note(flow)));
+        if (word[50:42] !== ctx_program(expected))
+            fail($sformatf("packet %h: program index %0d, expected %0d", reference, word[50:42],
+                           ctx_program(expected)));
+        check_entry(int'(ctx_program(expected)), word[71:51], engine, $sformatf("packet %h", reference));
+        check_round_robin(lane, engine, int'(ctx_program(expected)));
+
+        latency = cycle - 1 - pk_accept[slot];
+        if (latency > max_dispatch_latency)
+            max_dispatch_latency = latency;
+
+        // Parked or not, where the ports can tell
+        tally[shard_tally(shard, T_DISP)]++;
+        if (miss)
+            tally[shard_tally(shard, T_MISS)]++;
+        if (!fl_ever[flow])
+            tally[shard_tally(shard, T_PARK_NO)]++;
+        else if (pk_past[slot] >= 0 && pk_past[slot] <= fl_wb_cycle[flow] + 2)
+            tally[shard_tally(shard, T_PARK_SURE)]++;
+        else if (pk_accept[slot] > fl_wb_cycle[flow] + MERGE_WINDOW - 6)
+            tally[shard_tally(shard, T_PARK_NO)]++;
+
+        fl_sent_ctx[flow] = expected;
+        fl_pool[flow] = 1'b1;
+        fl_pool_slot[flow] = slot;
+        fl_ever[flow] = 1'b1;
+        pk_sent[slot] = 1'b1;
+        if (fl_head[pk_lane[slot]][flow] == slot) begin
+            fl_head[pk_lane[slot]][flow] = pk_next[slot];
+            if (pk_next[slot] < 0)
+                fl_tail[pk_lane[slot]][flow] = -1;
+        end
+        mark_past(int'(pk_lane[slot]), shard, pk_seq[slot], cycle - 5);
+        dispatched_packets++;
+        schedule_followup(slot);
+    endfunction
+
+    function automatic void check_tailcall(input int lane, input logic [199:0] word, input int engine);
+        tailcall_expect_t expect_word;
+        int               slot;
+        int               latency;
+        if (tc_expect[lane].size() == 0) begin
+            fail($sformatf("dispatch lane %0d: tail-call word with no tail-call accepted on tc%0d", lane, lane));
+            return;
+        end
+        expect_word = tc_expect[lane].pop_front();
+        if (word[17:6] !== expect_word.word[139:128] || word[41:18] !== expect_word.word[163:140]
+            || word[50:42] !== expect_word.word[172:164] || word[199:72] !== expect_word.word[127:0])
+            fail($sformatf("tail-call on lane %0d: flow %h reference %h program_index %0d context %h, expected %h %h %0d %h",
+                           lane, word[17:6], word[41:18], word[50:42], word[199:72],
+                           expect_word.word[139:128], expect_word.word[163:140],
+                           expect_word.word[172:164], expect_word.word[127:0]));
+        check_entry(int'(expect_word.word[172:164]), word[71:51], engine,
+                    $sformatf("tail-call %h", expect_word.word[163:140]));
+        check_round_robin(lane, engine, int'(expect_word.word[172:164]));
+        latency = cycle - 1 - int'(expect_word.accept);
+        if (latency > max_tailcall_latency)
+            max_tailcall_latency = latency;
+        dispatched_calls++;
+        if (expect_word.follow) begin
+            slot = int'(expect_word.word[163:140]) % SLOTS;
+            if (pk_alive[slot] && pk_sent[slot] && pk_ref[slot] == expect_word.word[163:140])
+                schedule_followup(slot);
+        end
+    endfunction
+
+    function automatic void check_response(input logic [199:0] word, input int engine);
+        command_t    command;
+        logic [20:0] status;
+        logic [11:0] flow_field;
+        logic [8:0]  program_field;
+        int          number;
+        int          low;
+        int          high;
+        int          flow;
+        logic [63:0] entry;
+
+        if (commands.size() == 0) begin
+            fail("configuration response with no command accepted");
+            return;
+        end
+        command = commands.pop_front();
+        dispatched_responses++;
+        status = STATUS_UNKNOWN;
+        flow_field = 12'd0;
+        program_field = 9'd0;
+        case (command.opcode)
+            OP_TABLE_WRITE: begin
+                program_field = command.argument[8:0];
+                if (entry_mask(command.entry) == 16'd0) begin
+                    status = STATUS_REFUSED;
+                    if (word[135:72] !== 64'd0)
+                        fail($sformatf("refused table write %0d: data %h, expected zero",
+                                       command.argument[8:0], word[135:72]));
+                end else begin
+                    status = STATUS_DONE;
+                    if (word[135:72] !== command.entry)
+                        fail($sformatf("table write %0d: data %h, expected %h", command.argument[8:0],
+                                       word[135:72], command.entry));
+                    table_entry[command.argument[8:0]] = command.entry;
+                    table_pending[command.argument[8:0]] = 1'b0;
+                end
+            end
+            OP_TABLE_READ: begin
+                program_field = command.argument[8:0];
+                status = STATUS_DONE;
+                entry = table_entry[command.argument[8:0]];
+                if (word[135:72] !== entry)
+                    fail($sformatf("table read %0d: data %h, expected %h", command.argument[8:0],
+                                   word[135:72], entry));
+            end
+            OP_COUNTER_READ: begin
+                number = int'(command.argument[7:0]);
+                if (counter_exists(number)) begin
+                    status = STATUS_DONE;
+                    low = int'(command.low);
+                    high = counter_high(number);
+                    if ($isunknown(word[72 +: 32]) || int'(word[72 +: 32]) < low || int'(word[72 +: 32]) > high)
+                        fail($sformatf("counter %0d read %0d, expected %0d to %0d", number,
+                                       word[72 +: 32], low, high));
+                    counter_seen[number] = int'(word[72 +: 32]);
+                    counter_read[number] = 1'b1;
+                end
+            end
+            OP_CONTEXT_READ: begin
+                flow = int'(command.argument);
+                flow_field = command.argument;
+                status = STATUS_DONE;
+                if (fl_reads[flow] > 0)
+                    fl_reads[flow]--;
+                if (fl_known[flow] && word[199:72] !== fl_ctx[flow])
+                    fail($sformatf("context read of flow %h: %h, expected %h", flow, word[199:72], fl_ctx[flow]));
+                if (!fl_known[flow] && word[72] !== 1'b0)
+                    fail($sformatf("context read of flow %h: %h, expected an invalid context", flow,
+                                   word[199:72]));
+            end
+            default: status = STATUS_UNKNOWN;
+        endcase
+        if (word[5:2] !== command.engine || word[17:6] !== flow_field || word[41:18] !== command.reference
+            || word[50:42] !== program_field || word[71:51] !== status)
+            fail($sformatf("response to command %0d (reference %h): engine %0d flow %h reference %h program_index %0d status %0d, expected %0d %h %h %0d %0d",
+                           command.opcode, command.reference, word[5:2], word[17:6], word[41:18], word[50:42],
+                           word[71:51], command.engine, flow_field, command.reference, program_field, status));
+        rr_known[0] = 1'b0;
+    endfunction
+
+    function automatic void observe_dispatch(input int lane, input logic [199:0] word);
+        int engine;
+        engine = int'(word[5:2]);
+        tally[4 + lane]++;
+        if ($isunknown(word[5:0])) begin
+            fail($sformatf("dispatch lane %0d: unknown kind or engine (%h)", lane, word[5:0]));
+            return;
+        end
+        engine_check[engine]++;
+        if (engine_check[engine] > ENGINE_CREDITS)
+            fail($sformatf("dispatch lane %0d: engine %0d has no credit left (%0d words outstanding)",
+                           lane, engine, engine_check[engine]));
+        engine_sent[engine]++;
+        credit_due[engine].push_back(32'(cycle + random_range(credit_delay_low, credit_delay_high)));
+        case (word[1:0])
+            WORD_PACKET:   check_packet(lane, word, engine);
+            WORD_TAILCALL: check_tailcall(lane, word, engine);
+            WORD_RESPONSE: begin
+                if (lane != 0)
+                    fail("configuration response on dispatch lane 1");
+                check_response(word, engine);
+            end
+            default: fail($sformatf("dispatch lane %0d: reserved kind 3", lane));
+        endcase
+    endfunction
+
+    // -----------------------------------------------------------------
+    // Drivers
+
+    function automatic logic wb_eligible(input writeback_job_t job, input int lane, output logic guarded);
+        int flow;
+        flow = int'(job.word[139:128]);
+        guarded = 1'b0;
+        if (int'(job.due) > cycle)
+            return 1'b0;
+        if (job.lane != 2'd2 && int'(job.lane) != lane)
+            return 1'b0;
+        if (fl_hold[flow] || fl_reads[flow] > 0)
+            return 1'b0;
+        if (!job.forced && !guard_clear(flow)) begin
+            guarded = 1'b1;
+            for (int side = 0; side < 2; side++)
+                if (fl_head[side][flow] >= 0)
+                    flush_need[side][flow % 4] = 1'b1;
+            return 1'b0;
+        end
+        return 1'b1;
+    endfunction
+
+    function automatic void drive_engine();
+        logic [15:0] pulses;
+        logic [15:0] legit;
+        logic        guarded;
+        int          guarded_flow;
+
+        for (int lane = 0; lane < 2; lane++)
+            for (int shard = 0; shard < 4; shard++)
+                flush_need[lane][shard] = 1'b0;
+
+        // Credits, on the pool's own schedule
+        pulses = '0;
+        for (int engine = 0; engine < 16; engine++) begin
+            if (engine_hold[engine] && cycle >= engine_release[engine] && engine_release[engine] >= 0)
+                engine_hold[engine] = 1'b0;
+            if (!engine_hold[engine] && credit_due[engine].size() > 0 && int'(credit_due[engine][0]) <= cycle) begin
+                pulses[engine] = 1'b1;
+                void'(credit_due[engine].pop_front());
+                engine_sent[engine]--;
+            end
+        end
+        legit = pulses;
+        if (spurious_permille > 0 && chance(spurious_permille)) begin
+            int engine;
+            engine = random_below(16);
+            if (engine_sent[engine] == 0)
+                pulses[engine] = 1'b1;
+        end
+        if (hold_permille > 0 && chance(hold_permille)) begin
+            int engine;
+            engine = random_below(16);
+            if (!engine_hold[engine]) begin
+                engine_hold[engine] = 1'b1;
+                engine_release[engine] = cycle + random_range(10, 120);
+            end
+        end
+        pulse_last = legit;
+        crd_next = pulses;
+
+        // Tail-calls, in order of readiness on each lane
+        for (int lane = 0; lane < 2; lane++) begin
+            if (!tc_current_on[lane]) begin
+                for (int index = 0; index < tc_jobs[lane].size(); index++) begin
+                    if (int'(tc_jobs[lane][index].due) <= cycle) begin
+                        tc_current[lane] = tc_jobs[lane][index].word;
+                        tc_current_on[lane] = 1'b1;
+                        tc_jobs[lane].delete(index);
+                        break;
+                    end
+                end
+            end
+            tc_next_valid[lane] = tc_current_on[lane] && !(tc_gap > 0 && chance(tc_gap));
+            tc_next_data[lane] = tc_current_on[lane] ? tc_current[lane] : 176'(random128());
+        end
+
+        // Write-backs, chosen again every cycle
+        for (int lane = 0; lane < 2; lane++) begin
+            if (wb_current_on[lane]) begin
+                wb_jobs.push_front(wb_current[lane]);
+                wb_current_on[lane] = 1'b0;
+            end
+        end
+        guarded_flow = -1;
+        for (int lane = 0; lane < 2; lane++) begin
+            // Jobs bound to this lane go first, so that directed timing holds
+            if (!(wb_gap > 0 && chance(wb_gap))) begin
+                for (int pass = 0; pass < 2 && !wb_current_on[lane]; pass++) begin
+                    for (int index = 0; index < wb_jobs.size(); index++) begin
+                        if ((pass == 0) != (int'(wb_jobs[index].lane) == lane))
+                            continue;
+                        if (wb_eligible(wb_jobs[index], lane, guarded)) begin
+                            wb_current[lane] = wb_jobs[index];
+                            wb_current_on[lane] = 1'b1;
+                            wb_jobs.delete(index);
+                            break;
+                        end
+                        if (guarded && guarded_flow < 0)
+                            guarded_flow = int'(wb_jobs[index].word[139:128]);
+                    end
+                end
+            end
+            wb_next_valid[lane] = wb_current_on[lane];
+            wb_next_data[lane] = wb_current_on[lane] ? wb_current[lane].word : 144'(random128());
+        end
+
+        // With the block idle, the held lookup can only move after this merge
+        if (guarded_flow >= 0 && idle_cycles >= 48) begin
+            for (int index = 0; index < wb_jobs.size(); index++) begin
+                if (int'(wb_jobs[index].word[139:128]) == guarded_flow) begin
+                    wb_jobs[index].forced = 1'b1;
+                    break;
+                end
+            end
+            guard_releases++;
+            idle_cycles = 0;
+        end
+    endfunction
+
+    function automatic logic make_packet(input int lane, output logic [391:0] word, output int flow);
+        logic [319:0] key;
+        logic [31:0]  crc;
+        int           index;
+        for (int tries = 0; tries < 64; tries++) begin
+            if (pool_listed)
+                index = pool_list[random_below(pool_list.size())];
+            else
+                index = pool_base + random_below(pool_size);
+            key = key_of(32'(index));
+            crc = crc32_key(key);
+            if (crc[11] != lane[0])
+                continue;
+            flow = int'(crc[11:0]);
+            if (fl_directed[flow] || !flow_may_offer(flow))
+                continue;
+            word = make_descriptor(KIND_PACKET, key, 24'(next_reference()), 14'(random32()),
+                                   24'(cycle - release_cycle), 8'(random32()));
+            return 1'b1;
+        end
+        flow = -1;
+        return 1'b0;
+    endfunction
+
+    function automatic logic [391:0] make_random_command();
+        int          opcode;
+        int          argument;
+        logic [63:0] entry;
+        int          flow;
+        opcode = random_range(1, 4);
+        argument = random_below(4096);
+        entry = {random32(), random32()};
+        case (opcode)
+            OP_TABLE_WRITE: begin
+                argument = random_range(tc_program_low, tc_program_high);
+                if (table_pending[argument])
+                    opcode = OP_TABLE_READ;
+                if (chance(100))
+                    entry[36:21] = 16'd0;
+                else if (entry[36:21] == 16'd0)
+                    entry[21] = 1'b1;
+            end
+            OP_TABLE_READ: argument = random_below(512);
+            OP_COUNTER_READ: argument = random_below(60);
+            default: begin
+                flow = -1;
+                for (int tries = 0; tries < 8; tries++) begin
+                    argument = random_below(4096);
+                    if (!fl_directed[argument] && cycle - fl_wb_cycle[argument] > 64) begin
+                        flow = argument;
+                        break;
+                    end
+                end
+                if (flow < 0)
+                    opcode = OP_COUNTER_READ;
+                else
+                    fl_reads[flow]++;
+            end
+        endcase
+        return make_descriptor(KIND_CONFIG, make_command(4'(opcode), 4'(random32()), 12'(argument), entry),
+                               24'(next_reference()), '0, '0, '0);
+    endfunction
+
+    function automatic void drive_ingress();
+        ingress_item_t item;
+        logic [391:0]  word;
+        int            flow;
+        for (int lane = 0; lane < 2; lane++) begin
+            if (!ing_current_on[lane] && ing_queue[lane].size() > 0 && int'(ing_queue[lane][0].due) <= cycle) begin
+                item = ing_queue[lane][0];
+                flow = (item.word[1:0] == KIND_PACKET) ? int'(flow_of(item.word[321:2])) : -1;
+                if (flow < 0 || flow_may_offer(flow)) begin
+                    void'(ing_queue[lane].pop_front());
+                    ing_current[lane] = item.word;
+                    ing_current_flow[lane] = flow;
+                    ing_current_on[lane] = 1'b1;
+                end
+            end
+            // A fresh flow behind held lookups: once it is dispatched, every
+            // lookup of that lane and shard before it has passed the update stage
+            if (!ing_current_on[lane] && ing_queue[lane].size() == 0 && !gen_on[lane]) begin
+                for (int shard = 0; shard < 4; shard++) begin
+                    if (flush_need[lane][shard] && cycle - flush_last[lane][shard] > 40) begin
+                        word = make_descriptor(KIND_PACKET, find_key(shard, -1, lane), 24'(next_reference()),
+                                               14'(random32()), 24'(cycle - release_cycle), 8'(random32()));
+                        ing_current[lane] = word;
+                        ing_current_flow[lane] = int'(flow_of(word[321:2]));
+                        ing_current_on[lane] = 1'b1;
+                        flush_last[lane][shard] = cycle;
+                        flushes++;
+                        break;
+                    end
+                end
+            end
+            if (!ing_current_on[lane] && gen_on[lane] && chance(gen_rate)) begin
+                if (lane == 0 && config_permille > 0 && chance(config_permille)) begin
+                    ing_current[lane] = make_random_command();
+                    ing_current_flow[lane] = -1;
+                    ing_current_on[lane] = 1'b1;
+                end else if (drop_permille > 0 && chance(drop_permille)) begin
+                    word = make_descriptor(lane == 1 && chance(300) ? KIND_CONFIG : 2'(random_range(2, 3)),
+                                           {random128(), random128(), random128()}, 24'(next_reference()),
+                                           14'(random32()), 24'(random32()), 8'(random32()));
+                    ing_current[lane] = word;
+                    ing_current_flow[lane] = -1;
+                    ing_current_on[lane] = 1'b1;
+                end else if (make_packet(lane, word, flow)) begin
+                    ing_current[lane] = word;
+                    ing_current_flow[lane] = flow;
+                    ing_current_on[lane] = 1'b1;
+                end else begin
+                    offer_misses++;
+                end
+            end
+            ing_next_valid[lane] = ing_current_on[lane] && !(ing_gap > 0 && chance(ing_gap));
+            ing_next_data[lane] = ing_current_on[lane] ? ing_current[lane]
+                                                       : {random128(), random128(), random128(), 8'(random32())};
+        end
+    endfunction
+
+    // -----------------------------------------------------------------
+    // Main cycle: sample the ports before the edge, check, then choose what
+    // to drive at the falling edge. Inputs change on the falling edge so
+    // that flops behind clock gates never race them.
+
+    always @(posedge clk) begin
+        logic        activity;
+        int          rel;
+
+        cycle = cycle + 1;
+        rel = cycle - release_cycle;
+        for (int engine = 0; engine < 16; engine++)
+            if (pulse_before[engine])
+                engine_check[engine]--;
+        pulse_before = pulse_last;
+        pulse_last = '0;
+        for (int index = 0; index < TALLIES; index++)
+            tally_start[index] = tally[index];
+        for (int shard = 0; shard < 4; shard++) begin
+            merge_ring[cycle % 64][shard] = tally[shard_tally(shard, T_MERGE)];
+            drop_ring[cycle % 64][shard] = tally[shard_tally(shard, T_DROP)];
+        end
+        activity = 1'b0;
+
+        // Reset and scrub: nothing may be accepted or dispatched
+        if (cycle >= judge_from) begin
+            for (int lane = 0; lane < 2; lane++) begin
+                if ($isunknown({ing_ready[lane], tc_ready[lane], wb_ready[lane], dsp_valid[lane]}))
+                    fail($sformatf("lane %0d: ready or dispatch valid unknown after reset", lane));
+                if (dispatch_quiet && dsp_valid[lane] === 1'b1)
+                    fail($sformatf("dsp%0d_valid high during reset or scrub", lane));
+            end
+            if (in_reset) begin
+                for (int lane = 0; lane < 2; lane++)
+                    if (ing_ready[lane] === 1'b1 || tc_ready[lane] === 1'b1 || wb_ready[lane] === 1'b1)
+                        fail($sformatf("a ready of lane %0d is high while rst_n is low", lane));
+            end else begin
+                for (int lane = 0; lane < 2; lane++) begin
+                    if (ing_ready[lane] === 1'b1) ready_seen[lane] = 1'b1;
+                    if (tc_ready[lane] === 1'b1) ready_seen[2 + lane] = 1'b1;
+                    if (wb_ready[lane] === 1'b1) ready_seen[4 + lane] = 1'b1;
+                end
+                if (rel == 281)
+                    for (int link = 0; link < 6; link++)
+                        if (!ready_seen[link])
+                            fail($sformatf("ready %0d still low 280 cycles after reset release", link));
+            end
+        end
+
+        if (!in_reset && cycle >= judge_from) begin
+            // Dispatches first: they were chosen before this edge's handshakes
+            for (int lane = 0; lane < 2; lane++) begin
+                if (dsp_valid[lane] === 1'b1 && !dispatch_quiet) begin
+                    observe_dispatch(lane, dsp_data[lane]);
+                    activity = 1'b1;
+                end
+            end
+
+            // Handshakes
+            for (int lane = 0; lane < 2; lane++) begin
+                if (ing_valid[lane] && ing_ready[lane] === 1'b1) begin
+                    accept_descriptor(lane, ing_data[lane]);
+                    dispatch_quiet = 1'b0;
+                    activity = 1'b1;
+                end
+                if (tc_valid[lane] && tc_ready[lane] === 1'b1) begin
+                    accept_tailcall(lane, tc_data[lane], 1'b1);
+                    dispatch_quiet = 1'b0;
+                    activity = 1'b1;
+                end
+                if (wb_valid[lane] && wb_ready[lane] === 1'b1) begin
+                    accept_writeback(lane, wb_data[lane]);
+                    dispatch_quiet = 1'b0;
+                    activity = 1'b1;
+                end
+            end
+
+            // Stalls
+            if (rel >= window_low && rel < window_high)
+                if ((ing_valid[0] && ing_ready[0] !== 1'b1) || (ing_valid[1] && ing_ready[1] !== 1'b1))
+                    window_stalls++;
+            for (int lane = 0; lane < 2; lane++) begin
+                if (ing_valid[lane] && ing_ready[lane] !== 1'b1) stall_ingress++;
+                if (tc_valid[lane] && tc_ready[lane] !== 1'b1) stall_tailcall++;
+                if (wb_valid[lane] && wb_ready[lane] !== 1'b1) stall_writeback++;
+            end
+        end
+
+        if (activity) begin
+            idle_cycles = 0;
+            last_progress = cycle;
+        end else begin
+            idle_cycles++;
+        end
+
+        // Next inputs
+        if (in_reset || hold_drivers) begin
+            for (int lane = 0; lane < 2; lane++) begin
+                ing_next_valid[lane] = 1'b0;
+                tc_next_valid[lane] = 1'b0;
+                wb_next_valid[lane] = 1'b0;
+            end
+            crd_next = (in_reset && spurious_permille > 0) ? 16'(random32()) : '0;
+        end else begin
+            drive_engine();
+            drive_ingress();
+        end
+
+        if (!finished && cycle - last_progress > 3000 && !quiet())
+            fail("no progress for 3000 cycles with work outstanding");
+    end
+
+    always @(negedge clk) begin
+        for (int lane = 0; lane < 2; lane++) begin
+            ing_valid[lane] <= ing_next_valid[lane];
+            ing_data[lane] <= ing_next_data[lane];
+            tc_valid[lane] <= tc_next_valid[lane];
+            tc_data[lane] <= tc_next_data[lane];
+            wb_valid[lane] <= wb_next_valid[lane];
+            wb_data[lane] <= wb_next_data[lane];
+        end
+        dsp_crd <= crd_next;
+    end
+
+    // -----------------------------------------------------------------
+    // Test steps
+
+    function automatic logic quiet();
+        for (int lane = 0; lane < 2; lane++) begin
+            if (ing_current_on[lane] || ing_queue[lane].size() > 0)
+                return 1'b0;
+            if (tc_current_on[lane] || tc_jobs[lane].size() > 0 || tc_expect[lane].size() > 0)
+                return 1'b0;
+            if (wb_current_on[lane])
+                return 1'b0;
+        end
+        if (packets_alive > 0 || wb_jobs.size() > 0 || commands.size() > 0)
+            return 1'b0;
+        for (int engine = 0; engine < 16; engine++)
+            if (engine_sent[engine] != 0 || engine_check[engine] != 0)
+                return 1'b0;
+        return 1'b1;
+    endfunction
+
+    task automatic step(input int count);
+        repeat (count) @(negedge clk);
+    endtask
+
+    task automatic apply_reset(input int length);
+        @(negedge clk);
+        #(period_ns * 0.1);
+        hold_drivers = 1'b1;
+        for (int lane = 0; lane < 2; lane++) begin
+            ing_valid[lane] = 1'b0;
+            tc_valid[lane] = 1'b0;
+            wb_valid[lane] = 1'b0;
+        end
+        dsp_crd = '0;
+        #(period_ns * 0.2);
+        rst_n = 1'b0;
+        in_reset = 1'b1;
+        dispatch_quiet = 1'b1;
+        judge_from = cycle + 7;
+        clear_model();
+        repeat (length) @(posedge clk);
+        #(period_ns * 0.3);
+        rst_n = 1'b1;
+        in_reset = 1'b0;
+        release_cycle = cycle + 1;
+        for (int link = 0; link < 6; link++)
+            ready_seen[link] = 1'b0;
+        hold_drivers = 1'b0;
+    endtask
+
+    task automatic wait_ready();
+        int start;
+        start = cycle;
+        while (!(ready_seen[0] && ready_seen[1] && ready_seen[2] && ready_seen[3] && ready_seen[4] && ready_seen[5])) begin
+            step(1);
+            if (cycle - start > 400) begin
+                fail("readies did not rise after reset");
+                return;
+            end
+        end
+    endtask
+
+    task automatic drain(input int limit);
+        int start;
+        gen_on[0] = 1'b0;
+        gen_on[1] = 1'b0;
+        start = cycle;
+        while (!quiet() && !finished) begin
+            step(1);
+            if (cycle - start > limit) begin
+                report_outstanding();
+                fail($sformatf("traffic did not drain within %0d cycles", limit));
+                return;
+            end
+        end
+        step(4);
+    endtask
+
+    function automatic string writeback_state(input int flow);
+        logic guarded;
+        for (int index = 0; index < wb_jobs.size(); index++)
+            if (int'(wb_jobs[index].word[139:128]) == flow)
+                return $sformatf("queued, due %0d%s%s", wb_jobs[index].due, fl_hold[flow] ? ", held" : "",
+                                 guard_clear(flow) ? "" : ", guarded");
+        if (cycle - fl_wb_cycle[flow] < 100000)
+            return $sformatf("last accepted at %0d", fl_wb_cycle[flow]);
+        return "none";
+    endfunction
+
+    function automatic void report_outstanding();
+        int shown;
+        shown = 0;
+        $display("INFO outstanding: %0d packets, %0d write-backs queued, %0d commands, tail-calls %0d/%0d queued %0d/%0d expected",
+                 packets_alive, wb_jobs.size(), commands.size(), tc_jobs[0].size(), tc_jobs[1].size(),
+                 tc_expect[0].size(), tc_expect[1].size());
+        for (int slot = 0; slot < SLOTS && shown < 8; slot++) begin
+            if (pk_alive[slot] && !pk_sent[slot]) begin
+                $display("INFO   packet %h flow %h lane %0d accepted at %0d not dispatched; flow %s, its write-back %s",
+                         pk_ref[slot], pk_flow[slot], pk_lane[slot], pk_accept[slot],
+                         fl_pool[pk_flow[slot]] ? "in the pool" : "not in the pool",
+                         writeback_state(int'(pk_flow[slot])));
+                shown++;
+            end
+        end
+        for (int engine = 0; engine < 16; engine++)
+            if (engine_sent[engine] != 0)
+                $display("INFO   engine %0d: %0d credits not returned", engine, engine_sent[engine]);
+    endfunction
+
+    function automatic void queue_packet_word(input int lane, input logic [319:0] key, input int due,
+                                              output int reference);
+        reference = next_reference();
+        ing_queue[lane].push_back('{word: make_descriptor(KIND_PACKET, key, 24'(reference), 14'(random32()),
+                                                          24'(cycle - release_cycle), 8'(random32())),
+                                     due: 32'(due)});
+    endfunction
+
+    function automatic void queue_command(input logic [3:0] opcode, input int engine, input int argument,
+                                          input logic [63:0] entry);
+        if (opcode == OP_CONTEXT_READ)
+            fl_reads[argument]++;
+        ing_queue[0].push_back('{word: make_descriptor(KIND_CONFIG, make_command(opcode, 4'(engine), 12'(argument), entry),
+                                                       24'(next_reference()), '0, '0, '0),
+                                 due: 32'(cycle)});
+    endfunction
+
+    task automatic wait_commands();
+        int start;
+        start = cycle;
+        while ((ing_queue[0].size() > 0 || ing_current_on[0] || commands.size() > 0) && !finished) begin
+            step(1);
+            if (cycle - start > 2000) begin
+                fail("configuration commands not answered");
+                return;
+            end
+        end
+    endtask
+
+    task automatic write_entry(input int index, input logic [20:0] code, input logic [15:0] mask);
+        queue_command(OP_TABLE_WRITE, random_below(16), index, {27'(random32()), mask, code});
+    endtask
+
+    // Reads every counter in a quiet period, where each must be exact
+    task automatic read_counters();
+        for (int number = 0; number < 48; number++)
+            if (counter_exists(number))
+                queue_command(OP_COUNTER_READ, random_below(16), number, '0);
+        wait_commands();
+        for (int shard = 0; shard < 4; shard++) begin
+            $display("INFO shard %0d: %0d lookups, %0d misses, %0d parked, %0d released, %0d merged, %0d dropped", shard,
+                     counter_seen[16 + 8 * shard], counter_seen[16 + 8 * shard + 1], counter_seen[16 + 8 * shard + 2],
+                     counter_seen[16 + 8 * shard + 3], counter_seen[16 + 8 * shard + 4], counter_seen[16 + 8 * shard + 5]);
+            if (counter_seen[16 + 8 * shard + 2] != counter_seen[16 + 8 * shard + 3])
+                fail($sformatf("shard %0d: %0d packets parked but %0d released", shard,
+                               counter_seen[16 + 8 * shard + 2], counter_seen[16 + 8 * shard + 3]));
+            if (counter_seen[16 + 8 * shard + 4] + counter_seen[16 + 8 * shard + 5] == 0
+                && counter_seen[16 + 8 * shard] > 0)
+                fail($sformatf("shard %0d: lookups but no write-back counted", shard));
+        end
+    endtask
+
+    // A key of the directed pool with the given shard, bank and lane
+    // (-1 for any) whose flow id is unused
+    function automatic logic [319:0] find_key(input int shard, input int bank, input int lane);
+        logic [319:0] key;
+        logic [31:0]  crc;
+        int           flow;
+        for (int tries = 0; tries < 100000; tries++) begin
+            directed_key++;
+            key = key_of(32'(directed_key));
+            crc = crc32_key(key);
+            flow = int'(crc[11:0]);
+            if (shard >= 0 && int'(crc[1:0]) != shard) continue;
+            if (bank >= 0 && int'(crc[3:2]) != bank) continue;
+            if (lane >= 0 && int'(crc[11]) != lane) continue;
+            if (fl_directed[flow] || fl_pool[flow] || fl_head[0][flow] >= 0 || fl_head[1][flow] >= 0) continue;
+            if (cycle - fl_wb_cycle[flow] < 100) continue;
+            return key;
+        end
+        fail("bench: no free directed key");
+        return key;
+    endfunction
+
+    function automatic void reserve_flow(input logic [319:0] key, input logic guarded, input int offset);
+        int flow;
+        flow = int'(flow_of(key));
+        fl_directed[flow] = 1'b1;
+        fl_unguarded[flow] = !guarded;
+        fl_no_calls[flow] = 1'b1;
+        fl_offset[flow] = offset;
+    endfunction
+
+    function automatic void set_pool(input int base, input int size);
+        pool_listed = 1'b0;
+        pool_base = base;
+        pool_size = size;
+    endfunction
+
+    // Builds a pool of keys whose flows fall in one shard and bank
+    function automatic void set_pool_bank(input int shard, input int bank, input int count);
+        logic [31:0] crc;
+        pool_list.delete();
+        for (int index = 32'h00200000; pool_list.size() < count; index++) begin
+            crc = crc32_key(key_of(32'(index)));
+            if (int'(crc[1:0]) == shard && int'(crc[3:2]) == bank)
+                pool_list.push_back(index);
+        end
+        pool_listed = 1'b1;
+    endfunction
+
+    function automatic void default_traffic();
+        gen_rate = 1000;
+        set_pool(0, 65536);
+        tc_permille = 0;
+        tc_max = 0;
+        tc_program_low = 0;
+        tc_program_high = 511;
+        wb_program_low = 0;
+        wb_program_high = 511;
+        wb_delay_low = 20;
+        wb_delay_high = 20;
+        tc_delay_low = 8;
+        tc_delay_high = 8;
+        credit_delay_low = 8;
+        credit_delay_high = 8;
+        evict_permille = 60;
+        ing_gap = 0;
+        tc_gap = 0;
+        wb_gap = 0;
+        spurious_permille = 0;
+        hold_permille = 0;
+        config_permille = 0;
+        drop_permille = 0;
+        rr_strict = 1'b0;
+    endfunction
+
+    task automatic traffic(input int cycles);
+        gen_on[0] = 1'b1;
+        gen_on[1] = 1'b1;
+        step(cycles);
+        gen_on[0] = 1'b0;
+        gen_on[1] = 1'b0;
+    endtask
+
+    task automatic start(input int reset_length);
+        apply_reset(reset_length);
+        wait_ready();
+    endtask
+
+    task automatic finish(input logic counters);
+        drain(4000);
+        if (counters && !finished)
+            read_counters();
+        $display("INFO packets %0d, tail-calls %0d, responses %0d; stall cycles ingress %0d tail-call %0d write-back %0d; flushes %0d, guard releases %0d; write-backs late by %0d cycles in all, %0d at most",
+                 dispatched_packets, dispatched_calls, dispatched_responses, stall_ingress, stall_tailcall,
+                 stall_writeback, flushes, guard_releases, wb_late_total, wb_late_max);
+    endtask
+
+    // -----------------------------------------------------------------
+    // Directed trial: write-back of flow F against a later packet of F
+    //
+    // Q is dispatched and its write-back held. With count 1 another packet
+    // parks behind Q. The write-back is then offered at a fixed cycle and
+    // the new packet P at `offset` cycles from it.
+
+    task automatic race_trial(input int offset, input int count, input int lane_q, input int lane_p,
+                              input int lane_wb, input int shard);
+        logic [319:0] key;
+        int           flow;
+        int           base;
+        int           reference;
+        int           slot;
+        key = find_key(shard, -1, -1);
+        flow = int'(flow_of(key));
+        reserve_flow(key, 1'b0, offset);
+        fl_hold[flow] = 1'b1;
+        base = cycle + 2;
+        queue_packet_word(lane_q, key, base, reference);
+        slot = reference % SLOTS;
+        if (count > 0)
+            queue_packet_word(lane_q, key, base + 14, reference);
+        if (offset != 999)
+            queue_packet_word(lane_p, key, base + 30 + offset, reference);
+        while (!pk_sent[slot] || !pk_alive[slot]) begin
+            step(1);
+            if (cycle > base + 27 || finished) begin
+                fail($sformatf("directed packet of flow %h not dispatched in time", flow));
+                return;
+            end
+        end
+        while (cycle < base + 28)
+            step(1);
+
+        // The write-back goes at base + 30 exactly
+        for (int index = 0; index < wb_jobs.size(); index++) begin
+            if (int'(wb_jobs[index].word[139:128]) == flow) begin
+                wb_jobs[index].due = 32'(base + 30);
+                wb_jobs[index].lane = 2'(lane_wb);
+            end
+        end
+        fl_hold[flow] = 1'b0;
+        step(12);
+    endtask
+
+    // Two flows of one shard, in different banks, both mid-chain, park in
+    // the same cycle from the two lanes
+    task automatic double_park(input int shard, input int parked);
+        logic [319:0] key [0:1];
+        int           flow [0:1];
+        int           reference;
+        int           base;
+        for (int index = 0; index < 2; index++) begin
+            key[index] = find_key(shard, index * 2 + (parked % 2), -1);
+            flow[index] = int'(flow_of(key[index]));
+            reserve_flow(key[index], 1'b0, 999);
+            fl_hold[flow[index]] = 1'b1;
+        end
+        base = cycle + 2;
+        queue_packet_word(0, key[0], base, reference);
+        queue_packet_word(1, key[1], base, reference);
+        for (int extra = 0; extra < parked; extra++) begin
+            queue_packet_word(0, key[0], base + 14 + extra, reference);
+            queue_packet_word(1, key[1], base + 14 + extra, reference);
+        end
+        queue_packet_word(0, key[0], base + 24, reference);
+        queue_packet_word(1, key[1], base + 24, reference);
+        step(40);
+        fl_hold[flow[0]] = 1'b0;
+        if (parked % 2 == 0)
+            fl_hold[flow[1]] = 1'b0;
+        else begin
+            step(3);
+            fl_hold[flow[1]] = 1'b0;
+        end
+    endtask
+
+    // -----------------------------------------------------------------
+    // Tests
+
+    task automatic test_workload();
+        start(10);
+        default_traffic();
+        window_low = 2000;
+        window_high = 12000;
+        gen_on[0] = 1'b1;
+        gen_on[1] = 1'b1;
+        while (cycle - release_cycle < window_low)
+            step(1);
+        $display("FIGURE window_start_ns %0d", int'($realtime));
+        while (cycle - release_cycle < window_high)
+            step(1);
+        $display("FIGURE window_end_ns %0d", int'($realtime));
+        gen_on[0] = 1'b0;
+        gen_on[1] = 1'b0;
+        finish(1'b1);
+        $display("FIGURE lookups_per_cycle %0.3f", real'(window_accepted) / real'(window_high - window_low));
+        $display("FIGURE ingress_stall_cycles %0d", window_stalls);
+        if (offer_misses > 0)
+            fail($sformatf("bench: %0d cycles without a descriptor to offer", offer_misses));
+    endtask
+
+    task automatic test_latency();
+        logic [319:0] key;
+        logic [319:0] keys [0:11];
+        int           reference;
+        int           lane;
+        start(10);
+        default_traffic();
+        tc_permille = 500;
+        tc_max = 2;
+        tc_delay_low = 14;
+        tc_delay_high = 14;
+        wb_delay_low = 14;
+        wb_delay_high = 14;
+        wb_program_low = 0;
+        wb_program_high = 3;
+        tc_program_low = 0;
+        tc_program_high = 4;
+
+        // Entries with narrow masks, so that round-robin skips engines
+        write_entry(1, 21'h1a5a5, 16'b0001_0000_1000_1000);
+        write_entry(2, 21'h0f00f, 16'b1000_0000_0000_0001);
+        write_entry(3, 21'h12345, 16'b0000_0010_0000_0000);
+        write_entry(4, 21'h1fffe, 16'b0101_0101_0101_0100);
+        wait_commands();
+        rr_strict = 1'b1;
+
+        for (int index = 0; index < 12; index++)
+            keys[index] = find_key(index % 4, -1, -1);
+        for (int index = 0; index < 48 && !finished; index++) begin
+            if (index < 16)
+                key = crc_vectors[index][319:0];
+            else
+                key = keys[index % 12];
+            lane = random_below(2);
+            queue_packet_word(lane, key, cycle, reference);
+            step(1);
+            while (!quiet() && !finished)
+                step(1);
+            step(3);
+        end
+        finish(1'b0);
+        $display("FIGURE dispatch_latency %0d", max_dispatch_latency);
+        $display("FIGURE tailcall_latency %0d", max_tailcall_latency);
+        if (dispatched_calls == 0)
+            fail("latency run dispatched no tail-call");
+    endtask
+
+    task automatic test_chains();
+        logic [319:0] key;
+        int           reference;
+        int           lane;
+        start(10);
+        default_traffic();
+        tc_permille = 300;
+        tc_max = 2;
+        tc_delay_low = 6;
+        tc_delay_high = 12;
+
+        // Bursts of one flow on its lane: the first issues, the rest park
+        // and are released one write-back at a time
+        for (int round = 0; round < 3; round++) begin
+            for (int flow_index = 0; flow_index < 24; flow_index++) begin
+                key = key_of(32'h00300000 + 32'(flow_index));
+                lane = int'(crc32_key(key) >> 11) % 2;
+                for (int packet = 0; packet < 5 + 3 * (round % 2); packet++)
+                    queue_packet_word(lane, key, cycle, reference);
+            end
+            step(60 + round * 20);
+        end
+        drain(3000);
+
+        // Lookups of one bank every cycle while that bank's flows merge
+        set_pool_bank(0, 0, 48);
+        gen_rate = 1000;
+        traffic(400);
+        drain(3000);
+
+        // Full rate again: every chain entry and record must be free
+        set_pool(0, 65536);
+        tc_permille = 0;
+        // A leak of chain entries or park records stalls far more often
+        // than the 1 to 2 percent that full rate costs anyway
+        window_low = cycle - release_cycle + 150;
+        window_high = window_low + 600;
+        traffic(760);
+        $display("INFO ingress stalled %0d cycles of 600 at full rate after the chains", window_stalls);
+        if (window_stalls > 60)
+            fail($sformatf("ingress stalled %0d cycles of 600 at full rate after the chains", window_stalls));
+        finish(1'b1);
+    endtask
+
+    task automatic test_race();
+        int trial;
+        start(10);
+        default_traffic();
+        trial = 0;
+
+        // Nothing parked: the descriptor meets the merge at the update
+        // stage, skipping the read-stage cycle of erratum E1. Near the
+        // meeting every shard sees every lane combination.
+        for (int offset = -12; offset <= 6; offset++) begin
+            if (offset == E1_OFFSET)
+                continue;
+            for (int variant = 0; variant < ((offset >= -6 && offset <= -2) ? 16 : 1); variant++) begin
+                race_trial(offset, 0, variant % 2, (variant / 2) % 2, (variant + trial) % 2, (variant / 4 + trial) % 4);
+                trial++;
+            end
+        end
+
+        // One packet parked: every offset, both lanes
+        for (int offset = -12; offset <= 6; offset++) begin
+            for (int variant = 0; variant < 2; variant++) begin
+                race_trial(offset, 1, variant, (variant + trial) % 2, trial % 2, trial % 4);
+                trial++;
+            end
+        end
+        drain(2000);
+
+        // Two packets parking in one cycle
+        for (int index = 0; index < 12; index++)
+            double_park(index % 4, index % 3);
+        drain(2000);
+
+        // One flow on both lanes in the same cycle
+        for (int index = 0; index < 8; index++) begin
+            logic [319:0] key;
+            int reference;
+            key = find_key(index % 4, -1, -1);
+            reserve_flow(key, 1'b0, 999);
+            queue_packet_word(0, key, cycle + 1, reference);
+            queue_packet_word(1, key, cycle + 1, reference);
+            step(6);
+        end
+        drain(2000);
+
+        // A single parked packet released with nothing else parking
+        for (int index = 0; index < 8; index++) begin
+            race_trial(999, 1, index / 4, 0, index % 2, index % 4);
+            step(30);
+        end
+        finish(1'b1);
+    endtask
+
+    task automatic test_e1();
+        int trial;
+        start(10);
+        default_traffic();
+        trial = 0;
+        for (int offset = -8; offset <= 2; offset++) begin
+            for (int variant = 0; variant < 4; variant++) begin
+                race_trial(offset, 0, variant % 2, variant / 2, (variant + offset) % 2 == 0 ? 0 : 1, trial % 4);
+                trial++;
+            end
+        end
+        finish(1'b1);
+    endtask
+
+    task automatic test_full();
+        start(10);
+        default_traffic();
+        set_pool(32'h00400000, 128);
+        wb_delay_low = 60;
+        wb_delay_high = 60;
+        tc_permille = 200;
+        tc_max = 2;
+        tc_delay_low = 4;
+        tc_delay_high = 20;
+        credit_delay_low = 30;
+        credit_delay_high = 50;
+        traffic(2500);
+        drain(6000);
+        if (stall_ingress == 0)
+            fail("no ingress back-pressure with the chain table and park store full");
+        finish(1'b1);
+    endtask
+
+    task automatic test_reset_table();
+        int reference;
+        start(10);
+        default_traffic();
+
+        // Reference keys straight after reset, on an unwritten table
+        for (int index = 0; index < VECTORS; index++)
+            queue_packet_word(index % 2, crc_vectors[index][319:0], cycle, reference);
+        tc_permille = 400;
+        tc_max = 2;
+        gen_rate = 500;
+        set_pool(32'h00500000, 4096);
+        traffic(300);
+        drain(2000);
+
+        // An empty mask is refused and the entry stays as reset
+        queue_command(OP_TABLE_WRITE, 3, 5, {27'h5a5a5a5, 16'h0000, 21'h1abcd});
+        queue_command(OP_TABLE_READ, 4, 5, '0);
+        queue_command(OP_TABLE_WRITE, 7, 0, {27'h0, 16'h0000, 21'h00042});
+        queue_command(OP_TABLE_READ, 8, 0, '0);
+        queue_command(OP_TABLE_READ, 9, 511, '0);
+        wait_commands();
+
+        // A write-back with no chain entry is dropped
+        begin
+            logic [319:0] key;
+            key = find_key(2, -1, -1);
+            reserve_flow(key, 1'b1, 999);
+            wb_jobs.push_back('{word: make_writeback(random128(), flow_of(key), 4'h0), due: 32'(cycle),
+                                lane: 2'd1, forced: 1'b1});
+        end
+        traffic(200);
+        finish(1'b1);
+    endtask
+
+    task automatic test_reset_mid();
+        logic [319:0] key;
+        int           reference;
+        start(8);
+        default_traffic();
+        set_pool(32'h00600000, 1024);
+        tc_permille = 300;
+        tc_max = 2;
+        gen_rate = 700;
+        for (int round = 0; round < 2 && !finished; round++) begin
+            traffic(300 + 37 * round);
+            gen_on[0] = 1'b1;
+            gen_on[1] = 1'b1;
+            if (round == 1)
+                queue_command(OP_COUNTER_READ, 2, 16, '0);
+            step(3 + round);
+
+            // Reset in mid-traffic, with stray credit pulses through reset and scrub
+            spurious_permille = 1000;
+            apply_reset(8);
+            gen_on[0] = 1'b0;
+            gen_on[1] = 1'b0;
+
+            // One transfer on every link, offered through the scrub
+            key = find_key(-1, -1, 0);
+            reserve_flow(key, 1'b1, 999);
+            queue_packet_word(0, key, cycle, reference);
+            key = find_key(-1, -1, 1);
+            reserve_flow(key, 1'b1, 999);
+            queue_packet_word(1, key, cycle, reference);
+            for (int lane = 0; lane < 2; lane++) begin
+                tc_jobs[lane].push_back('{word: make_tailcall(random128(), 12'(random32()), 24'(random32()),
+                                                              9'(random32()), 3'd0),
+                                          due: 32'(cycle)});
+                key = find_key(-1, -1, -1);
+                reserve_flow(key, 1'b1, 999);
+                wb_jobs.push_back('{word: make_writeback(random128(), flow_of(key), 4'h0), due: 32'(cycle),
+                                    lane: 2'(lane), forced: 1'b1});
+            end
+            while (!ready_seen[0] && !finished)
+                step(1);
+            spurious_permille = 0;
+            wait_ready();
+            step(2);
+            for (int lane = 0; lane < 2; lane++)
+                if (ing_current_on[lane] || tc_current_on[lane] || wb_current_on[lane])
+                    fail($sformatf("lane %0d: a transfer offered through the scrub was not taken when ready rose", lane));
+        end
+        traffic(300);
+        finish(1'b1);
+    endtask
+
+    task automatic test_config();
+        logic [63:0] entry;
+        logic [319:0] key;
+        int           reference;
+        start(10);
+        default_traffic();
+
+        // Writes and reads back, unknown opcodes and counters
+        for (int index = 0; index < 12; index++) begin
+            entry = {random32(), random32()};
+            if (entry[36:21] == 16'd0)
+                entry[30] = 1'b1;
+            queue_command(OP_TABLE_WRITE, index, index * 37 % 512, entry);
+        end
+        for (int index = 0; index < 12; index++)
+            queue_command(OP_TABLE_READ, 15 - index, index * 37 % 512, '0);
+        queue_command(4'd0, 1, 0, '0);
+        queue_command(4'd5, 2, 3, '0);
+        queue_command(4'd15, 3, 9, '0);
+        queue_command(OP_COUNTER_READ, 4, 8, '0);
+        queue_command(OP_COUNTER_READ, 5, 22, '0);
+        queue_command(OP_COUNTER_READ, 6, 47, '0);
+        queue_command(OP_COUNTER_READ, 7, 48, '0);
+        queue_command(OP_COUNTER_READ, 8, 255, '0);
+        wait_commands();
+
+        // Dropped descriptors on both lanes
+        for (int index = 0; index < 6; index++) begin
+            ing_queue[index % 2].push_back('{word: make_descriptor(index < 2 ? 2'd2 : (index < 4 ? 2'd3 : KIND_CONFIG),
+                                                                   320'({random128(), random128(), random128()}),
+                                                                   24'(next_reference()), '0, '0, '0),
+                                            due: 32'(cycle)});
+        end
+        ing_queue[1].push_back('{word: make_descriptor(KIND_CONFIG, make_command(OP_TABLE_WRITE, 1, 0, 64'h1fffe00001),
+                                                       24'(next_reference()), '0, '0, '0),
+                                 due: 32'(cycle)});
+        step(20);
+
+        // Commands racing traffic that uses the entries they change
+        tc_permille = 300;
+        tc_max = 2;
+        tc_program_low = 0;
+        tc_program_high = 15;
+        wb_program_low = 0;
+        wb_program_high = 15;
+        gen_rate = 600;
+        set_pool(32'h00700000, 2048);
+        config_permille = 80;
+        traffic(1500);
+        config_permille = 0;
+        drain(3000);
+
+        // A new entry 0 takes every miss to engine 11 once written
+        write_entry(0, 21'h0beef, 16'h0800);
+        wait_commands();
+        gen_rate = 400;
+        tc_permille = 0;
+        traffic(100);
+        drain(2000);
+
+        // A response to an engine with no credit left waits for one
+        engine_hold[13] = 1'b1;
+        engine_release[13] = -1;
+        for (int index = 0; index < 5; index++)
+            queue_command(OP_TABLE_READ, 13, index, '0);
+        step(80);
+        if (commands.size() != 1)
+            fail($sformatf("%0d responses to engine 13 outstanding with its credits held, expected 1",
+                           commands.size()));
+        engine_hold[13] = 1'b0;
+        wait_commands();
+
+        // A write-back with no chain entry is dropped
+        key = find_key(1, -1, -1);
+        reserve_flow(key, 1'b1, 999);
+        wb_jobs.push_back('{word: make_writeback(random128(), flow_of(key), 4'h1), due: 32'(cycle),
+                            lane: 2'd0, forced: 1'b1});
+        finish(1'b1);
+    endtask
+
+    task automatic test_backpressure();
+        start(10);
+        default_traffic();
+        for (int index = 0; index < 16; index++) begin
+            logic [15:0] mask;
+            mask = 16'(random32());
+            if (index % 4 == 3)
+                mask = 16'h1 << random_below(16);
+            if (mask == 16'd0)
+                mask = 16'h8000;
+            write_entry(index, 21'(random32()), mask);
+        end
+        wait_commands();
+        tc_program_low = 0;
+        tc_program_high = 15;
+        wb_program_low = 0;
+        wb_program_high = 15;
+        tc_permille = 300;
+        tc_max = 3;
+        tc_delay_low = 1;
+        tc_delay_high = 30;
+        wb_delay_low = 5;
+        wb_delay_high = 60;
+        credit_delay_low = 4;
+        credit_delay_high = 40;
+        evict_permille = 100;
+        gen_rate = 800;
+        set_pool(32'h00800000, 1024);
+        ing_gap = 200;
+        tc_gap = 300;
+        wb_gap = 300;
+        spurious_permille = 20;
+        hold_permille = 5;
+        drop_permille = 10;
+        traffic(2500);
+        hold_permille = 0;
+        drain(6000);
+        finish(1'b1);
+    endtask
+
+    task automatic test_tailcall();
+        start(10);
+        default_traffic();
+
+        // Every entry in use allows engine 5 alone
+        for (int index = 0; index < 8; index++)
+            write_entry(index, 21'(32'h100 + index), 16'h0020);
+        wait_commands();
+        tc_program_low = 0;
+        tc_program_high = 7;
+        wb_program_low = 0;
+        wb_program_high = 7;
+        tc_permille = 600;
+        tc_max = 6;
+        tc_delay_low = 2;
+        tc_delay_high = 10;
+        gen_rate = 600;
+        set_pool(32'h00900000, 1024);
+        traffic(1000);
+        drain(6000);
+
+        // Long chains over the whole table
+        for (int index = 0; index < 8; index++)
+            write_entry(index, 21'(random32()), 16'(random32()) | 16'h0100);
+        wait_commands();
+        tc_program_low = 0;
+        tc_program_high = 511;
+        tc_permille = 700;
+        tc_max = 8;
+        traffic(800);
+        finish(1'b1);
+    endtask
+
+    // -----------------------------------------------------------------
+    // Vectors from the reference model
+
+    task automatic check_vectors();
+        logic [31:0]  crc;
+        logic [127:0] result;
+        $readmemh("tests/cases/crc_vectors.hex", crc_vectors);
+        $readmemh("tests/cases/update_vectors.hex", update_vectors);
+        $readmemh("tests/cases/merge_vectors.hex", merge_vectors);
+        for (int index = 0; index < VECTORS; index++) begin
+            crc = crc32_key(crc_vectors[index][319:0]);
+            if (crc !== crc_vectors[index][351:320] || {2'd0, crc[1:0]} !== crc_vectors[index][355:352]
+                || {2'd0, crc[11:2]} !== crc_vectors[index][367:356] || crc[31:12] !== crc_vectors[index][387:368])
+                fail($sformatf("bench CRC of vector %0d is %h, the model gives %h", index, crc,
+                               crc_vectors[index][351:320]));
+        end
+        for (int index = 0; index < UPDATE_VECTORS; index++) begin
+            result = ctx_update(update_vectors[index][127:0], update_vectors[index][147:128],
+                                update_vectors[index][161:148], update_vectors[index][187:164]);
+            if (result !== update_vectors[index][315:188] || ctx_hit(update_vectors[index][127:0],
+                update_vectors[index][147:128]) !== update_vectors[index][316])
+                fail($sformatf("bench update of vector %0d gives %h, the model %h", index, result,
+                               update_vectors[index][315:188]));
+        end
+        for (int index = 0; index < MERGE_VECTORS; index++) begin
+            result = ctx_merge(merge_vectors[index][127:0], merge_vectors[index][255:128],
+                               merge_vectors[index][384]);
+            if (result !== merge_vectors[index][383:256])
+                fail($sformatf("bench merge of vector %0d gives %h, the model %h", index, result,
+                               merge_vectors[index][383:256]));
+        end
+    endtask
+
+    // -----------------------------------------------------------------
+    // Start-up
+
+    initial begin
+        int unsigned seed;
+        clk = 1'b0;
+        rst_n = 1'b0;
+        in_reset = 1'b1;
+        hold_drivers = 1'b1;
+        dispatch_quiet = 1'b1;
+        cycle = 0;
+        release_cycle = 1000000;
+        judge_from = 7;
+        errors = 0;
+        error_limit = 5;
+        void'($value$plusargs("errors=%d", error_limit));
+        finished = 1'b0;
+        idle_cycles = 0;
+        last_progress = 0;
+        scan_en = 1'b0;
+        test_mode = 1'b0;
+        scan_in = '0;
+        dsp_crd = '0;
+        crd_next = '0;
+        for (int lane = 0; lane < 2; lane++) begin
+            ing_valid[lane] = 1'b0;
+            ing_data[lane] = '0;
+            tc_valid[lane] = 1'b0;
+            tc_data[lane] = '0;
+            wb_valid[lane] = 1'b0;
+            wb_data[lane] = '0;
+            ing_next_valid[lane] = 1'b0;
+            ing_next_data[lane] = '0;
+            tc_next_valid[lane] = 1'b0;
+            tc_next_data[lane] = '0;
+            wb_next_valid[lane] = 1'b0;
+            wb_next_data[lane] = '0;
+            gen_on[lane] = 1'b0;
+            rr_last[lane] = 0;
+        end
+        for (int link = 0; link < 6; link++)
+            ready_seen[link] = 1'b0;
+        for (int lane = 0; lane < 2; lane++)
+            for (int shard = 0; shard < 4; shard++) begin
+                flush_need[lane][shard] = 1'b0;
+                flush_last[lane][shard] = -1000;
+            end
+        flushes = 0;
+        for (int flow = 0; flow < FLOWS; flow++) begin
+            fl_directed[flow] = 1'b0;
+            fl_unguarded[flow] = 1'b0;
+            fl_no_calls[flow] = 1'b0;
+            fl_offset[flow] = 999;
+        end
+        for (int engine = 0; engine < 16; engine++)
+            engine_release[engine] = -1;
+        for (int number = 0; number < 48; number++)
+            counter_seen[number] = 0;
+        clear_model();
+        default_traffic();
+        window_low = 1000000;
+        window_high = 1000000;
+        window_accepted = 0;
+        window_stalls = 0;
+        stall_ingress = 0;
+        stall_tailcall = 0;
+        stall_writeback = 0;
+        max_dispatch_latency = 0;
+        max_tailcall_latency = 0;
+        guard_releases = 0;
+        wb_late_total = 0;
+        wb_late_max = 0;
+        dispatched_packets = 0;
+        dispatched_calls = 0;
+        dispatched_responses = 0;
+        offer_misses = 0;
+        reference_counter = 0;
+        directed_key = 32'h01000000;
+
+        test_name = "workload";
+        void'($value$plusargs("test=%s", test_name));
+        seed = 1;
+        void'($value$plusargs("seed=%d", seed));
+        random_state = 64'h9e3779b97f4a7c15 ^ (64'(seed) * 64'hbf58476d1ce4e5b9);
+        period_ns = 1.176;
+        void'($value$plusargs("period_ns=%f", period_ns));
+
+        fork
+            forever #(period_ns / 2.0) clk = ~clk;
+        join_none
+
+        check_vectors();
+        case (test_name)
+            "workload":     test_workload();
+            "latency":      test_latency();
+            "chains":       test_chains();
+            "race":         test_race();
+            "full":         test_full();
+            "reset_table":  test_reset_table();
+            "reset_mid":    test_reset_mid();
+            "config":       test_config();
+            "backpressure": test_backpressure();
+            "tailcall":     test_tailcall();
+            "e1":           test_e1();
+            default:        fail($sformatf("unknown test %s", test_name));
+        endcase
+        finish_run();
+    end
+
+    // Watchdog
+    initial begin
+        int limit;
+        limit = 40000;
+        void'($value$plusargs("cycles=%d", limit));
+        #1;
+        while (cycle < limit)
+            @(posedge clk);
+        fail($sformatf("watchdog: run still going after %0d cycles", limit));
+        finish_run();
+    end
+
+endmodule
