@@ -34,7 +34,7 @@ Unit                Level      Function
 ``wb_route``        top        write-back register and bus, per lane
 ``stats``           top        the top's counters
 ``reset_sync``      top        reset synchronizer and its test bypass
-``lk_in``           shard      lookup FIFO of 4, per lane
+``lk_in``           shard      lookup FIFO of 6, per lane
 ``bank_sched``      shard      access to one bank, with its write buffer of 4
 ``ctx_bank``        shard      wrapper of one 256x128 context macro
 ``fwd_select``      shard      write-buffer forwarding on the bank read data
@@ -42,7 +42,7 @@ Unit                Level      Function
 ``chain_table``     shard      MID_CHAIN entries of flows in the engine pool
 ``park_store``      shard      64 parked records in two 64x64 two-port macros
 ``wb_merge``        shard      merge of a write-back, release or free, per lane
-``rs_out``          shard      result FIFO of 4
+``rs_out``          shard      result FIFO, five slots
 ``shard_stats``     shard      the shard's counters
 ``clock_gate``      both       wrapper of the kit's integrated clock gate
 ==================  =========  ====================================================
@@ -106,10 +106,16 @@ collector to ``cfg_ctrl``, which sends the response on lane 0. ``cfg_ctrl``
 holds one command at a time. A table write takes one cycle of both lanes' table
 ports, and the lanes do not read the table in that cycle.
 
-The collector keeps two results for each shard, and ``rs_ready`` stays high
-unless that queue will hold two. Lane 0 gets the first pick and lane 1 the
-second, or the first when lane 0 takes nothing, and the round-robin pointer
-moves past the last queue served. Read responses from a shard go straight to
+The collector keeps three results for each shard, and ``rs_ready`` stays high
+unless that queue will hold three. Lane 0 gets the first pick. Lane 1 takes from
+the same queue only when that queue is full or the only one holding a result,
+and otherwise from the longest other queue, and the round-robin pointer moves
+past the last queue served. Three entries are what keeps a shard refilling its
+queue every cycle: with two and a registered ready, a full queue holds its
+ready low, both lanes empty it, and its shard can send only one result in the
+next cycle, so lane 1 idles. At exactly the dispatch capacity of two a cycle
+every idle slot adds to the backlog for good, which showed as 128 stall cycles
+in the workload (runs/r07_throughput.rst). Read responses from a shard go straight to
 ``cfg_ctrl``. Credit pulses and counter events are registered before they are
 counted, because of the 640 ps input budget. Both lanes' round-robin pointers
 start at engine 15, so engine 0 is chosen first after reset. One scrub counter
@@ -174,6 +180,16 @@ The park store is one write port and one read port wide. Two packets can park in
 one cycle, so parked records go through a write queue of 4 and each record has a
 written flag that a release waits for. A record holds bits 93:2 of the lookup
 word.
+
+``rs_out`` holds five results: a head register that drives ``rs_valid`` and
+``rs_data``, and a ring of four behind it that is written only at its tail. The
+head's next word is chosen by a register, and the free slots are kept as a
+thermometer code, so ``rs_ready`` reaches only the head's clock-gate enable and
+a shift of that code. It is the one shard input that is not registered first,
+and it has three cells to its flops. Four slots over the four-cycle loop from
+reservation at S0 to the pop left no slack, so a cycle without a pop was lost
+for good. Five slots and ``lk_in`` FIFOs of six absorb the bursts that both
+lanes bring to one shard.
 
 Two issue slots run through S0, S1 and S2. Slot 0 carries a released record or
 lane 0's head, and slot 1 carries lane 0's or lane 1's head, so only slot 0 can
@@ -256,6 +272,27 @@ estimates of 23,000 a shard and 16,000 at the top, subject to the flip-flop caps
 above and to the workload, which needs MID_CHAIN well above the mean occupancy
 of about 14 entries plus the reservations in flight. An entry holds 125
 flip-flops.
+
+The first synthesis gave 36,904 cells and 9,622 flip-flops a shard at
+MID_CHAIN = 32 (about 17,000 cells and 5,600 flip-flops without entries, and
+630 cells and 125 flip-flops an entry). No value from 16 to 48 comes near
+23,000 cells, because every flip-flop costs two to three cells on this kit
+(the flop, the inverter that its QN output needs when polarity is kept, and
+its reset or load gate). We therefore took the smallest MID_CHAIN that the
+workload allows. The workload's stall cycles over seeds 1 to 6 were:
+
+==========  ==================================
+MID_CHAIN   Ingress stall cycles (window)
+==========  ==================================
+16          about 2,200 (1.78 lookups a cycle)
+24          23 to 30
+28          0 to 10
+32          0 to 1
+==========  ==================================
+
+Entries stay allocated while a result waits in the collector, so occupancy
+peaks near 28 in one shard although the mean is about 14. MID_CHAIN stays at
+32, the planned value.
 
 Clocking
 --------

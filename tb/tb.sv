@@ -975,7 +975,9 @@ module tb;
             end
         end
         legit = pulses;
-        if (spurious_permille > 0 && chance(spurious_permille)) begin
+        // Stray pulses only while nothing is in flight: a pulse counted in the
+        // cycle of a dispatch to its engine is a real credit to the block
+        if (spurious_permille > 0 && chance(spurious_permille) && quiet()) begin
             int engine;
             engine = random_below(16);
             if (engine_sent[engine] == 0)
@@ -2030,11 +2032,18 @@ module tb;
         ing_gap = 200;
         tc_gap = 300;
         wb_gap = 300;
-        spurious_permille = 20;
         hold_permille = 5;
         drop_permille = 10;
         traffic(2500);
         hold_permille = 0;
+        drain(6000);
+
+        // Stray credits while idle must leave no engine above four
+        spurious_permille = 1000;
+        step(24);
+        spurious_permille = 0;
+        step(4);
+        traffic(600);
         drain(6000);
         finish(1'b1);
     endtask

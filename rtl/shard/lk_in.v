@@ -1,5 +1,7 @@
-// Lookup FIFO of one lane, four deep with the head in a fixed register
-module lk_in (
+// Lookup FIFO of one lane, six deep with the head in a fixed register
+module lk_in #(
+    parameter DEPTH = 6
+) (
     input  wire        clk,
     input  wire        reset_n,
     input  wire        scan_en,
@@ -12,16 +14,16 @@ module lk_in (
     output wire [93:0] head_data
 );
 
-    reg  [3:0]    valid;
-    wire [4*94-1:0] entries;
-    wire          push;
-    wire [3:0]    valid_after_pop;
-    wire [3:0]    take_next;
-    wire [3:0]    take_input;
-    reg  [3:0]    valid_next;
+    reg  [DEPTH-1:0]    valid;
+    wire [DEPTH*94-1:0] entries;
+    wire                push;
+    wire [DEPTH-1:0]    valid_after_pop;
+    wire [DEPTH-1:0]    take_next;
+    wire [DEPTH-1:0]    take_input;
+    reg  [DEPTH-1:0]    valid_next;
 
     assign push            = in_valid & in_ready;
-    assign valid_after_pop = pop ? {1'b0, valid[3:1]} : valid;
+    assign valid_after_pop = pop ? {1'b0, valid[DEPTH-1:1]} : valid;
     assign head_valid      = valid[0];
     assign head_data       = entries[93:0];
 
@@ -29,28 +31,28 @@ module lk_in (
     always @(*) begin
         valid_next = valid_after_pop;
         if (push) begin
-            valid_next = {valid_after_pop[2:0], 1'b1};
+            valid_next = {valid_after_pop[DEPTH-2:0], 1'b1};
         end
     end
 
     always @(posedge clk) begin
         if (!reset_n) begin
-            valid    <= 4'b0000;
+            valid    <= {DEPTH{1'b0}};
             in_ready <= 1'b0;
         end else begin
             valid    <= valid_next;
-            in_ready <= open_next & ~valid_next[3];
+            in_ready <= open_next & ~valid_next[DEPTH-1];
         end
     end
 
     // Entries
     genvar k;
     generate
-        for (k = 0; k < 4; k = k + 1) begin : g_entry
+        for (k = 0; k < DEPTH; k = k + 1) begin : g_entry
             wire       gated_clk;
             reg [93:0] data;
 
-            if (k < 3) begin : g_shift
+            if (k < DEPTH - 1) begin : g_shift
                 assign take_next[k] = pop & valid[k+1];
             end else begin : g_last
                 assign take_next[k] = 1'b0;
@@ -69,7 +71,7 @@ module lk_in (
                 .gated_clk   (gated_clk)
             );
 
-            if (k < 3) begin : g_data_shift
+            if (k < DEPTH - 1) begin : g_data_shift
                 always @(posedge gated_clk) begin
                     if (take_next[k]) begin
                         data <= entries[(k+1)*94 +: 94];

@@ -1,4 +1,10 @@
-// Result FIFO of four, with the head driving the result port from a register
+// Result FIFO of five, with the head driving the result port from a register
+//
+// Results are written into a ring of four entries at the tail and never move
+// there. The head register takes the ring entry behind it, or the first
+// result pushed when the ring is empty, whose ring copy is then skipped. The
+// head's source depends on registers only, so rs_ready reaches the data
+// through the head's clock gate enable and nowhere else.
 module rs_out (
     input  wire         clk,
     input  wire         reset_n,
@@ -9,7 +15,7 @@ module rs_out (
     input  wire [163:0] push1_data,
     input  wire         out_ready,
     output reg          out_valid,
-    output wire [163:0] out_data,
+    output reg  [163:0] out_data,
     input  wire [1:0]   reserve,
     input  wire [1:0]   parked,
     output wire         slot_ge1,
@@ -17,87 +23,92 @@ module rs_out (
     output wire         slot_ge3
 );
 
-    reg  [2:0]       count;
-    reg  [2:0]       credits;
-    wire [4*164-1:0] entries;
-    wire             pop;
-    wire [2:0]       base;
-    wire [2:0]       second;
-    wire [2:0]       count_next;
-    wire [3:0]       take_next;
-    wire [3:0]       take_push0;
-    wire [3:0]       take_push1;
+    reg  [2:0]   count;
+    reg  [4:0]   credits;
+    reg  [1:0]   read;
+    reg  [1:0]   write;
+    reg          behind;
+    wire [655:0] ring;
+    wire         pop = out_valid & out_ready;
 
-    assign out_data  = entries[163:0];
-    assign pop       = out_valid & out_ready;
+    // Slots not yet reserved by an operation in flight, as a thermometer so
+    // that a pop only shifts it and no adder follows rs_ready
+    assign slot_ge1 = credits[0];
+    assign slot_ge2 = credits[1];
+    assign slot_ge3 = credits[2];
 
-    // Slots not yet reserved by an operation in flight
-    assign slot_ge1 = (credits != 3'd0);
-    assign slot_ge2 = (credits > 3'd1);
-    assign slot_ge3 = (credits > 3'd2);
+    // Pushes
+    wire         pushed = push0 | push1;
+    wire [1:0]   pushes = {1'b0, push0} + {1'b0, push1};
+    wire [163:0] first_data = push0 ? push0_data : push1_data;
 
-    assign base   = count - {2'd0, pop};
-    assign second     = base + {2'd0, push0};
-    assign count_next = second + {2'd0, push1};
+    // Head. With nothing behind the head, the first push goes straight to it.
+    wire         head_load = pop | (!out_valid & pushed);
+    wire [163:0] ring_head = ring[164 * read +: 164];
+    wire         head_clk;
+
+    clock_gate u_head_gate (
+        .clk         (clk),
+        .enable      (head_load | ~reset_n),
+        .test_enable (scan_en),
+        .gated_clk   (head_clk)
+    );
+
+    always @(posedge head_clk) begin
+        out_data <= behind ? ring_head : first_data;
+    end
+
+    // Next state for both outcomes of the pop, which only picks between them
+    wire [2:0] count_stay = count + {1'b0, pushes};
+    wire [2:0] count_pop = count_stay - 3'd1;
+    wire [4:0] credits_kept = credits >> reserve;
+    wire [4:0] credits_stay = (parked == 2'b11) ? {credits_kept[2:0], 2'b11}
+                            : (|parked) ? {credits_kept[3:0], 1'b1} : credits_kept;
+    wire [1:0] read_stay = (!behind & !out_valid & pushed) ? read + 2'd1 : read;
+    wire [1:0] read_pop = read + {1'b0, behind | pushed};
 
     always @(posedge clk) begin
         if (!reset_n) begin
             count     <= 3'd0;
             out_valid <= 1'b0;
-            credits   <= 3'd4;
+            behind    <= 1'b0;
+            read      <= 2'd0;
+            write     <= 2'd0;
+            credits   <= 5'b11111;
         end else begin
-            count     <= count_next;
-            out_valid <= (count_next != 3'd0);
-            credits   <= credits - {1'b0, reserve}
-                                 + {2'd0, parked[0]}
-                                 + {2'd0, parked[1]}
-                                 + {2'd0, pop};
+            count     <= pop ? count_pop : count_stay;
+            out_valid <= pop ? (count_pop != 3'd0) : (count_stay != 3'd0);
+            behind    <= pop ? (count_pop > 3'd1) : (count_stay > 3'd1);
+            read      <= pop ? read_pop : read_stay;
+            write     <= write + pushes;
+            credits   <= pop ? {credits_stay[3:0], 1'b1} : credits_stay;
         end
     end
+
+    // Ring entries, written at the tail only
+    wire [1:0] write_after = write + {1'b0, push0};
 
     genvar k;
     generate
         for (k = 0; k < 4; k = k + 1) begin : g_entry
             wire        gated_clk;
+            localparam [1:0] POSITION = k;
+            wire        take_push0 = push0 & (write == POSITION);
+            wire        take_push1 = push1 & (write_after == POSITION);
             reg [163:0] data;
-
-            if (k < 3) begin : g_shift
-                assign take_next[k] = pop & (count > k + 1);
-            end else begin : g_last
-                assign take_next[k] = 1'b0;
-            end
-
-            assign take_push0[k] = push0 & (base == k);
-            assign take_push1[k] = push1 & (second == k);
 
             clock_gate u_gate (
                 .clk         (clk),
-                .enable      (take_next[k] | take_push0[k] | take_push1[k] | ~reset_n),
+                .enable      (take_push0 | take_push1 | ~reset_n),
                 .test_enable (scan_en),
                 .gated_clk   (gated_clk)
             );
 
-            if (k < 3) begin : g_data_shift
-                always @(posedge gated_clk) begin
-                    if (take_push0[k]) begin
-                        data <= push0_data;
-                    end else if (take_push1[k]) begin
-                        data <= push1_data;
-                    end else begin
-                        data <= entries[(k+1)*164 +: 164];
-                    end
-                end
-            end else begin : g_data_last
-                always @(posedge gated_clk) begin
-                    if (take_push0[k]) begin
-                        data <= push0_data;
-                    end else begin
-                        data <= push1_data;
-                    end
-                end
+            always @(posedge gated_clk) begin
+                data <= take_push0 ? push0_data : push1_data;
             end
 
-            assign entries[k*164 +: 164] = data;
+            assign ring[164 * k +: 164] = data;
         end
     endgenerate
 

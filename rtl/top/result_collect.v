@@ -1,13 +1,15 @@
 // Result queues of the four shards and the choice of results for both lanes
 //
-// Each shard's packet results land in a queue of two entries. Every cycle the
-// collector offers the head of the longest queue to lane 0 and the next result
-// in the same order to lane 1, which takes the first one instead when lane 0
-// does not take it. Ties in length are broken round-robin from the queue after
-// the one served last, and two results can leave one queue together. Both
-// offers are chosen from registers only, so the late take of lane 0 only
-// switches lane 1 between them. Read responses skip the queues and go to the
-// configuration controller.
+// Each shard's packet results land in a queue of three entries, and rs_ready
+// stays high while the queue has room for one more after this cycle's
+// departures. Every cycle the collector offers the head of the longest queue
+// to lane 0 and the next result to lane 1, which takes the first one instead
+// when lane 0 does not take it. The next result comes from the same queue when
+// that queue is full or no other queue holds one, and otherwise from the
+// longest of the other queues. Ties are broken round-robin from the queue after
+// the one served last. Both offers are chosen from registers only, so the late
+// take of lane 0 only switches lane 1 between them. Read responses skip the
+// queues and go to the configuration controller.
 module result_collect (
     input  wire         clk,
     input  wire         rst_n,
@@ -49,6 +51,24 @@ module result_collect (
         end
     endfunction
 
+    // Longest requested queue, round-robin among equals
+    function [3:0] longest;
+        input [3:0] request;
+        input [3:0] has1;
+        input [3:0] has2;
+        input [3:0] has3;
+        input [1:0] start;
+        begin
+            if (|(request & has3)) begin
+                longest = round_robin(request & has3, start);
+            end else if (|(request & has2)) begin
+                longest = round_robin(request & has2, start);
+            end else begin
+                longest = round_robin(request & has1, start);
+            end
+        end
+    endfunction
+
     function [1:0] encode;
         input [3:0] onehot;
         integer index;
@@ -57,6 +77,17 @@ module result_collect (
             for (index = 0; index < 4; index = index + 1) begin
                 encode = encode | (onehot[index] ? index[1:0] : 2'd0);
             end
+        end
+    endfunction
+
+    // Entry after a given one in a queue of three
+    function [1:0] advance;
+        input [1:0] slot;
+        input [1:0] steps;
+        reg [2:0] sum;
+        begin
+            sum = {1'b0, slot} + {1'b0, steps};
+            advance = (sum >= 3'd3) ? sum[1:0] - 2'd3 : sum[1:0];
         end
     endfunction
 
@@ -84,52 +115,56 @@ module result_collect (
                      | ({128{read_arrived[2]}} & rs_data[328 + 36 +: 128])
                      | ({128{read_arrived[3]}} & rs_data[492 + 36 +: 128]);
 
-    // Queue state: head slot and count of each queue
-    reg [3:0] head;
+    // Queue state: head entry and count of each queue
+    reg [7:0] head;
     reg [7:0] count;
     reg [1:0] pointer;
 
-    wire [3:0] nonempty;
-    wire [3:0] full;
+    wire [3:0] has1;
+    wire [3:0] has2;
+    wire [3:0] has3;
 
     generate
         for (shard = 0; shard < 4; shard = shard + 1) begin : state
-            assign nonempty[shard] = (count[2 * shard +: 2] != 2'd0);
-            assign full[shard] = (count[2 * shard +: 2] == 2'd2);
+            assign has1[shard] = (count[2 * shard +: 2] != 2'd0);
+            assign has2[shard] = count[2 * shard + 1];
+            assign has3[shard] = (count[2 * shard +: 2] == 2'd3);
         end
     endgenerate
 
     // Offers, from registers only
-    wire [3:0] first_queue = (|full) ? round_robin(full, pointer) : round_robin(nonempty, pointer);
-    wire       second_same = |(first_queue & full);
-    wire [3:0] other_queue = round_robin(nonempty & ~first_queue, pointer);
+    wire [3:0] first_queue = longest(4'hf, has1, has2, has3, pointer);
+    wire [3:0] other_queue = longest(~first_queue, has1, has2, has3, pointer);
+    wire       second_same = |(first_queue & (has3 | (has2 & {4{~|other_queue}})));
     wire [3:0] second_queue = second_same ? first_queue : other_queue;
-    wire       second_valid = second_same | (|other_queue);
+    wire       second_valid = |second_queue;
     wire [1:0] first_shard = encode(first_queue);
     wire [1:0] second_shard = encode(second_queue);
 
-    // Slot 2s+k is entry k of shard s's queue
-    wire [7:0] first_slot;
-    wire [7:0] second_slot;
+    // Slot 3s+k is entry k of shard s's queue
+    wire [11:0] first_slot;
+    wire [11:0] second_slot;
 
     generate
         for (shard = 0; shard < 4; shard = shard + 1) begin : slots
-            assign first_slot[2 * shard] = first_queue[shard] & !head[shard];
-            assign first_slot[2 * shard + 1] = first_queue[shard] & head[shard];
-            assign second_slot[2 * shard] = second_queue[shard] & !(head[shard] ^ second_same);
-            assign second_slot[2 * shard + 1] = second_queue[shard] & (head[shard] ^ second_same);
+            wire [1:0] head_entry = head[2 * shard +: 2];
+            wire [1:0] next_entry = advance(head[2 * shard +: 2], {1'b0, second_same});
+
+            assign first_slot[3 * shard +: 3] = {3{first_queue[shard]}} & (3'd1 << head_entry);
+            assign second_slot[3 * shard +: 3] = {3{second_queue[shard]}} & (3'd1 << next_entry);
         end
     endgenerate
 
     // Entries: context, reference and flow index of a result
-    wire [1295:0] entries;
+    wire [1943:0] entries;
 
     genvar slot;
     generate
-        for (slot = 0; slot < 8; slot = slot + 1) begin : queue_entries
+        for (slot = 0; slot < 12; slot = slot + 1) begin : queue_entries
+            localparam integer POSITION = slot % 3;
             wire        slot_clk;
-            wire        tail = head[slot / 2] ^ count[2 * (slot / 2)];
-            wire        write = push[slot / 2] & ((slot % 2 == 1) ? tail : !tail);
+            wire [1:0]  tail = advance(head[2 * (slot / 3) +: 2], count[2 * (slot / 3) +: 2]);
+            wire        write = push[slot / 3] & (tail == POSITION[1:0]);
             reg [161:0] entry;
 
             clock_gate u_entry_gate (
@@ -140,7 +175,7 @@ module result_collect (
             );
 
             always @(posedge slot_clk) begin
-                entry <= rs_data[164 * (slot / 2) + 2 +: 162];
+                entry <= rs_data[164 * (slot / 3) + 2 +: 162];
             end
 
             assign entries[162 * slot +: 162] = entry;
@@ -148,12 +183,12 @@ module result_collect (
     endgenerate
 
     function [161:0] select_entry;
-        input [1295:0] candidates;
-        input [7:0] onehot;
+        input [1943:0] candidates;
+        input [11:0] onehot;
         integer index;
         begin
             select_entry = 162'd0;
-            for (index = 0; index < 8; index = index + 1) begin
+            for (index = 0; index < 12; index = index + 1) begin
                 select_entry = select_entry | (candidates[162 * index +: 162] & {162{onehot[index]}});
             end
         end
@@ -165,35 +200,37 @@ module result_collect (
     // Lane word: context, reference, flow id with the shard in its low bits
     wire [163:0] second_word = {second_entry[161:10], second_entry[9:0], second_shard};
 
-    assign first_valid = |nonempty;
+    assign first_valid = |has1;
     assign first_word = {first_entry[161:10], first_entry[9:0], first_shard};
     assign lane1_valid = first_take ? second_valid : first_valid;
     assign lane1_word = first_take ? second_word : first_word;
 
     // Departures
-    wire [7:0] lane1_slot = first_take ? second_slot : first_slot;
-    wire [7:0] popped = (first_slot & {8{first_take}}) | (lane1_slot & {8{lane1_take}});
+    wire [3:0] lane1_queue = first_take ? second_queue : first_queue;
+    wire [3:0] first_pop = first_queue & {4{first_take}};
+    wire [3:0] lane1_pop = lane1_queue & {4{lane1_take}};
     wire [1:0] lane1_shard = first_take ? second_shard : first_shard;
     wire [1:0] served_shard = lane1_take ? lane1_shard : first_shard;
 
     // Queue update. The ready for the next cycle allows for one more arrival.
     reg [7:0] count_next;
-    reg [3:0] head_next;
+    reg [7:0] head_next;
     reg [3:0] ready_next;
     integer   queue;
 
     always @(*) begin
         for (queue = 0; queue < 4; queue = queue + 1) begin
             count_next[2 * queue +: 2] = count[2 * queue +: 2] + {1'b0, push[queue]}
-                                       - {1'b0, popped[2 * queue]} - {1'b0, popped[2 * queue + 1]};
-            head_next[queue] = head[queue] ^ (popped[2 * queue] ^ popped[2 * queue + 1]);
-            ready_next[queue] = (count_next[2 * queue +: 2] != 2'd2);
+                                       - {1'b0, first_pop[queue]} - {1'b0, lane1_pop[queue]};
+            head_next[2 * queue +: 2] = advance(head[2 * queue +: 2],
+                                                {1'b0, first_pop[queue]} + {1'b0, lane1_pop[queue]});
+            ready_next[queue] = (count_next[2 * queue +: 2] != 2'd3);
         end
     end
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            head <= 4'd0;
+            head <= 8'd0;
             count <= 8'd0;
             pointer <= 2'd0;
             rs_ready <= 4'd0;
