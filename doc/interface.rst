@@ -187,7 +187,10 @@ Engine choice and credits
 Each engine has ENGINE_CREDITS = 4 credits. A dispatch to engine e spends one
 credit of e, and a pulse on ``dsp_crd[e]`` (high for one cycle) gives one back.
 A bit held high for n cycles returns n credits. Several bits may pulse in the
-same cycle. Credits above 4 are ignored.
+same cycle. A pulse is counted one cycle after it is sampled, together with
+the dispatches of that cycle, and a count that would rise above 4 stays at 4.
+So a surplus pulse is ignored when its engine already has all four credits and
+no word goes to it in the cycle the pulse is counted.
 
 For each lane the block picks, round-robin from the engine after the one it
 last chose, an engine that the entry's mask allows and that has a credit. Lane
@@ -211,7 +214,7 @@ tail-call link, a configuration response (lane 0 only), and packet results. A
 result can go to either lane. Results from the four shards wait in a queue for
 each shard, two results can be taken from one queue in a cycle, and the lanes
 are filled from the longest queues first, round-robin among queues of the same
-length.
+length. A single result waiting goes to lane 0 when lane 0 is free.
 
 Ordering
 --------
@@ -262,12 +265,15 @@ Opcode   Command         Response
 others   none            status 2, nothing is done
 =======  ==============  ======================================================
 
-Each command ends with one response on dispatch lane 0: kind 2, the engine from
+Key bits that a command does not use are ignored. Each command ends with one
+response on dispatch lane 0: kind 2, the engine from
 the command, flow id equal to the argument for a context read and 0 otherwise,
 the descriptor's packet reference, program index equal to the table index for
 table commands and 0 otherwise, status in the code address field (0 done, 1
 refused, 2 unknown command or counter), and the data in the context field (the
-entry as written for a table write, zero when refused). The response waits for
+entry as written for a table write, zero when refused). Context bits above the
+data (above bit 63 for table commands, above bit 31 for a counter) are zero, and
+the context is zero for status 2. The response waits for
 a credit of its engine like any other word.
 
 Commands are carried out one at a time in the order accepted. While a command
@@ -321,7 +327,8 @@ domain, so no part of the block is reset alone.
 
 While reset is asserted, and during the scrub that follows it, every ``ready``
 output is low, ``dsp{L}_valid`` is low and credit pulses are ignored. The
-scrub writes every context invalid and every program entry to its reset value,
+scrub writes every context to zero (so invalid) and every program entry to its
+reset value,
 code address 0 with all 16 engines allowed. It takes 256 cycles. The readies
 rise within 280 cycles of the release of ``rst_n``, and a transfer is accepted
 in the first cycle that each ready is high.
@@ -358,6 +365,12 @@ Reset in mid-traffic                           Everything in flight is discarded
 
 Erratum E1
 ----------
+
+At the ports, a write-back is merged in the shard two cycles after its
+handshake on ``wb{L}``, and a packet reads its bank four cycles after its
+handshake on ``ing{L}``, both without contention. A packet accepted three
+cycles before a write-back of its flow id, with nothing of that flow id parked,
+therefore meets the fault below.
 
 The frozen design has one known fault. A write-back merges into the flow id's
 chain entry in the shard one cycle after it enters the shard, and the merged
