@@ -9,6 +9,13 @@ FLOW_THREADS ?= 8
 FLOW_CPUS ?=
 PIN_CPUS = $(if $(FLOW_CPUS),taskset -c $(FLOW_CPUS))
 
+# Layout options and hooks of the layout tool. The skew bound and slew aim
+# of its tree builder take the flow's settings.
+CTS_TOOL_ARGS = -max_skew $(CLOCK_MAX_SKEW) -max_slew $(CLOCK_MAX_SLEW)
+ROUTE_REPAIR_HOOK = tools/hooks/route_repair.tcl
+ROUTE_CHECK_HOOK = tools/hooks/route_check.tcl
+export CTS_TOOL_ARGS ROUTE_REPAIR_HOOK ROUTE_CHECK_HOOK
+
 # Synthesis of one level: $(1) top, $(2) sources, $(3) black boxes, $(4) SDC,
 # $(5) output folder
 define run_synthesis
