@@ -27,17 +27,17 @@ SHARD_FILES ?= $(or $(call design_files,flow_shard),$(wildcard rtl/common/*.v rt
 TOP_FILES ?= $(or $(call design_files,bianca_disp),$(wildcard rtl/common/*.v rtl/shard/*.v rtl/top/*.v))
 
 # Level targets: shard-STAGE and top-STAGE run one level up to that stage
-STAGES = synth floorplan scan pdn place repair dplace abstract
+STAGES = synth floorplan scan pdn place repair dplace cts groute droute final gds abstract
 .PHONY: $(addprefix shard-,$(STAGES)) $(addprefix top-,$(STAGES))
 $(addprefix shard-,$(STAGES)): shard-%:
 	$(MAKE) LEVEL=flow_shard level-$*
-$(addprefix top-,$(STAGES)): top-%: shard-abstract
+$(addprefix top-,$(STAGES)): top-%: shard-abstract shard-gds
 	$(MAKE) LEVEL=bianca_disp level-$*
 
 # Own checks on the placed levels
 OPENROAD_EXE ?= openroad
 PYTHON ?= python3
-export TECH_LEF SC_LEF MACRO_LEFS
+export TECH_LEF SC_LEF MACRO_LEFS SS_LIB_FILES FF_LIB_FILES MACRO_LIBS
 .PHONY: check-floorplan count-cells
 check-floorplan: export SC_LEF = $(ALL_SC_LEF)
 check-floorplan:
@@ -48,16 +48,63 @@ check-floorplan:
 count-cells:
 	$(PYTHON) scripts/count_cells.py $(BUILD)/flow_shard/6_dplace.def $(BUILD)/bianca_disp/6_dplace.def
 
-# Pictures of the placed levels
+# Pictures of both levels: placed, routed, the top's congestion after
+# global routing, and a small routed top without its supply grid
+SHARD_LEF_VIEW = $(BUILD)/flow_shard/abstract/flow_shard.lef
+picture = PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_WIDTH=$(4) BLOCK_LEFS='$(5)' \
+  $(OPENROAD_EXE) -exit -no_splash flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
 .PHONY: pictures
 pictures: export SC_LEF = $(ALL_SC_LEF)
 pictures: export QT_QPA_PLATFORM = offscreen
 pictures:
-	PICTURE_DEF=$(BUILD)/flow_shard/6_dplace.def PICTURE_PNG=runs/flow_shard_placed.png BLOCK_LEFS= \
-	  $(OPENROAD_EXE) -exit -no_splash flow/picture.tcl > $(BUILD)/picture_flow_shard.log 2>&1
-	PICTURE_DEF=$(BUILD)/bianca_disp/6_dplace.def PICTURE_PNG=runs/bianca_disp_placed.png \
-	  BLOCK_LEFS=$(BUILD)/flow_shard/abstract/flow_shard.lef \
-	  $(OPENROAD_EXE) -exit -no_splash flow/picture.tcl > $(BUILD)/picture_bianca_disp.log 2>&1
+	$(call picture,$(BUILD)/flow_shard/6_dplace.def,runs/flow_shard_placed.png,placed,1600,)
+	$(call picture,$(BUILD)/bianca_disp/6_dplace.def,runs/bianca_disp_placed.png,placed,1600,$(SHARD_LEF_VIEW))
+	$(call picture,$(BUILD)/flow_shard/final.def,runs/flow_shard_routed.png,routed,1600,)
+	$(call picture,$(BUILD)/bianca_disp/final.def,runs/bianca_disp_routed.png,routed,1600,$(SHARD_LEF_VIEW))
+	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(BUILD)/bianca_disp/final.def > $(BUILD)/bianca_disp/final_signal.def
+	$(call picture,$(BUILD)/bianca_disp/final_signal.def,runs/bianca_disp_small.png,routed,640,$(SHARD_LEF_VIEW))
+	klayout -zz -r flow/congestion_picture.py -rd def=$(BUILD)/bianca_disp/8_groute.def \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyp \
+	  -rd lefs='$(abspath $(TECH_LEF) $(ALL_SC_LEF) $(MACRO_LEFS) $(SHARD_LEF_VIEW))' \
+	  -rd report=$(BUILD)/bianca_disp/reports/8_congestion_final.rpt -rd out=runs/bianca_disp_congestion.png
+
+# Flat timing of both routed levels: clock insertion and skew at SS and FF,
+# then setup and hold in each mode at each corner
+FLAT_DIR = $(BUILD)/flat
+FLAT_MODES = func shift
+flat_run = mkdir -p $(FLAT_DIR) && FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_TABLE=$(4:.log=.tsv) $(call run_layout,$(3),$(4)); \
+  status=$$?; grep -h '^flat ' $(4); exit $$status
+.PHONY: flat-clock flat-timing flat
+flat-clock flat-timing: ASAP7_USE_VT = RVT LVT SLVT
+flat-clock flat-timing: export SC_LEF = $(ALL_SC_LEF)
+flat-clock flat-timing: export TOP_NETLIST = $(BUILD)/bianca_disp/final.v
+flat-clock flat-timing: export TOP_SPEF = $(BUILD)/bianca_disp/final.spef
+flat-clock flat-timing: export SHARD_NETLIST = $(BUILD)/flow_shard/final.v
+flat-clock flat-timing: export SHARD_SPEF = $(BUILD)/flow_shard/final.spef
+flat-clock:
+	@status=0; for corner in SS FF; do \
+	  ( $(call flat_run,$$corner,func,scripts/flat_clock.tcl,$(FLAT_DIR)/clock_$$corner.log) ) || status=1; \
+	done; exit $$status
+flat-timing:
+	@status=0; for mode in $(FLAT_MODES); do for corner in SS FF; do \
+	  ( $(call flat_run,$$corner,$$mode,scripts/flat_timing.tcl,$(FLAT_DIR)/timing_$${mode}_$$corner.log) ) || status=1; \
+	done; done; exit $$status
+flat: flat-clock flat-timing
+
+# Sign-off: both levels to GDS, the sign-off command on the shard and then
+# the top, and the project's own checks. Every step runs, and the target
+# fails at the end if any step did.
+SIGNOFF ?= signoff
+SIGNOFF_OUT = build/signoff
+.PHONY: signoff
+signoff:
+	$(MAKE) top-gds
+	@status=0; \
+	$(PIN_CPUS) $(SIGNOFF) run -j $(FLOW_THREADS) signoff/flow_shard.toml --out $(SIGNOFF_OUT)/flow_shard || status=1; \
+	$(PIN_CPUS) $(SIGNOFF) run -j $(FLOW_THREADS) signoff/bianca_disp.toml --out $(SIGNOFF_OUT)/bianca_disp || status=1; \
+	$(MAKE) flat || status=1; \
+	$(MAKE) check-floorplan count-cells || status=1; \
+	exit $$status
 
 # CI: the shard through global placement, its gate, and its equivalence
 .PHONY: ci-flow
@@ -79,6 +126,9 @@ export DESIGN_NAME SDC_FILE NETLIST RESULTS_DIR REPORTS_DIR
 export CORE_UTILIZATION MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y IO_PLACER_H IO_PLACER_V TAPCELL_DISTANCE
 export SCAN_CHAINS SCAN_CHAIN_LIMIT MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SETUP_SLACK_MARGIN TNS_END_PERCENT
+export SS_LIB_FILES TT_LIB_FILES FF_LIB_FILES MACRO_NAMES RCX_RULES FILL_CELLS
+export CLOCK_ROOT_BUFFER CLOCK_MACRO_BUFFER CLOCK_DELAY_BUFFER CLOCK_DELAY_STEP CLOCK_GATE_CELL CLOCK_BUFFERS CLOCK_MAX_SKEW CLOCK_MAX_SLEW CLOCK_ROUTING_LAYERS
+export HOLD_SLACK_MARGIN ROUTING_ADJUSTMENT
 
 # Settings by stage. A stage reruns when one of its own values changes.
 VARS_synth = SYNTH_VT
@@ -86,6 +136,11 @@ VARS_floorplan = CORE_UTILIZATION MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y IO_PLACER_
   TAPCELL_DISTANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER ASAP7_USE_VT BLOCK_LEFS BLOCK_LIBS
 VARS_place = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SCAN_CHAINS SCAN_CHAIN_LIMIT
 VARS_repair = SETUP_SLACK_MARGIN TNS_END_PERCENT
+VARS_cts = CLOCK_ROOT_BUFFER CLOCK_MACRO_BUFFER CLOCK_DELAY_BUFFER CLOCK_DELAY_STEP CLOCK_GATE_CELL CLOCK_BUFFERS CLOCK_MAX_SKEW CLOCK_MAX_SLEW CLOCK_ROUTING_LAYERS \
+  HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
+VARS_groute = ROUTING_ADJUSTMENT HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
+VARS_droute = HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
+VARS_final = FILL_CELLS
 $(LEVEL_DIR)/vars/%.txt: FORCE
 	@mkdir -p $(dir $@)
 	@printf '%s\n' $(foreach v,$(VARS_$*),'$(v)=$($(v))') > $@.new
@@ -100,9 +155,10 @@ $(NETLIST): $(call sums,$(LEVEL_FILES) tools/synth.tcl $(SDC_SOURCES)) $(LEVEL_D
 	$(call run_synthesis,$(DESIGN_NAME),$(LEVEL_FILES),$(LEVEL_BLACKBOX),$(SDC_FILE),$(LEVEL_DIR)/synth)
 
 # Layout stages, each from the database of the one before
-layout_stage = mkdir -p $(LOG_DIR) && INPUT_DB=$(2) $(call run_layout,$(1),$(LOG_DIR)/$(or $(3),$(notdir $(@:.odb=.log))))
+layout_stage = mkdir -p $(LOG_DIR) && $(4) INPUT_DB=$(2) $(call run_layout,$(1),$(LOG_DIR)/$(or $(3),$(notdir $(@:.odb=.log))))
 
-$(LEVEL_DIR)/1_floorplan.odb: $(call sums,$(NETLIST) $(FLOORPLAN_TCL) $(BLOCK_LEFS) $(BLOCK_LIBS)) $(COMMON) $(LEVEL_DIR)/vars/floorplan.txt
+BLOCK_VIEWS = $(BLOCK_LEFS) $(foreach corner,SS TT FF,$(BLOCK_LIBS:_SS.lib=_$(corner).lib) $(BLOCK_LIBS:_SS.lib=_$(corner).latency))
+$(LEVEL_DIR)/1_floorplan.odb: $(call sums,$(NETLIST) $(FLOORPLAN_TCL) $(BLOCK_VIEWS)) $(COMMON) $(LEVEL_DIR)/vars/floorplan.txt
 	$(call layout_stage,$(FLOORPLAN_TCL),)
 $(LEVEL_DIR)/2_scan.odb: $(call sums,$(LEVEL_DIR)/1_floorplan.odb flow/scan_swap.tcl) $(COMMON)
 	$(call layout_stage,flow/scan_swap.tcl,$(LEVEL_DIR)/1_floorplan.odb)
@@ -115,13 +171,37 @@ $(LEVEL_DIR)/5_repair.odb: $(call sums,$(LEVEL_DIR)/4_place.odb flow/repair.tcl)
 $(LEVEL_DIR)/6_dplace.odb: $(call sums,$(LEVEL_DIR)/5_repair.odb flow/detail_place.tcl) $(COMMON)
 	$(call layout_stage,flow/detail_place.tcl,$(LEVEL_DIR)/5_repair.odb)
 
-# Abstract of the placed shard: one session for each corner
+# From the clock tree on, each stage times SS and FF in one session
+post_cts_stage = $(call layout_stage,$(1),$(2),$(3),FLOW_CORNERS='SS FF' CLOCK_TREE_BUILT=1)
+
+$(LEVEL_DIR)/7_cts.odb: $(call sums,$(LEVEL_DIR)/6_dplace.odb flow/clock_tree.tcl) $(COMMON) $(LEVEL_DIR)/vars/cts.txt
+	$(call layout_stage,flow/clock_tree.tcl,$(LEVEL_DIR)/6_dplace.odb,,FLOW_CORNERS='SS FF')
+$(LEVEL_DIR)/8_groute.odb: $(call sums,$(LEVEL_DIR)/7_cts.odb flow/global_route.tcl) $(COMMON) $(LEVEL_DIR)/vars/groute.txt
+	$(call post_cts_stage,flow/global_route.tcl,$(LEVEL_DIR)/7_cts.odb)
+$(LEVEL_DIR)/9_droute.odb: $(call sums,$(LEVEL_DIR)/8_groute.odb flow/detail_route.tcl) $(COMMON) $(LEVEL_DIR)/vars/droute.txt
+	$(call post_cts_stage,flow/detail_route.tcl,$(LEVEL_DIR)/8_groute.odb)
+$(LEVEL_DIR)/final.odb: $(call sums,$(LEVEL_DIR)/9_droute.odb flow/finish.tcl) $(COMMON) $(LEVEL_DIR)/vars/final.txt
+	$(call post_cts_stage,flow/finish.tcl,$(LEVEL_DIR)/9_droute.odb,10_final.log)
+$(LEVEL_DIR)/final.def $(LEVEL_DIR)/final.v $(LEVEL_DIR)/final.spef: $(LEVEL_DIR)/final.odb
+
+# GDS: the final DEF streamed by KLayout with the cells' and blocks' GDS
+GDS_LEFS = $(TECH_LEF) $(ALL_SC_LEF) $(MACRO_LEFS) $(BLOCK_LEFS)
+$(LEVEL_DIR)/final.gds: $(call sums,$(LEVEL_DIR)/final.def flow/merge_gds.py $(BLOCK_GDS))
+	klayout -zz -r flow/merge_gds.py -rd design=$(DESIGN_NAME) -rd def=$(LEVEL_DIR)/final.def \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs='$(abspath $(GDS_LEFS))' \
+	  -rd gds='$(abspath $(ALL_SC_GDS) $(BLOCK_GDS))' -rd out=$@ > $(LOG_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
+	tail -1 $(LOG_DIR)/gds.log
+
+# Abstract of the routed shard: one session for each corner, on its own
+# parasitics
 ABSTRACT_DIR = $(LEVEL_DIR)/abstract
-$(ABSTRACT_DIR)/$(DESIGN_NAME)_%.lib: $(call sums,$(LEVEL_DIR)/6_dplace.odb flow/abstract.tcl) $(COMMON)
-	mkdir -p $(LOG_DIR) && ABSTRACT_CORNER=$* LIB_FILES='$($*_LIB_FILES)' SDC_NO_DRIVERS=1 \
-	  INPUT_DB=$(LEVEL_DIR)/6_dplace.odb $(call run_layout,flow/abstract.tcl,$(LOG_DIR)/abstract_$*.log)
+$(ABSTRACT_DIR)/$(DESIGN_NAME)_%.lib: $(call sums,$(LEVEL_DIR)/final.odb $(LEVEL_DIR)/final.spef flow/abstract.tcl) $(COMMON)
+	mkdir -p $(LOG_DIR) && ABSTRACT_CORNER=$* LIB_FILES='$($*_LIB_FILES)' SDC_NO_DRIVERS=1 CLOCK_TREE_BUILT=1 \
+	  INPUT_DB=$(LEVEL_DIR)/final.odb $(call run_layout,flow/abstract.tcl,$(LOG_DIR)/abstract_$*.log)
 
 $(ABSTRACT_DIR)/$(DESIGN_NAME).lef: $(ABSTRACT_DIR)/$(DESIGN_NAME)_SS.lib
+$(ABSTRACT_DIR)/$(DESIGN_NAME)_%.latency: $(ABSTRACT_DIR)/$(DESIGN_NAME)_%.lib ; @:
 
 # Gate on the placed level, and equivalence of its netlist with the RTL
 $(REPORTS_DIR)/check_place.ok: $(call sums,$(LEVEL_DIR)/4_place.odb flow/check_place.tcl) $(COMMON)
@@ -133,7 +213,17 @@ $(LEVEL_DIR)/equiv/pass: $(call sums,$(LEVEL_DIR)/equiv/4_place.v $(LEVEL_FILES)
 	$(call run_equivalence,$(DESIGN_NAME),$(LEVEL_DIR)/equiv/4_place.v,$(LEVEL_DIR)/synth/stages,$(LEVEL_DIR)/equiv/run,$(LEVEL_FILES),$(LEVEL_BLACKBOX))
 	touch $@
 
-.PHONY: level-check level-equiv level-synth level-floorplan level-scan level-pdn level-place level-repair level-dplace level-abstract
+.PHONY: level-check level-equiv level-synth level-floorplan level-scan level-pdn level-place level-repair level-dplace
+# A script of one's own on a saved stage, for example
+# make LEVEL=flow_shard level-run RUN_SCRIPT=x.tcl RUN_DB=build/flow/flow_shard/7_cts.odb
+RUN_CORNERS ?= SS FF
+RUN_ENV ?= CLOCK_TREE_BUILT=1
+.PHONY: level-run
+level-run:
+	$(call layout_stage,$(RUN_SCRIPT),$(RUN_DB),run.log,FLOW_CORNERS='$(RUN_CORNERS)' $(RUN_ENV))
+	@grep -v '^\[INFO ODB\|^read \|^wrote ' $(LOG_DIR)/run.log | tail -n +2
+
+.PHONY: level-cts level-groute level-droute level-final level-gds level-abstract
 level-synth: $(NETLIST)
 level-floorplan: $(LEVEL_DIR)/1_floorplan.odb
 level-scan: $(LEVEL_DIR)/2_scan.odb
@@ -141,7 +231,12 @@ level-pdn: $(LEVEL_DIR)/3_pdn.odb
 level-place: $(LEVEL_DIR)/4_place.odb
 level-repair: $(LEVEL_DIR)/5_repair.odb
 level-dplace: $(LEVEL_DIR)/6_dplace.odb
+level-cts: $(LEVEL_DIR)/7_cts.odb
+level-groute: $(LEVEL_DIR)/8_groute.odb
+level-droute: $(LEVEL_DIR)/9_droute.odb
+level-final: $(LEVEL_DIR)/final.odb
+level-gds: $(LEVEL_DIR)/final.gds
 level-check: $(REPORTS_DIR)/check_place.ok
 level-equiv: $(LEVEL_DIR)/equiv/pass
-level-abstract: $(addprefix $(ABSTRACT_DIR)/$(DESIGN_NAME),.lef _SS.lib _TT.lib _FF.lib)
+level-abstract: $(addprefix $(ABSTRACT_DIR)/$(DESIGN_NAME),.lef _SS.lib _TT.lib _FF.lib _SS.latency _TT.latency _FF.latency)
 endif

@@ -19,6 +19,15 @@ if {[info exists test_value]} {
     set_multicycle_path -hold 7 -from [get_ports {scan_en test_mode}]
 }
 
+# Scan inputs reach only scan flops' SI pins, in the top and through the
+# shards' scan_in pins, and scan_en = 0 deselects those outside shift. Out
+# of shift they are timed as in shift, whose 10 ns period holds eight
+# functional cycles, and keep their hold check at the launch edge.
+if {![info exists test_value] || $test_value == 0} {
+    set_multicycle_path -setup 8 -from [get_ports scan_in*]
+    set_multicycle_path -hold 7 -from [get_ports scan_in*]
+}
+
 # Derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

@@ -13,6 +13,7 @@ TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 SC_LEF = $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef)
 ALL_SC_LEF = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 SC_GDS = $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
+ALL_SC_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # Liberty of one corner (SS, TT or FF), for the flavours in $(2)
 asap7_libs = $(foreach vt,$(or $(2),$(ASAP7_USE_VT)),\
@@ -36,8 +37,14 @@ PRIMARY_VT_TAG = $(subst VT,,$(firstword $(ASAP7_USE_VT)))
 TAP_CELL_NAME = TAPCELL_ASAP7_75t_$(PRIMARY_VT_TAG)
 PLACE_SITE = asap7sc7p5t
 SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # Cells kept out of synthesis and repair. DFFHQx4 has no scan twin, and the
 # scan flops and gates come in by name only.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+
+# Filler cells of every flavour in use, since the filler beside a cell must
+# carry its threshold implant. The one-site filler is among the don't-use
+# patterns above, so the fill step frees it by name.
+FILL_CELLS = $(foreach vt,$(ASAP7_USE_VT),FILLER_ASAP7_75t_$(subst VT,,$(vt)) FILLERxp5_ASAP7_75t_$(subst VT,,$(vt)))

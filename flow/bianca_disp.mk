@@ -31,6 +31,24 @@ GPL_ROUTABILITY_DRIVEN = 1
 SETUP_SLACK_MARGIN = 0
 TNS_END_PERCENT = 100
 
+# Clock tree: SLVT buffers, which took the top's own registers from 551 to
+# 519 ps at SS, since its tree spans the whole die; nets above the leaves
+# on M4-M6
+CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
+CLOCK_BUFFERS = BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+CLOCK_MACRO_BUFFER = BUFx16f_ASAP7_75t_SL
+# Delay in front of the shards' clock pins, about 13 ps a step at SS
+CLOCK_DELAY_BUFFER = BUFx4f_ASAP7_75t_SL
+CLOCK_DELAY_STEP = 13
+CLOCK_GATE_CELL = ICGx1_ASAP7_75t_SL
+CLOCK_MAX_SKEW = 30
+CLOCK_MAX_SLEW = 60
+CLOCK_ROUTING_LAYERS = M4-M6
+HOLD_SLACK_MARGIN = 10
+
+# Routing
+ROUTING_ADJUSTMENT = 0.2
+
 # Sources and scripts, with the placed shard as a block
 LEVEL_FILES = $(TOP_FILES)
 LEVEL_BLACKBOX = flow_shard
@@ -38,3 +56,4 @@ FLOORPLAN_TCL = flow/floorplan_top.tcl
 PDN_TCL = flow/pdn_top.tcl
 BLOCK_LEFS = $(BUILD)/flow_shard/abstract/flow_shard.lef
 BLOCK_LIBS = $(BUILD)/flow_shard/abstract/flow_shard_SS.lib
+BLOCK_GDS = $(BUILD)/flow_shard/final.gds

@@ -26,7 +26,11 @@ set shard_height [expr {double([$master getHeight]) / $dbu}]
 # Slices. The channel makes shard width plus channel a multiple of the
 # 10.8 um M7 strap pitch, so that every shard sees the straps alike.
 set strap_pitch 10.8
-set west_width [snap 18.0 $site_width]
+# The west strip ends on a multiple of 0.432 um, the common step of the
+# sites (0.054 um) and of the M5 tracks (0.048 um), so that the shards'
+# pins fall on the top's tracks. Every shard then stands on that step,
+# since shard width plus channel is a multiple of 10.8 um.
+set west_width [snap 18.0 0.432]
 set east_width [snap 42.0 $site_width]
 set spine_height [snap 48.0 $row_height]
 set channel [expr {ceil(($shard_width + 6.0) / $strap_pitch) * $strap_pitch - $shard_width}]
@@ -90,7 +94,15 @@ set_io_pin_constraint -pin_names $west_pins -region left:*
 set_io_pin_constraint -pin_names $east_pins -region right:*
 place_pin -pin_name core_clk -layer $::env(IO_PLACER_V) \
     -location "[expr {$west_width + $shard_width + $channel / 2}] 0" -force_to_die_boundary
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
+# Pins keep 0.2 um clear of the M6 strap pairs that pdn_top.tcl draws in
+# the west and east strips (0.369 to 1.041 um in every 5.4 um), which
+# pins on M6 beside them would touch
+set exclusions {}
+for {set y 0.369} {$y < $die_height} {set y [expr {$y + 5.4}]} {
+    set range [format "%.3f-%.3f" [expr {max(0.0, $y - 0.2)}] [expr {min($die_height, $y + 0.872)}]]
+    lappend exclusions -exclude left:$range -exclude right:$range
+}
+place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) {*}$exclusions
 
 report_stage 1_floorplan
 save_stage 1_floorplan

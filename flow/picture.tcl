@@ -1,8 +1,8 @@
-# Picture of a placed level from its DEF, by openroad with QT_QPA_PLATFORM=offscreen
+# Picture of a level from its DEF, by openroad with QT_QPA_PLATFORM=offscreen
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(MACRO_LEFS) $::env(BLOCK_LEFS)] {
     read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
-save_image -width 1600 $::env(PICTURE_PNG)
+save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)

@@ -9,3 +9,8 @@ r04,flow_shard,detailed placement,-0.068,-19.34,0.020,0.10,not run,,,0.0,clean r
 r04,bianca_disp,detailed placement,-0.041,-0.11,0.019,0.10,not run,,,0.0,shard scan_out to top scan_out
 r05,flow_shard,detailed placement,0.005,0.00,0.020,0.10,not run,13152,42987,5.9,SLVT for repair only; scan_out pins at the east end
 r05,bianca_disp,detailed placement,0.011,0.00,0.019,0.10,not run,101889,25166,3.0,after r06 grid fix
+r07,flow_shard,GDS and whole sign-off,-0.040,-0.13,0.012,85,0,14151,,,first route; sign-off setup at rs_ready gates; IR 1.34%
+r08,flow_shard,GDS,0.026,0.00,0.014,26,0,14256,52408,0.9,SLVT clock gates; macro M5 grid; rows inset from edges
+r08,bianca_disp,GDS,0.055,0.00,0.012,18,0,104878,46483,7.3,shard pins on tracks; macro clock feed; shard pins balanced to the mean
+r10,flow_shard,whole sign-off,0.037,0.00,0.009,26,0,14256,52408,0.9,our checks all pass; IR 0.53%; bench erratum e1 left
+r10,bianca_disp,whole sign-off,0.069,0.00,0.011,18,0,104878,46483,7.3,IR 4.94%; flat skew 120 ps at SS; flat timing passes
