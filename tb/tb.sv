@@ -1634,6 +1634,186 @@ module tb;
     endtask
 
     // -----------------------------------------------------------------
+    // Directed cases of the chain lists, the park store and the result FIFO
+
+    function automatic logic packet_sent(input int reference);
+        int slot;
+        slot = reference % SLOTS;
+        return !pk_alive[slot] || pk_ref[slot] !== 24'(reference) || pk_sent[slot];
+    endfunction
+
+    // Once its flow's write-back is taken, a parked packet must leave: the
+    // block may not fall idle with it still parked
+    task automatic wait_release(input int reference, input string what);
+        while (!packet_sent(reference) && !finished) begin
+            step(1);
+            if (idle_cycles > 100) begin
+                fail($sformatf("%s: packet %h still parked after 100 idle cycles", what, 24'(reference)));
+                return;
+            end
+        end
+    endtask
+
+    // Ten flows of one shard start their chains from lane 1, so they take the
+    // shard's highest chain entries and park records, and each list then gets
+    // a packet from lane 0 appended behind a record that lane 1 parked
+    task automatic cross_lane_lists(input int shard);
+        logic [319:0] keys  [0:9];
+        int           flows [0:9];
+        int           reference;
+        for (int index = 0; index < 10; index++) begin
+            keys[index] = find_key(shard, -1, -1);
+            flows[index] = int'(flow_of(keys[index]));
+            reserve_flow(keys[index], 1'b0, 999);
+            fl_hold[flows[index]] = 1'b1;
+        end
+        for (int pass = 0; pass < 3; pass++) begin
+            for (int index = 0; index < 10; index++)
+                queue_packet_word(pass == 2 ? 0 : 1, keys[index], cycle, reference);
+            step(30);
+        end
+        for (int index = 0; index < 10; index++)
+            fl_hold[flows[index]] = 1'b0;
+        drain(3000);
+    endtask
+
+    // A list of 23 parked packets holds the lowest park records of a shard.
+    // Another flow's packet is parked, released, and a third packet of that
+    // flow parks in the record just freed while nothing else parks.
+    task automatic record_reuse(input int shard);
+        logic [319:0] key_long;
+        logic [319:0] key_short;
+        int           flow_long;
+        int           flow_short;
+        int           reference;
+        int           second;
+        int           third;
+        key_long = find_key(shard, -1, -1);
+        flow_long = int'(flow_of(key_long));
+        reserve_flow(key_long, 1'b0, 999);
+        fl_hold[flow_long] = 1'b1;
+        for (int index = 0; index < 24; index++)
+            queue_packet_word(0, key_long, cycle, reference);
+        key_short = find_key(shard, -1, -1);
+        flow_short = int'(flow_of(key_short));
+        reserve_flow(key_short, 1'b0, 999);
+        fl_hold[flow_short] = 1'b1;
+        queue_packet_word(0, key_short, cycle, reference);
+        queue_packet_word(0, key_short, cycle, second);
+        step(60);
+        fl_hold[flow_short] = 1'b0;
+        wait_release(second, "record reuse, first release");
+        fl_hold[flow_short] = 1'b1;
+        queue_packet_word(0, key_short, cycle, third);
+        step(30);
+        fl_hold[flow_short] = 1'b0;
+        wait_release(third, "record reuse, packet parked in the record just released");
+        fl_hold[flow_long] = 1'b0;
+        drain(3000);
+    endtask
+
+    // A packet from lane 1 parks at the update stage in the cycle of its
+    // flow's merge, behind three other parks of the two cycles before, so
+    // the merge releases a record that still waits to be written. Just
+    // before, the shard released another record, which a newer park of that
+    // flow has taken again.
+    task automatic queued_release(input int shard, input int wb_lane);
+        logic [319:0] key_again;
+        logic [319:0] keys  [0:3];
+        int           flows [0:3];
+        int           first [0:3];
+        int           flow_again;
+        int           reference;
+        int           released;
+        int           base;
+        key_again = find_key(shard, -1, -1);
+        flow_again = int'(flow_of(key_again));
+        reserve_flow(key_again, 1'b0, 999);
+        fl_hold[flow_again] = 1'b1;
+        queue_packet_word(0, key_again, cycle, reference);
+        queue_packet_word(0, key_again, cycle, released);
+        queue_packet_word(0, key_again, cycle, reference);
+        step(30);
+        fl_hold[flow_again] = 1'b0;
+        wait_release(released, "queued release, earlier release");
+        fl_hold[flow_again] = 1'b1;
+        queue_packet_word(0, key_again, cycle, reference);
+        step(20);
+
+        // One flow in each bank, the last one's on lane 1
+        for (int index = 0; index < 4; index++) begin
+            keys[index] = find_key(shard, index, -1);
+            flows[index] = int'(flow_of(keys[index]));
+            reserve_flow(keys[index], 1'b0, 999);
+            fl_hold[flows[index]] = 1'b1;
+            queue_packet_word(index % 2, keys[index], cycle, first[index]);
+        end
+        step(30);
+        if (!packet_sent(first[3]))
+            fail($sformatf("queued release: packet %h not dispatched in time", 24'(first[3])));
+        base = cycle + 4;
+        queue_packet_word(0, keys[0], base, reference);
+        queue_packet_word(1, keys[1], base, reference);
+        queue_packet_word(0, keys[2], base + 1, reference);
+        queue_packet_word(1, keys[3], base + 1, reference);
+
+        // Offset -4: the write-back meets the last packet at the update stage
+        for (int index = 0; index < wb_jobs.size(); index++) begin
+            if (int'(wb_jobs[index].word[139:128]) == flows[3]) begin
+                wb_jobs[index].due = 32'(base + 5);
+                wb_jobs[index].lane = 2'(wb_lane);
+            end
+        end
+        fl_hold[flows[3]] = 1'b0;
+        step(40);
+        fl_hold[flow_again] = 1'b0;
+        for (int index = 0; index < 3; index++)
+            fl_hold[flows[index]] = 1'b0;
+        drain(2000);
+    endtask
+
+    // Every miss goes to engine 9, whose credits are held, so the results of
+    // one shard back up into its result FIFO. A parked packet is then released
+    // while both lanes bring a new flow of that shard at about the same time.
+    task automatic result_fifo_race(input int shard, input int fills, input int offset);
+        logic [319:0] key;
+        int           flow;
+        int           reference;
+        int           base;
+        key = find_key(shard, 2, -1);
+        flow = int'(flow_of(key));
+        reserve_flow(key, 1'b0, 999);
+        fl_hold[flow] = 1'b1;
+        queue_packet_word(0, key, cycle, reference);
+        queue_packet_word(0, key, cycle, reference);
+        step(24);
+        engine_hold[9] = 1'b1;
+        engine_release[9] = -1;
+        for (int index = 0; index < fills; index++) begin
+            key = find_key(shard, -1, -1);
+            reserve_flow(key, 1'b0, 999);
+            queue_packet_word(index % 2, key, cycle, reference);
+        end
+        step(40);
+        base = cycle + 4;
+        for (int index = 0; index < wb_jobs.size(); index++) begin
+            if (int'(wb_jobs[index].word[139:128]) == flow) begin
+                wb_jobs[index].due = 32'(base);
+                wb_jobs[index].lane = 2'd0;
+            end
+        end
+        fl_hold[flow] = 1'b0;
+        for (int lane = 0; lane < 2; lane++) begin
+            key = find_key(shard, lane, -1);
+            reserve_flow(key, 1'b0, 999);
+            queue_packet_word(lane, key, base + offset, reference);
+        end
+        step(30);
+        engine_hold[9] = 1'b0;
+        drain(3000);
+    endtask
+
+    // -----------------------------------------------------------------
     // Tests
 
     task automatic test_workload();
@@ -1716,6 +1896,12 @@ module tb;
         tc_delay_low = 6;
         tc_delay_high = 12;
 
+        // Lists started from lane 1 and appended from lane 0. This runs
+        // straight after reset, where no list pointer is left over that could
+        // match a wrong append by chance.
+        for (int shard = 0; shard < 4; shard++)
+            cross_lane_lists(shard);
+
         // Bursts of one flow on its lane: the first issues, the rest park
         // and are released one write-back at a time
         for (int round = 0; round < 3; round++) begin
@@ -1746,6 +1932,11 @@ module tb;
         $display("INFO ingress stalled %0d cycles of 600 at full rate after the chains", window_stalls);
         if (window_stalls > 60)
             fail($sformatf("ingress stalled %0d cycles of 600 at full rate after the chains", window_stalls));
+        drain(3000);
+
+        // A park record taken again just after its release
+        for (int shard = 0; shard < 4; shard++)
+            record_reuse(shard);
         finish(1'b1);
     endtask
 
@@ -1798,6 +1989,11 @@ module tb;
             race_trial(999, 1, index / 4, 0, index % 2, index % 4);
             step(30);
         end
+        drain(2000);
+
+        // A release of a record still in the park write queue
+        for (int shard = 0; shard < 4; shard++)
+            queued_release(shard, shard % 2);
         finish(1'b1);
     endtask
 
@@ -2045,6 +2241,19 @@ module tb;
         step(4);
         traffic(600);
         drain(6000);
+
+        // A release and two lookups against a nearly full result FIFO. The fill
+        // that leaves two free slots and the offset that brings the lookups in
+        // the cycle of the release depend on the pipeline, so both are swept.
+        default_traffic();
+        wb_program_low = 0;
+        wb_program_high = 0;
+        write_entry(0, 21'h00999, 16'h0200);
+        wait_commands();
+        for (int shard = 0; shard < 4; shard++)
+            for (int fills = 11; fills <= 13; fills++)
+                for (int offset = -1; offset <= 3; offset++)
+                    result_fifo_race(shard, fills, offset);
         finish(1'b1);
     endtask
 
