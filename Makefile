@@ -38,11 +38,12 @@ $(addprefix top-,$(STAGES)): top-%: shard-abstract shard-gds
 OPENROAD_EXE ?= openroad
 PYTHON ?= python3
 export TECH_LEF SC_LEF MACRO_LEFS SS_LIB_FILES FF_LIB_FILES MACRO_LIBS
-.PHONY: check-floorplan count-cells
-check-floorplan: export SC_LEF = $(ALL_SC_LEF)
-check-floorplan:
+.PHONY: check-floorplan check-floorplan-shard count-cells
+check-floorplan-shard check-floorplan: export SC_LEF = $(ALL_SC_LEF)
+check-floorplan-shard:
 	LEVEL=flow_shard PLACED_DEF=$(BUILD)/flow_shard/6_dplace.def BLOCK_LEFS= \
 	  $(OPENROAD_EXE) -exit -no_splash scripts/check_floorplan.tcl
+check-floorplan: check-floorplan-shard
 	LEVEL=bianca_disp PLACED_DEF=$(BUILD)/bianca_disp/6_dplace.def BLOCK_LEFS=$(BUILD)/flow_shard/abstract/flow_shard.lef \
 	  $(OPENROAD_EXE) -exit -no_splash scripts/check_floorplan.tcl
 count-cells:
@@ -240,3 +241,8 @@ level-check: $(REPORTS_DIR)/check_place.ok
 level-equiv: $(LEVEL_DIR)/equiv/pass
 level-abstract: $(addprefix $(ABSTRACT_DIR)/$(DESIGN_NAME),.lef _SS.lib _TT.lib _FF.lib _SS.latency _TT.latency _FF.latency)
 endif
+
+# The test command of the README: every CI step, then a line with the counts
+.PHONY: ci
+ci:
+	scripts/ci.sh

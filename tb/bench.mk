@@ -24,7 +24,7 @@ $(BENCH_DIR)/obj/Vtb: $(BENCH_SOURCES) tb/bench.mk
 	$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $(BENCH_DIR)/obj -o Vtb $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
 
-# A run passes on a last line of BENCH PASS; a failure listed in tb/pending is known
+# A run passes on a last line of BENCH PASS; a failure listed in signoff/pending is known
 bench: $(BENCH_DIR)/obj/Vtb
 	@status=0; for test in $(BENCH_RUNS); do \
 	  start=$$(date +%s.%N); \
@@ -33,8 +33,8 @@ bench: $(BENCH_DIR)/obj/Vtb
 	  grep '^FIGURE' $(BENCH_DIR)/$$test.log | sed 's/^/    /'; \
 	  if [ "$$(grep -v '^- \|^FIGURE' $(BENCH_DIR)/$$test.log | tail -1)" = "BENCH PASS" ]; then \
 	    printf '%-14s pass  %5.1f s\n' $$test $$seconds; \
-	  elif grep -q "^bianca_disp:bench:run/test=$$test " tb/pending; then \
-	    printf '%-14s known %5.1f s  (tb/pending)\n' $$test $$seconds; \
+	  elif grep -q "^bianca_disp:bench:run/test=$$test " signoff/pending; then \
+	    printf '%-14s known %5.1f s  (signoff/pending)\n' $$test $$seconds; \
 	  else \
 	    printf '%-14s FAIL  %5.1f s  see %s\n' $$test $$seconds $(BENCH_DIR)/$$test.log; status=1; \
 	  fi; \
