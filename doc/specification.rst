@@ -115,7 +115,7 @@ queue every cycle: with two and a registered ready, a full queue holds its
 ready low, both lanes empty it, and its shard can send only one result in the
 next cycle, so lane 1 idles. At exactly the dispatch capacity of two a cycle
 every idle slot adds to the backlog for good, which showed as 128 stall cycles
-in the workload (runs/r07_throughput.rst). Read responses from a shard go straight to
+in the workload (runs/bench_throughput.rst). Read responses from a shard go straight to
 ``cfg_ctrl``. Credit pulses and counter events are registered before they are
 counted, because of the 640 ps input budget. Both lanes' round-robin pointers
 start at engine 15, so engine 0 is chosen first after reset. One scrub counter

@@ -1,5 +1,5 @@
-r07: workload throughput
-========================
+Workload throughput
+===================
 
 The first full RTL accepted 1.987 descriptors a cycle in ``+test=workload``
 (128 stall cycles in the window, seed 1), against a goal of 2.0::

@@ -9,24 +9,45 @@ are dispatched again from the program table and write-backs merge into the
 flow's context. It is built for ASAP7 at 850 MHz as a top, `bianca_disp`, and
 four instances of one hardened partition, `flow_shard`, with 28 SRAM macros.
 
-![Placed top level](runs/bianca_disp_small.png)
+![Routed top level](runs/bianca_disp_small.png)
 
-**State: milestone 1 (placed trial netlists). Not signed off.** The figures
-below come from commit `FIGURES_COMMIT`; the runs that made them are named in
-each row.
+**State: not signed off.** Both levels run from RTL to GDS and through a whole
+sign-off run. The shard passes every layout, timing, DRC, LVS and IR check; the
+top meets timing at every corner and mode but misses its IR-drop share, the flat
+clock skew misses at SS, and erratum E1 is a known miss until ECO 1. The RTL is
+not frozen yet and no ECO has been made. Open items, each with its figure, are
+in `signoff/pending`.
+
+The figures come from run r10 (runs/runs.csv, runs/r10_*) on commit `7b89009`,
+whose RTL is that of `0dc6ac5`; bench figures are from `make bench` on `84c8bd1`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C, OCV 5% | TBD | TBD |
-| Placed setup slack, shard / top (SS) | within 5% of the period (-59 ps) | TBD | TBD |
-| Lookups a cycle (`+test=workload`) | at least 2.0 | TBD | bench workload |
+| Placed setup slack at SS, shard / top | within 5% (-59 ps) | +5.4 ps / +10.8 ps | r05 detailed placement |
+| Setup slack, shard / top, signoff at every corner | 0 at 1.176 ns, SS with 5% OCV | +37 ps / +69 ps | r10 whole sign-off |
+| Hold slack, shard / top | 0, 8 ps uncertainty | +9 ps / +11 ps | r10 whole sign-off |
+| Flat timing across both levels, func SS / FF | 0 | setup +48.9 / +268.9 ps, hold +36.8 / +12.1 ps | r10 `make flat` |
+| Insertion delay, pin to any flop or SRAM | at most 590 ps | 441 ps SS, 286 ps FF | r10 `make flat` |
+| Clock skew, both levels flat | at most 100 ps | **120 ps SS (miss)**, 52 ps FF | r10 `make flat` |
+| Static IR drop | shard 0.75%, top 2.25% | shard 0.53%, **top 4.94% VDD (miss)** | r10 sign-off ir |
+| DRC and LVS, both levels | no marker beyond a stock block's | pass, pass | r10 |
+| Lookups a cycle (`+test=workload`) | at least 2.0 | 2.000 (0 stall cycles; seed 6 of 8 gives 1) | bench workload |
 | Descriptor to dispatch | at most 12 cycles | 9 | bench latency |
 | Tail-call to re-dispatch | at most 5 cycles | 2 | bench latency |
-| Cells, shard / top / total | about 23,000 / 16,000 / 108,000 | TBD | TBD |
-| Flip-flops a scan chain | at most 1,500 | TBD | TBD |
-| SLVT share | at most 32% | TBD | TBD |
-| Insertion delay / skew | at most 590 ps / 100 ps | not run yet | |
-| Static IR drop | 0.75% shard, 2.25% top | not run yet | |
+| Cells, synthesized: shard / top / total | about 23,000 / 16,000 / 108,000 | 39,169 / 17,783 / 174,459 (see specification, Size) | r10 |
+| Cells, placed with buffers and clock tree: shard / top | | 52,408 / 46,483 | r10 |
+| Scan chains | 36, none over 1,500 flops | 8 a shard, 4 at the top, at most 1,273 | r10 |
+| SLVT share, shard / top | at most 32% | 0.9% / 7.3% | r10 |
+| Coverage without e1 (lines / branches) | at least 90% | 98.7% / 98.3% | signoff coverage, top |
+| Mutants caught without e1 (all / control) | 85% / 70% | 86.7% / 90% | signoff mutants, top |
+| Erratum E1 (`+test=e1`) | | **fails, as known**; ECO 1 planned | bench e1 |
+
+MID_CHAIN, the number of chain entries a shard, is 32: 24 and 28 left the
+workload short of 2.0 lookups a cycle (doc/specification.rst, section Size).
+Coverage, mutants and gate-level runs need every bench run to pass, so their
+figures for the frozen design come from a copy of the design file without the
+e1 run (`scripts/design_without_e1.py`); the configuration itself keeps e1 and
+lists those checks as open.
 
 ## Build and test
 
@@ -40,6 +61,7 @@ way each step calls them are described in [tools/README.rst](tools/README.rst).
 | `make ci` | the test command: lock, testbench at both levels, shard flow to placement with equivalence, early sign-off of both levels, floorplan and cell checks |
 | `make bench` | every testbench run in Verilator (`TEST=workload` for one) |
 | `make all` | both levels from synthesis to detailed placement |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command and the project's own scripts |
 | `make model` | the Murphi models of the chain protocol (outside CI) |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the
