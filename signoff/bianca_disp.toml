@@ -1,7 +1,7 @@
 # Bianca-DISP top level, with the four shards as hardened blocks
 include = "signoff/bianca_disp.limits.toml"
 
-design = "$design"
+design = "designs/bianca_disp.json"
 
 [files]
 synth = "build/flow/bianca_disp/synth/netlist.v"
@@ -187,8 +187,3 @@ sources.VSS = [
     ["M9", 459.000, 229.600], ["M9", 459.000, 233.600], ["M9", 459.000, 237.600], ["M9", 459.000, 241.600], ["M9", 459.000, 245.600],
     ["M9", 502.200, 229.600], ["M9", 502.200, 233.600], ["M9", 502.200, 237.600], ["M9", 502.200, 241.600], ["M9", 502.200, 245.600],
 ]
-
-# The design file; the figures of coverage and mutants without the e1 run
-# come from -D design=build/designs/bianca_disp.json
-[vars]
-design = "designs/bianca_disp.json"

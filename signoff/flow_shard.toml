@@ -1,7 +1,7 @@
 # Flow shard partition, as built by the flow in build/flow/flow_shard
 include = "signoff/flow_shard.limits.toml"
 
-design = "$design"
+design = "designs/flow_shard.json"
 
 [files]
 synth = "build/flow/flow_shard/synth/netlist.v"
@@ -314,8 +314,3 @@ sources.VSS = [
     ["M6", 221.400, 65.583], ["M6", 221.400, 70.983], ["M6", 221.400, 76.383], ["M6", 221.400, 81.783],
     ["M6", 221.400, 87.183], ["M6", 221.400, 92.583], ["M6", 221.400, 97.983], ["M6", 221.400, 103.383],
 ]
-
-# The design file; the figures of coverage and mutants without the e1 run
-# come from -D design=build/designs/flow_shard.json
-[vars]
-design = "designs/flow_shard.json"

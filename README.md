@@ -45,9 +45,9 @@ whose RTL is that of `0dc6ac5`; bench figures are from `make bench` on `84c8bd1`
 MID_CHAIN, the number of chain entries a shard, is 32: 24 and 28 left the
 workload short of 2.0 lookups a cycle (doc/specification.rst, section Size).
 Coverage, mutants and gate-level runs need every bench run to pass, so their
-figures for the frozen design come from a copy of the design file without the
-e1 run (`scripts/design_without_e1.py`); the configuration itself keeps e1 and
-lists those checks as open.
+figures for the frozen design come from `signoff/*_no_e1.toml`, on a copy of the
+design file without the e1 run (`scripts/design_without_e1.py`); the main
+configurations keep e1 and list those checks as open.
 
 ## Build and test
 
