@@ -19,7 +19,8 @@ not frozen yet and no ECO has been made. Open items, each with its figure, are
 in `signoff/pending`.
 
 The figures come from run r10 (runs/runs.csv, runs/r10_*) on commit `7b89009`,
-whose RTL is that of `0dc6ac5`; bench figures are from `make bench` on `84c8bd1`.
+whose RTL is that of `0dc6ac5`; bench, coverage and mutant figures are from `make bench` and CI on
+the commit of this README.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -38,8 +39,9 @@ whose RTL is that of `0dc6ac5`; bench figures are from `make bench` on `84c8bd1`
 | Cells, placed with buffers and clock tree: shard / top | | 52,408 / 46,483 | r10 |
 | Scan chains | 36, none over 1,500 flops | 8 a shard, 4 at the top, at most 1,273 | r10 |
 | SLVT share, shard / top | at most 32% | 0.9% / 7.3% | r10 |
-| Coverage without e1 (lines / branches) | at least 90% | 98.7% / 98.3% | signoff coverage, top |
-| Mutants caught without e1 (all / control) | 85% / 70% | 86.7% / 90% | signoff mutants, top |
+| Coverage without e1 (lines / branches) | at least 90% | 99.1% / 98.7% | signoff/bianca_disp_no_e1.toml |
+| Mutants caught without e1, top (all / control) | 85% / 70% | 93.3% / 100% (survivors 8 and 19 change only undefined data) | signoff/bianca_disp_no_e1.toml |
+| Mutants caught without e1, shard (all / control) | 85% / 70% | 93.3% / 85% (3 control survivors still want tests) | signoff/flow_shard_no_e1.toml |
 | Erratum E1 (`+test=e1`) | | **fails, as known**; ECO 1 planned | bench e1 |
 
 MID_CHAIN, the number of chain entries a shard, is 32: 24 and 28 left the
@@ -83,4 +85,6 @@ committed files.
 
 ## Open items
 
+`make ci` passed on a clean clone with an empty HOME in about 17 minutes (12
+steps). 
 Every miss stands in `signoff/pending` with its figure.
