@@ -17,9 +17,10 @@ flops of each result entry do not fit::
                    u_rs_out.g_entry[0].data[71]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
                    -67.4   slack (VIOLATED)
 
-The RTL is not ours to change, so this path is reported to its owners: the
-specification says that every shard port is registered inside the shard, and
-``rs_ready`` is not. In the flow we let repair use SLVT cells, while synthesis
+The path is an RTL matter: the specification then said that every shard port
+is registered inside the shard, and ``rs_ready`` was not. The RTL was
+reworked afterwards (runs/bench_throughput.rst) so that ``rs_ready`` reaches
+three cells. In the flow we let repair use SLVT cells, while synthesis
 still maps to RVT and LVT only, so the fast flavour goes only where a path
 needs it. We also placed the shard's ``scan_out`` pins on the east end of its
 south edge, nearest the top's ``scan_out`` ports, which took the top's worst

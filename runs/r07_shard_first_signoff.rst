@@ -24,9 +24,9 @@ enable comes from ``rs_ready`` through six gates. The gates sit near the
 root of the tree and see the clock about 180 ps before the registers, and
 ICGx1 in the first flavour asks for 58 to 67 ps of enable setup at SS. The
 tree step now swaps every clock gate to the SLVT ICGx1 (33 to 41 ps of
-setup). The RTL still takes ``rs_ready`` into the gate enables without a
-register, which the specification does not allow, and this stays with the
-RTL's owners.
+setup). The RTL takes ``rs_ready`` into the result FIFO's head gate enable without a
+register, as the specification now states for this one input, so the margin
+on that path is thin and is watched at every run.
 
 The drop was on the two park macros at the east edge. They are 8.36 um wide,
 so only one or two of the cell grid's M5 straps of each net crossed their
