@@ -27,7 +27,7 @@ SHARD_FILES ?= $(or $(call design_files,flow_shard),$(wildcard rtl/common/*.v rt
 TOP_FILES ?= $(or $(call design_files,bianca_disp),$(wildcard rtl/common/*.v rtl/shard/*.v rtl/top/*.v))
 
 # Level targets: shard-STAGE and top-STAGE run one level up to that stage
-STAGES = synth floorplan scan pdn place repair dplace cts groute droute final gds abstract
+STAGES = synth floorplan scan pdn place repair dplace cts groute droute final gds abstract equiv-final
 .PHONY: $(addprefix shard-,$(STAGES)) $(addprefix top-,$(STAGES))
 $(addprefix shard-,$(STAGES)): shard-%:
 	$(MAKE) LEVEL=flow_shard level-$*
@@ -213,8 +213,11 @@ $(LEVEL_DIR)/equiv/4_place.v: $(call sums,$(LEVEL_DIR)/4_place.odb flow/write_ne
 $(LEVEL_DIR)/equiv/pass: $(call sums,$(LEVEL_DIR)/equiv/4_place.v $(LEVEL_FILES))
 	$(call run_equivalence,$(DESIGN_NAME),$(LEVEL_DIR)/equiv/4_place.v,$(LEVEL_DIR)/synth/stages,$(LEVEL_DIR)/equiv/run,$(LEVEL_FILES),$(LEVEL_BLACKBOX))
 	touch $@
+$(LEVEL_DIR)/equiv/final.pass: $(call sums,$(LEVEL_DIR)/final.v $(LEVEL_FILES))
+	$(call run_equivalence,$(DESIGN_NAME),$(LEVEL_DIR)/final.v,$(LEVEL_DIR)/synth/stages,$(LEVEL_DIR)/equiv/final,$(LEVEL_FILES),$(LEVEL_BLACKBOX))
+	touch $@
 
-.PHONY: level-check level-equiv level-synth level-floorplan level-scan level-pdn level-place level-repair level-dplace
+.PHONY: level-check level-equiv level-equiv-final level-synth level-floorplan level-scan level-pdn level-place level-repair level-dplace
 # A script of one's own on a saved stage, for example
 # make LEVEL=flow_shard level-run RUN_SCRIPT=x.tcl RUN_DB=build/flow/flow_shard/7_cts.odb
 RUN_CORNERS ?= SS FF
@@ -239,6 +242,7 @@ level-final: $(LEVEL_DIR)/final.odb
 level-gds: $(LEVEL_DIR)/final.gds
 level-check: $(REPORTS_DIR)/check_place.ok
 level-equiv: $(LEVEL_DIR)/equiv/pass
+level-equiv-final: $(LEVEL_DIR)/equiv/final.pass
 level-abstract: $(addprefix $(ABSTRACT_DIR)/$(DESIGN_NAME),.lef _SS.lib _TT.lib _FF.lib _SS.latency _TT.latency _FF.latency)
 endif
 

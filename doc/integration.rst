@@ -57,13 +57,15 @@ Engine pool
 Power
 -----
 
-M8 and M9 carry power over the whole die, with VDD and VSS straps of 1.6 um
-on M9 every 21.6 um. The chip must feed the block from supply bumps on a
-square array of 43.2 um pitch over those straps, with VDD and VSS bumps on
-alternate rows, so that each rail has a bump every 43.2 um along a row and
-every 86.4 um across rows. The top's static drop was judged this way, with
-each bump taken as a 16 um pad that meets one strap of its own net, as the
-top's sign-off configuration lists it. A coarser array must be judged again.
+M8 and M9 carry nothing but power over the whole die. Each layer has VDD and
+VSS straps of 2 um, 1.04 um apart, a pair every 6.08 um. The chip must feed
+the block from supply bumps on a square array of 43.2 um pitch, with VDD and
+VSS bumps on alternate rows and each row offset by half a pitch from the
+next, so that each rail has a bump every 43.2 um along a row and every 86.4 um
+across rows. The top's static drop was judged this way, with each bump taken
+as a 16 um pad that meets the two or three straps of its own net under it, as
+the top's sign-off configuration lists it. A coarser array must be judged
+again.
 
 The drop budget is 2.25% for the top and 0.75% for each shard, 3% in all.
 Each shard is judged on its own fed only where the top's M7 straps land on

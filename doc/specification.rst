@@ -365,8 +365,11 @@ Power
 A shard has M1 and M2 rails and M5 and M6 straps, and its power pins are the
 M6 straps. The top has the same grid in its own regions, M7 straps in VDD and
 VSS pairs every 10.8 um over the shards, and an M8 and M9 mesh over the whole
-die. The M7 straps land on the shard M6 straps at the same shard-relative places
-in all four instances, so each shard's x origin is on that pitch. The spine has
+die. Nothing else uses M8 and M9, so their straps are as wide as M8 allows
+(2 um) with a VDD and VSS pair every 6.08 um. With the 1.6 um straps every
+21.6 um the top dropped 4.9% (run r10), against 2.2% with these (run r11).
+The M7 straps land on the shard M6 straps at the same shard-relative places in
+all four instances, so each shard's x origin is on that pitch. The spine has
 M5, M7 and M8 straps but no M6.
 
 The static drop of 3% allowed on each rail is split between the levels, because

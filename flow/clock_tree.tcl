@@ -160,6 +160,14 @@ proc late_arrival {iterm} {
 # their wires on it once made the whole east strip 100 ps late.
 set buffer_delay 25.0
 set wire_delay 0.6
+
+# The estimator times the memories' clock wires at the signal layers'
+# average, about twice what they get once routed on M5 and M6 (88 against
+# 46 ps over 98 um in a shard of run r10), which left every memory 40 to
+# 60 ps early after routing. They are timed as M5 wires while their feeds
+# are chosen, and the platform's values come back before repair.
+set_wire_rc -signal -layer M5
+estimate_parasitics -placement
 set candidates {}
 foreach net [lrange $ungated 1 end] {
     set driver [$net getFirstOutput]
@@ -238,6 +246,9 @@ foreach {iterm old_net} $macro_clocks {
     puts [format "clock: %s/%s arrives at %s ps" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
         [late_arrival $iterm]]
 }
+source $::env(SET_RC_TCL)
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 
 # Repair at both corners, with the tree held as built
 hold_clock_tree

@@ -53,8 +53,11 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.5 -pitch 10.8 -offset $m7_offset
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+# M8 and M9 carry nothing but the supply, so they are filled with straps at
+# the layers' widest (2 um, M8's maximum) and the spacing that width needs:
+# the 1.6 um straps every 21.6 um of run r10 dropped 4.9%
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.04 -pitch 6.08 -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.04 -pitch 6.08 -offset 1.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

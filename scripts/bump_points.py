@@ -1,15 +1,16 @@
 #!/usr/bin/env python3
-"""Prints the top's [power] sources: supply bumps over the M9 straps on a
-square array, VDD and VSS on alternate rows, each bump a pad that meets its
-own net's strap over 16 um, fed at five points along it.
+"""Prints the top's [power] sources: supply bumps on a square array, VDD and
+VSS on alternate rows and staggered by half a pitch, each bump a 16 um pad
+fed at five points along every strap of its own net that lies under it.
 
 Usage: scripts/bump_points.py TOP.def [PITCH_UM]
-The pitch is rounded to a whole number of M9 strap pairs (21.6 um). Exits 1
-when the DEF has no M9 straps of both nets.
+Exits 1 when the DEF has no M9 straps of both nets, or a pad meets none.
 """
 import re
 import sys
 
+PAD = 16.0
+STRAP = 2.0
 STRIPE = re.compile(r"(?:NEW|ROUTED) M9 (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)")
 
 
@@ -42,16 +43,19 @@ def main(path, pitch=43.2):
         print(f"bump points: {path} has no die or no M9 straps of both nets", file=sys.stderr)
         return 1
     points = {"VDD": [], "VSS": []}
-    step = round(pitch / (sorted(straps["VDD"])[1] - sorted(straps["VDD"])[0]))
-    if step < 1:
-        print(f"bump points: a pitch of {pitch} um is finer than the M9 straps", file=sys.stderr)
-        return 1
     row = 0
     y = pitch / 2
     while y < die[1]:
         net = "VDD" if row % 2 == 0 else "VSS"
-        for strap in sorted(straps[net])[row % 2::step]:
-            points[net] += [(strap, y + offset) for offset in (-8, -4, 0, 4, 8)]
+        x = pitch / 2 if net == "VDD" else pitch
+        while x < die[0]:
+            covered = [strap for strap in straps[net] if abs(strap - x) <= PAD / 2 - STRAP / 2]
+            if not covered:
+                print(f"bump points: the {net} pad at {x:.1f} {y:.1f} um meets no strap", file=sys.stderr)
+                return 1
+            for strap in sorted(covered):
+                points[net] += [(strap, y + offset) for offset in (-6, -3, 0, 3, 6)]
+            x += pitch
         y += pitch
         row += 1
     for net in ("VDD", "VSS"):
