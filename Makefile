@@ -92,6 +92,83 @@ flat-timing:
 	done; done; exit $$status
 flat: flat-clock flat-timing
 
+# Own checks on the routed netlists: scan chains, scan shift and reset from
+# an unknown state, each over both levels. Logs and one result line a level
+# go to build/netsim/LEVEL/.
+NETSIM_DIR = build/netsim
+NETSIM_SHARD ?= $(BUILD)/flow_shard/final.v
+NETSIM_TOP ?= $(BUILD)/bianca_disp/final.v
+NETSIM_TIMEOUT ?= 1800
+NETSIM_MEMORIES = sim/fakeram_256x128.v sim/fakeram_256x64.v sim/fakeregfile_64x64.v
+netsim_netlists = $(if $(filter bianca_disp,$(1)),$(NETSIM_SHARD) $(NETSIM_TOP),$(NETSIM_SHARD))
+netsim_chains = $(if $(filter bianca_disp,$(1)),$(NETSIM_TOP) --block $(NETSIM_SHARD) --chains 36 --block-chains 8,$(NETSIM_SHARD) --chains 8)
+
+# The kit models its cells in RVT only. The LVT and SLVT twins are renamed
+# copies, and every flavour of ICGx1 takes the project's clock gate model.
+KIT_CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+NETSIM_CELLS = $(NETSIM_DIR)/cells.v
+$(NETSIM_CELLS): $(KIT_CELL_MODELS) sim/ICGx1_ASAP7_75t_R.v Makefile
+	@test -n "$(KIT_CELL_MODELS)" || { echo "no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	@mkdir -p $(dir $@)
+	@for flavour in R L SL; do \
+	  sed -e "s/^\(module [A-Za-z0-9_]*_ASAP7_75t_\)R\b/\1$$flavour/" -e '/^module ICGx1_ASAP7_75t_/,/^endmodule/d' $(KIT_CELL_MODELS) || exit 1; \
+	  sed "s/\bICGx1_ASAP7_75t_R\b/ICGx1_ASAP7_75t_$$flavour/" sim/ICGx1_ASAP7_75t_R.v || exit 1; \
+	done > $@.new && mv $@.new $@
+
+# One check of one level: $(1) level, $(2) check, $(3) command. The result
+# is the last PASS or FAIL line of the log, and a run without one fails on
+# the log's last line.
+define netsim_step
+( dir=$(NETSIM_DIR)/$(1); mkdir -p $$dir; start=$$(date +%s); \
+  ( $(3) ) > $$dir/$(2).log 2>&1; code=$$?; \
+  last=$$(grep -E '^(PASS|FAIL) ' $$dir/$(2).log | tail -1); \
+  if [ $$code -eq 0 ] && [ "$${last%% *}" = PASS ]; then verdict=PASS; else verdict=FAIL; fi; \
+  [ -z "$$last" ] && last="FAIL $$(grep -v '^ *$$' $$dir/$(2).log | tail -1)"; \
+  [ $$verdict = FAIL ] && [ "$${last%% *}" = PASS ] && last="FAIL after $$last"; \
+  [ $$code -eq 124 ] && last="FAIL timed out after $(NETSIM_TIMEOUT) s"; \
+  printf '%-12s %-14s %s  %s (exit %s, %s s)\n' $(1) $(2) $$verdict "$${last#* }" $$code $$(( $$(date +%s) - start )) \
+    | tee $$dir/$(2).result; \
+  [ $$verdict = PASS ] )
+endef
+
+netsim_sim = printf '%s\n' $(NETSIM_CELLS) $(NETSIM_MEMORIES) $(call netsim_netlists,$(1)) $(NETSIM_DIR)/$(1)/$(2)_tb.sv > $(NETSIM_DIR)/$(1)/$(2).f \
+  && $(PIN_CPUS) timeout $(NETSIM_TIMEOUT) $(call sim_netlist,$(NETSIM_DIR)/$(1)/$(2).f,netsim_$(2))
+
+.PHONY: scan-chains scan-shift netlist-reset netsim
+netsim_report = $(PYTHON) scripts/scan_chains.py $(call netsim_chains,$(1)) --json $(NETSIM_DIR)/$(1)/chains.json
+scan-chains:
+	@status=0; \
+	$(call netsim_step,flow_shard,scan-chains,$(call netsim_report,flow_shard)) || status=1; \
+	$(call netsim_step,bianca_disp,scan-chains,$(call netsim_report,bianca_disp)) || status=1; \
+	exit $$status
+
+# The shift bench is written from a fresh chain report of the same netlists
+netsim_shift = $(call netsim_report,$(1)) \
+  && $(PYTHON) scripts/netsim_bench.py shift $(lastword $(call netsim_netlists,$(1))) --module $(1) \
+       --chains $(NETSIM_DIR)/$(1)/chains.json -o $(NETSIM_DIR)/$(1)/shift_tb.sv \
+  && $(call netsim_sim,$(1),shift)
+scan-shift: $(NETSIM_CELLS)
+	@status=0; \
+	$(call netsim_step,flow_shard,scan-shift,$(call netsim_shift,flow_shard)) || status=1; \
+	$(call netsim_step,bianca_disp,scan-shift,$(call netsim_shift,bianca_disp)) || status=1; \
+	exit $$status
+
+netsim_reset = $(PYTHON) scripts/netsim_bench.py reset $(lastword $(call netsim_netlists,$(1))) --module $(1) \
+       -o $(NETSIM_DIR)/$(1)/reset_tb.sv \
+  && $(call netsim_sim,$(1),reset)
+netlist-reset: $(NETSIM_CELLS)
+	@status=0; \
+	$(call netsim_step,flow_shard,netlist-reset,$(call netsim_reset,flow_shard)) || status=1; \
+	$(call netsim_step,bianca_disp,netlist-reset,$(call netsim_reset,bianca_disp)) || status=1; \
+	exit $$status
+
+netsim:
+	@status=0; \
+	$(MAKE) --no-print-directory scan-chains || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory netlist-reset || status=1; \
+	exit $$status
+
 # Sign-off: both levels to GDS, the sign-off command on the shard and then
 # the top, and the project's own checks. Every step runs, and the target
 # fails at the end if any step did.
@@ -104,6 +181,7 @@ signoff:
 	$(PIN_CPUS) $(SIGNOFF) run -j $(FLOW_THREADS) signoff/flow_shard.toml --out $(SIGNOFF_OUT)/flow_shard || status=1; \
 	$(PIN_CPUS) $(SIGNOFF) run -j $(FLOW_THREADS) signoff/bianca_disp.toml --out $(SIGNOFF_OUT)/bianca_disp || status=1; \
 	$(MAKE) flat || status=1; \
+	$(MAKE) netsim || status=1; \
 	$(MAKE) check-floorplan count-cells || status=1; \
 	exit $$status
 
