@@ -1772,6 +1772,132 @@ module tb;
         drain(2000);
     endtask
 
+    // The release of a record still in the park write queue, as in
+    // queued_release, for every record that can be third in that queue. In
+    // each shard the flows of banks 0 and 1 park from lanes 0 and 1, and a
+    // cycle later those of banks 2 and 3, where the merge of the bank 3 flow
+    // meets its packet at the update stage. That record, the second highest
+    // free one, is written in the cycle of its earliest fetch. The bank 1 flow
+    // keeps every packet parked, so the record steps down from 62 to 2, one a
+    // pass. The four shards run each pass four cycles apart.
+    task automatic park_write_sweep();
+        logic [319:0] keys  [0:3][0:3];
+        int           flows [0:3][0:3];
+        int           sent  [0:3][0:3];
+        int           base;
+        int           start;
+        int           slot;
+        int           delay_low;
+        int           delay_high;
+        logic         done;
+
+        for (int shard = 0; shard < 4; shard++) begin
+            for (int bank = 0; bank < 4; bank++) begin
+                keys[shard][bank] = find_key(shard, bank, -1);
+                flows[shard][bank] = int'(flow_of(keys[shard][bank]));
+                reserve_flow(keys[shard][bank], 1'b0, 999);
+                fl_hold[flows[shard][bank]] = 1'b1;
+                queue_packet_word(bank % 2, keys[shard][bank], cycle, sent[shard][bank]);
+            end
+        end
+        step(40);
+
+        for (int pass = 0; pass <= 60 && !finished; pass++) begin
+            base = cycle + 4;
+            for (int shard = 0; shard < 4; shard++) begin
+                start = base + 4 * shard;
+                queue_packet_word(0, keys[shard][0], start, sent[shard][0]);
+                queue_packet_word(1, keys[shard][1], start, sent[shard][1]);
+                queue_packet_word(0, keys[shard][2], start + 1, sent[shard][2]);
+                queue_packet_word(1, keys[shard][3], start + 1, sent[shard][3]);
+                done = 1'b0;
+                for (int index = 0; index < wb_jobs.size(); index++) begin
+                    if (int'(wb_jobs[index].word[139:128]) == flows[shard][3]) begin
+                        wb_jobs[index].due = 32'(start + 5);
+                        wb_jobs[index].lane = 2'((pass + shard) % 2);
+                        done = 1'b1;
+                    end
+                end
+                if (!done)
+                    fail($sformatf("bench: park write sweep, no write-back of flow %h to time", 12'(flows[shard][3])));
+                fl_hold[flows[shard][3]] = 1'b0;
+            end
+
+            // Banks 0 and 2 are released once parked, and every flow but the
+            // bank 1 one is held again once its write-back of this pass is taken
+            done = 1'b0;
+            while (!done && !finished) begin
+                step(1);
+                done = ing_queue[0].size() == 0 && ing_queue[1].size() == 0
+                       && !ing_current_on[0] && !ing_current_on[1];
+                for (int shard = 0; shard < 4; shard++) begin
+                    for (int bank = 0; bank < 4; bank++) begin
+                        if (bank == 1)
+                            continue;
+                        slot = sent[shard][bank] % SLOTS;
+                        if (fl_wb_cycle[flows[shard][bank]] >= base)
+                            fl_hold[flows[shard][bank]] = 1'b1;
+                        else if (bank != 3 && pk_alive[slot] && pk_ref[slot] == 24'(sent[shard][bank])
+                                 && cycle >= pk_accept[slot] + 12)
+                            fl_hold[flows[shard][bank]] = 1'b0;
+                        if (!packet_sent(sent[shard][bank]))
+                            done = 1'b0;
+                    end
+                end
+                if (cycle > base + 400) begin
+                    fail($sformatf("park write sweep: pass %0d not released in time", pass));
+                    break;
+                end
+            end
+        end
+
+        // The bank 1 lists leave one write-back at a time
+        delay_low = wb_delay_low;
+        delay_high = wb_delay_high;
+        wb_delay_low = 1;
+        wb_delay_high = 1;
+        for (int shard = 0; shard < 4; shard++)
+            for (int bank = 0; bank < 4; bank++)
+                fl_hold[flows[shard][bank]] = 1'b0;
+        drain(4000);
+        wb_delay_low = delay_low;
+        wb_delay_high = delay_high;
+    endtask
+
+    // Two flows of one shard, both in the engine pool, bring bursts of
+    // packets that all park, lane 1 `lag` cycles behind lane 0. With lag 1
+    // three lookups are in flight when the first parks, and the park write
+    // queue is still empty, so only one of the next pair may issue.
+    task automatic park_burst(input int shard, input int lag, input int count);
+        logic [319:0] key   [0:1];
+        int           flow  [0:1];
+        int           first [0:1];
+        int           last  [0:1];
+        int           base;
+        for (int lane = 0; lane < 2; lane++) begin
+            key[lane] = find_key(shard, lane, -1);
+            flow[lane] = int'(flow_of(key[lane]));
+            reserve_flow(key[lane], 1'b0, 999);
+            fl_hold[flow[lane]] = 1'b1;
+            queue_packet_word(lane, key[lane], cycle, first[lane]);
+        end
+        step(24);
+        for (int lane = 0; lane < 2; lane++)
+            if (!packet_sent(first[lane]))
+                fail($sformatf("park burst: packet %h not dispatched in time", 24'(first[lane])));
+        base = cycle + 2;
+        for (int index = 0; index < count; index++) begin
+            queue_packet_word(0, key[0], base, last[0]);
+            queue_packet_word(1, key[1], base + lag, last[1]);
+        end
+        step(count + lag + 24);
+        for (int lane = 0; lane < 2; lane++)
+            fl_hold[flow[lane]] = 1'b0;
+        for (int lane = 0; lane < 2; lane++)
+            wait_release(last[lane], "park burst");
+        drain(2000);
+    endtask
+
     // Every miss goes to engine 9, whose credits are held, so the results of
     // one shard back up into its result FIFO. A parked packet is then released
     // while both lanes bring a new flow of that shard at about the same time.
@@ -1994,6 +2120,7 @@ module tb;
         // A release of a record still in the park write queue
         for (int shard = 0; shard < 4; shard++)
             queued_release(shard, shard % 2);
+        park_write_sweep();
         finish(1'b1);
     endtask
 
@@ -2027,6 +2154,14 @@ module tb;
         drain(6000);
         if (stall_ingress == 0)
             fail("no ingress back-pressure with the chain table and park store full");
+
+        // Bursts that park faster than the park write queue drains
+        default_traffic();
+        wb_delay_low = 2;
+        wb_delay_high = 2;
+        for (int shard = 0; shard < 4; shard++)
+            for (int lag = 0; lag <= 2; lag++)
+                park_burst(shard, lag, 8);
         finish(1'b1);
     endtask
 
