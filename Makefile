@@ -174,12 +174,14 @@ netsim:
 # fails at the end if any step did.
 SIGNOFF ?= signoff
 SIGNOFF_OUT = build/signoff
+# For example SIGNOFF_FLAGS=--record, to write the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) top-gds
 	@status=0; \
-	$(PIN_CPUS) $(SIGNOFF) run -j $(FLOW_THREADS) signoff/flow_shard.toml --out $(SIGNOFF_OUT)/flow_shard || status=1; \
-	$(PIN_CPUS) $(SIGNOFF) run -j $(FLOW_THREADS) signoff/bianca_disp.toml --out $(SIGNOFF_OUT)/bianca_disp || status=1; \
+	$(PIN_CPUS) $(SIGNOFF) run -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) signoff/flow_shard.toml --out $(SIGNOFF_OUT)/flow_shard || status=1; \
+	$(PIN_CPUS) $(SIGNOFF) run -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) signoff/bianca_disp.toml --out $(SIGNOFF_OUT)/bianca_disp || status=1; \
 	$(MAKE) flat || status=1; \
 	$(MAKE) netsim || status=1; \
 	$(MAKE) check-floorplan count-cells || status=1; \
