@@ -34,7 +34,7 @@ $(addprefix shard-,$(STAGES)): shard-%:
 $(addprefix top-,$(STAGES)): top-%: shard-abstract shard-gds
 	$(MAKE) LEVEL=bianca_disp level-$*
 
-# Own checks on the placed levels
+# Own checks on the placed and routed levels
 OPENROAD_EXE ?= openroad
 PYTHON ?= python3
 export TECH_LEF SC_LEF MACRO_LEFS SS_LIB_FILES FF_LIB_FILES MACRO_LIBS
@@ -47,7 +47,7 @@ check-floorplan: check-floorplan-shard
 	LEVEL=bianca_disp PLACED_DEF=$(BUILD)/bianca_disp/6_dplace.def BLOCK_LEFS=$(BUILD)/flow_shard/abstract/flow_shard.lef \
 	  $(OPENROAD_EXE) -exit -no_splash scripts/check_floorplan.tcl
 count-cells:
-	$(PYTHON) scripts/count_cells.py $(BUILD)/flow_shard/6_dplace.def $(BUILD)/bianca_disp/6_dplace.def
+	$(PYTHON) scripts/count_cells.py $(BUILD)/flow_shard/final.def $(BUILD)/bianca_disp/final.def
 
 # Pictures of both levels: placed, routed, the top's congestion after
 # global routing, and a small routed top without its supply grid

@@ -36,11 +36,14 @@ set middle [expr {($spine_bottom + $spine_top) / 2.0 / $dbu}]
 set pair_y [expr {$m6_offset + round(($middle - $m6_offset) / $m6_pitch) * $m6_pitch}]
 set band_bottom [expr {int(($pair_y - $band_margin) * $dbu)}]
 set band_top [expr {int(($pair_y + $m6_pair + $band_margin) * $dbu)}]
+# The spine's west end keeps every M6 pair: the ingress ports and CRC logic
+# there drew 16 mV of drop through 24 um of M5 to the middle pair in run r12
 set die [$block getDieArea]
 set m6 [[ord::get_db_tech] findLayer M6]
+set west_end [expr {int(64.8 * $dbu)}]
 set spine_blocks [list \
-    [odb::dbObstruction_create $block $m6 [$die xMin] $spine_bottom [$die xMax] $band_bottom] \
-    [odb::dbObstruction_create $block $m6 [$die xMin] $band_top [$die xMax] $spine_top]]
+    [odb::dbObstruction_create $block $m6 $west_end $spine_bottom [$die xMax] $band_bottom] \
+    [odb::dbObstruction_create $block $m6 $west_end $band_top [$die xMax] $spine_top]]
 
 # M7 offset so that the straps fall 5.4 um into each 10.8 um step of u_shard0
 set shard_x [expr {double([[[$block findInst u_shard0] getBBox] xMin]) / $dbu}]
