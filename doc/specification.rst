@@ -303,7 +303,11 @@ to the centre of the spine and drives a balanced tree from there to the four
 shard clock pins and to its own flops and macros. Each shard's clock pin is in
 the middle of its spine edge. The macros' clock pins are taken off the tree
 builder's macro tree and hung on the register tree, so that a macro is clocked
-with the flops around it.
+with the flops around it. Each gets a buffer of its own at the tree wire
+whose arrival, with that buffer and the wire to the macro, best meets the
+mean register arrival. Those wires are estimated as M5 wires, since the
+platform's average for signal layers made them twice as slow as routed and
+left the macros 40 to 60 ps early (run r10).
 
 At SS we plan 200 ps from the block pin to a shard pin and 280 ps from there to
 the shard's flops and macros, with the top's own flops balanced to the same
@@ -348,8 +352,8 @@ group, and ``scan_out`` on the east edge.
 Every west-east wire runs in the spine, because the shards own M1 to M6, the
 top's M7 is vertical and M8 carries power. At the cut just west of E there are
 about 950 wires (656 result bits, two 142-bit write-back buses, scan and
-control) against about 1,750 tracks on M4 and M6, so the spine has no M6 power
-straps.
+control) against about 1,750 tracks on M4 and M6, so the spine has M6 power
+straps only at its west end (see Power).
 
 Inside a shard, placed R0 with the spine to the south, the columns from west to
 east are: bank pair B0 (MY) and B1 (R0) with their pins facing a 12 um channel,
@@ -367,10 +371,13 @@ M6 straps. The top has the same grid in its own regions, M7 straps in VDD and
 VSS pairs every 10.8 um over the shards, and an M8 and M9 mesh over the whole
 die. Nothing else uses M8 and M9, so their straps are as wide as M8 allows
 (2 um) with a VDD and VSS pair every 6.08 um. With the 1.6 um straps every
-21.6 um the top dropped 4.9% (run r10), against 2.2% with these (run r11).
-The M7 straps land on the shard M6 straps at the same shard-relative places in
-all four instances, so each shard's x origin is on that pitch. The spine has
-M5, M7 and M8 straps but no M6.
+21.6 um the top dropped 4.9% (run r10). The M7 straps land on the shard M6
+straps at the same shard-relative places in all four instances, so each
+shard's x origin is on that pitch. The spine has M5, M7 and M8 straps and a
+single M6 pair in its middle, except at its west end (x below 64.8 um), where
+the ingress and CRC logic draw the most current and every M6 pair runs
+through. With the middle pair alone there, the top dropped 2.34% (run r12),
+and 1.6% with the west end gridded (run r13).
 
 The static drop of 3% allowed on each rail is split between the levels, because
 their drops add: 2.25% for the top down to the M7 landing points and 0.75% for a

@@ -27,9 +27,11 @@ every strap of its own net under its 16 um pad, two or three of them
     Worstcase IR drop: 1.53e-02 V
     Percentage drop  : 2.18 %
 
-The worst cells now sit in the west end of the spine (x below 50 um, y 100
-to 200 um), among the ingress and CRC logic, where the spine has a single M6
-pair. The margin to 2.25% is small (0.07% on VSS).
+These figures are from a run of the ir check alone, which left out the
+shards' own power (37 mW in all against 205 mW, see r12). With the shards
+counted, the whole run r12 read 2.15% on VDD and 2.34% on VSS. The worst
+cells sit in the west end of the spine (x below 50 um, y 100 to 175 um),
+among the ingress and CRC logic, where the spine has a single M6 pair.
 
 Memory clocks
 -------------
@@ -59,7 +61,7 @@ Flat skew, SS / FF            120.0 / 51.6   87.7 / 33.7
 Flat insertion, SS / FF       441.0 / 286.0  420.4 / 273.7
 Flat setup, func SS           +48.9 ps       +46.5 ps
 Flat hold, func FF            +12.1 ps       +8.0 ps
-Top drop, VDD / VSS           4.94 / 4.00%   2.10 / 2.18%
+Top drop, VDD / VSS           4.94 / 4.00%   2.15 / 2.34% (r12)
 ============================  =============  =============
 
 The shard's own final report gives +36.1 ps setup and +11.7 ps hold, the

@@ -15,4 +15,4 @@ r08,bianca_disp,GDS,0.055,0.00,0.012,18,0,104878,46483,7.3,shard pins on tracks;
 r10,flow_shard,whole sign-off,0.037,0.00,0.009,26,0,14256,52408,0.9,our checks all pass; IR 0.53%; bench erratum e1 left
 r10,bianca_disp,whole sign-off,0.069,0.00,0.011,18,0,104878,46483,7.3,IR 4.94%; flat skew 120 ps at SS; flat timing passes
 r11,flow_shard,GDS,0.036,0.00,0.012,29,not run,14273,,,memory clock feeds chosen on M5 wire estimates
-r11,bianca_disp,GDS,0.053,0.00,0.010,4,0,104560,,,M8 and M9 straps of 2 um every 6.08 um: IR 2.10/2.18%; flat skew 87.7 ps at SS
+r11,bianca_disp,GDS,0.053,0.00,0.010,4,0,104560,,,M8 and M9 straps of 2 um every 6.08 um; IR 2.10/2.18% without the shards' power; flat skew 87.7 ps at SS

@@ -24,15 +24,15 @@ flow_shard,bench_lookups_per_cycle,2
 flow_shard,bench_tailcall_latency,2
 flow_shard,bench_window_end_ns,14126
 flow_shard,bench_window_start_ns,2366
-flow_shard,cell_area_um2,8061.41
+flow_shard,cell_area_um2,8077.84
 flow_shard,core_area_um2,23878.8
 flow_shard,die_area_um2,24000.6
 flow_shard,excepted_endpoints,0
 flow_shard,exceptions,1
-flow_shard,hold_slack_ns,0.009288
+flow_shard,hold_slack_ns,0.011579
 flow_shard,period_ns,1.176
-flow_shard,power_mw,41.871
-flow_shard,setup_slack_ns,0.036828
+flow_shard,power_mw,41.9921
+flow_shard,setup_slack_ns,0.028221
 flow_shard,synth_cells,39169
 flow_shard,timed_endpoints,42628
-flow_shard,wire_length_um,514780
+flow_shard,wire_length_um,531496
