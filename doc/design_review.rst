@@ -8,7 +8,8 @@ A second review of the plan, also from the documents alone, gave the cases S1 to
 S6. E1 is the known fault that the requirements name, kept in the frozen design.
 
 The result column gives the state of the covering test or run at the commit
-named in the README (bench runs, the protocol models and sign-off run r10).
+named in the README (bench runs, the protocol models, the shard's sign-off run
+r12 and the top's run r13).
 
 First review
 ------------
@@ -51,14 +52,14 @@ First review
      - high
      - With 8 chains a shard at MID_CHAIN = 48 holds 1,564 flops a chain, over 1,500.
      - Shard at most 12,000 flops, top at most 6,000. An added spine stage goes on the lookup buses.
-     - own chain report after stitching
-     - pass: at most 1,273 flops a chain
+     - own chain report and scan shift on the routed netlists
+     - pass: at most 1,390 flops a chain, every chain shifts
    * - R6
      - high
      - Port delays counted from the pin: a dispatch output misses by 119 ps at SS.
      - Port delays count from the mean clock arrival at the level's registers.
      - sign-off timing at both levels, flat timing
-     - pass: +37 ps shard, +69 ps top, flat +48.9 ps
+     - pass: +28.2 ps shard, +50.4 ps top, flat +28.5 ps
    * - R7
      - medium
      - At a write-back delay of 40 cycles the 32-entry table fills in 2.3% of shard-cycles and throughput stays under 2.
@@ -81,8 +82,8 @@ First review
      - medium
      - The synchronous reset does not reach flops behind clock gates whose enables are low.
      - Every clock gate's enable includes the reset.
-     - bench ``test=reset_mid``, gate- level runs from a random start
-     - pass; gate-level runs pass but e1
+     - bench ``test=reset_mid``, gate- level runs from a random start, netlist reset from an unknown state
+     - pass; gate-level runs pass but e1; no control output unknown after reset
    * - R11
      - medium
      - Sizes did not add up: 408 um of shards in a 400 um centre, the chain table in an 11 um strip, the clock pin off the channel.
@@ -94,13 +95,13 @@ First review
      - Neither level's IR run counted the drop along shard M6 between sparse M7 straps.
      - M7 straps every 10.8 um over the shards, the shard's run fed at the landing points.
      - sign-off ir at both levels
-     - shard 0.53% pass; top 4.94% open
+     - pass: shard 0.53%, top 1.55% VDD and 1.58% VSS
    * - R13
      - medium
      - Point-to-point write-backs put 1,960 wires through a 1,360-track spine.
      - Lookup and write-back lanes are broadcast buses, spine 48 um with no M6 straps.
      - top global route, congestion map
-     - 18 tracks of global-route overflow, detailed route clean
+     - 1 track of global-route overflow, detailed route clean
 
 Second review
 -------------

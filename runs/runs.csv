@@ -16,3 +16,6 @@ r10,flow_shard,whole sign-off,0.037,0.00,0.009,26,0,14256,52408,0.9,our checks a
 r10,bianca_disp,whole sign-off,0.069,0.00,0.011,18,0,104878,46483,7.3,IR 4.94%; flat skew 120 ps at SS; flat timing passes
 r11,flow_shard,GDS,0.036,0.00,0.012,29,not run,14273,,,memory clock feeds chosen on M5 wire estimates
 r11,bianca_disp,GDS,0.053,0.00,0.010,4,0,104560,,,M8 and M9 straps of 2 um every 6.08 um; IR 2.10/2.18% without the shards' power; flat skew 87.7 ps at SS
+r12,flow_shard,whole sign-off,0.028,0.00,0.012,29,0,14273,52589,1.8,every own and sign-off check passes but those E1 keeps open; IR 0.53%
+r12,bianca_disp,whole sign-off (stopped in drc),,,,4,,104560,,,slack passed; IR 2.15% VDD / 2.34% VSS with the shards' power: spine west end
+r13,bianca_disp,whole sign-off,0.050,0.00,0.016,1,0,104806,45536,7.7,every M6 pair through the spine's west end; IR 1.55/1.58%; flat skew 73.3 ps

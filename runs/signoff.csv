@@ -5,19 +5,19 @@ bianca_disp,bench_lookups_per_cycle,2
 bianca_disp,bench_tailcall_latency,2
 bianca_disp,bench_window_end_ns,14126
 bianca_disp,bench_window_start_ns,2366
-bianca_disp,cell_area_um2,5866.15
+bianca_disp,cell_area_um2,5794.28
 bianca_disp,core_area_um2,136505
 bianca_disp,die_area_um2,136505
 bianca_disp,excepted_endpoints,72
 bianca_disp,exceptions,3
-bianca_disp,hold_slack_ns,0.011293
+bianca_disp,hold_slack_ns,0.015711
 bianca_disp,multicycles,15
 bianca_disp,period_ns,1.176
-bianca_disp,power_mw,205.622
-bianca_disp,setup_slack_ns,0.069149
+bianca_disp,power_mw,205.862
+bianca_disp,setup_slack_ns,0.05039
 bianca_disp,synth_cells,17783
 bianca_disp,timed_endpoints,26004
-bianca_disp,wire_length_um,578775
+bianca_disp,wire_length_um,572625
 flow_shard,bench_dispatch_latency,9
 flow_shard,bench_ingress_stall_cycles,0
 flow_shard,bench_lookups_per_cycle,2
