@@ -404,6 +404,17 @@ of both levels on extracted parasitics is the project's own run, and it closes
 every boundary path. The project's own script also holds SLVT cells to at most
 32% at each level.
 
+The only timing exceptions are multicycle paths of eight cycles setup and seven
+hold from the test ports. In synthesis and layout ``scan_en`` and
+``test_mode`` are left free and carry them, since they change only in shift,
+whose 10 ns period holds eight functional cycles. The sign-off modes hold both
+ports by case analysis instead. In ``func`` the ``scan_in`` ports keep the
+exception, because they reach only the scan flops' ``SI`` pins, which
+``scan_en`` = 0 deselects. The equivalence runs prove this: with ``scan_en``
+held at 0 the routed netlist of each level equals its RTL, in which no register
+reads a ``scan_in`` bit, so no functional register or output depends on the
+timing of those paths.
+
 Testbench figures
 -----------------
 
