@@ -19,3 +19,5 @@ r11,bianca_disp,GDS,0.053,0.00,0.010,4,0,104560,,,M8 and M9 straps of 2 um every
 r12,flow_shard,whole sign-off,0.028,0.00,0.012,29,0,14273,52589,1.8,every own and sign-off check passes but those E1 keeps open; IR 0.53%
 r12,bianca_disp,whole sign-off (stopped in drc),,,,4,,104560,,,slack passed; IR 2.15% VDD / 2.34% VSS with the shards' power: spine west end
 r13,bianca_disp,whole sign-off,0.050,0.00,0.016,1,0,104806,45536,7.7,every M6 pair through the spine's west end; IR 1.55/1.58%; flat skew 73.3 ps
+r14,flow_shard,make signoff (clean clone),0.028,0.00,0.012,29,0,14273,52589,1.8,repeats r12 exactly
+r14,bianca_disp,make signoff (clean clone),0.050,0.00,0.016,1,0,104806,45536,7.7,repeats r13 exactly

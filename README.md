@@ -26,7 +26,9 @@ or a failing test.
 
 The shard figures come from its whole sign-off run r12 (commit `dbc02da`), the
 top's from run r13 (commit `96a3b25`, on the same shard); runs/runs.csv and
-runs/r12_* and runs/r13_* hold the records. Bench, coverage and mutant figures
+runs/r12_* and runs/r13_* hold the records. `make signoff` on a clean clone
+of commit `0958d97` (run r14, 72 minutes) rebuilt both levels and repeated
+every one of these figures exactly. Bench, coverage and mutant figures
 are from `make bench` and from CI on a clean clone of commit `20b366b`, which
 runs `signoff/*_no_e1.toml`.
 
