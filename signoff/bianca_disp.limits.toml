@@ -73,3 +73,9 @@ max = 12
 [[goal]]
 figure = "bench_tailcall_latency"      # +test=latency: tail-call to re-dispatch, cycles, no contention
 max = 5
+
+# Outline at RTL freeze: four shards at 54% utilization, channels of 12 um,
+# the west and east strips and the spine, 523.368 x 260.82 um (2.01:1).
+[[goal]]
+figure = "die_area_um2"
+max = 136505

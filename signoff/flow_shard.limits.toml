@@ -27,3 +27,9 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at RTL freeze: the shard at 54% utilization of its frozen netlist
+# and macros, 225.612 x 106.38 um.
+[[goal]]
+figure = "die_area_um2"
+max = 24001
