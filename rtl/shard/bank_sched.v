@@ -1,9 +1,12 @@
 // Access to one context bank, with its write buffer of merged contexts.
-// The bank takes one access a cycle. A read from S0 goes first unless the
+// The buffer has DEPTH entries, its largest reachable occupancy (see the
+// specification, section Shard pipeline). The bank takes one access a cycle. A read from S0 goes first unless the
 // write buffer holds two or more entries, when the oldest write goes first.
 // During S1 the buffer is searched with the row that was read, and the newest
 // matching entry is offered in place of the macro data.
-module bank_sched (
+module bank_sched #(
+    parameter DEPTH = 3
+) (
     input  wire           clk,
     input  wire           reset_n,
     input  wire           scan_en,
@@ -28,20 +31,22 @@ module bank_sched (
     output reg  [127:0]   forward_data
 );
 
-    reg  [2:0]        count;
+    localparam COUNT_BITS = $clog2(DEPTH + 1);
+
+    reg  [COUNT_BITS-1:0] count;
     reg  [7:0]        forward_row;
-    wire [4*136-1:0]  entries;
+    wire [DEPTH*136-1:0] entries;
     wire              has_entry;
     wire              drain;
     wire [2:0]        base;
     wire [2:0]        second;
-    wire [3:0]        take_next;
-    wire [3:0]        take_push0;
-    wire [3:0]        take_push1;
-    wire [3:0]        match;
+    wire [DEPTH-1:0]  take_next;
+    wire [DEPTH-1:0]  take_push0;
+    wire [DEPTH-1:0]  take_push1;
+    wire [DEPTH-1:0]  match;
 
-    assign has_entry = (count != 3'd0);
-    assign readable  = (count < 3'd2);
+    assign has_entry = (count != 0);
+    assign readable  = (count < 2);
 
     // A single entry waits while any S0 operation asks for this bank, even one
     // that is not issued, so that the drain does not wait for the arbitration
@@ -54,15 +59,15 @@ module bank_sched (
     assign macro_data   = entries[135:8];
 
     // Pushes land behind the entries left after the drain
-    assign base       = count - {2'd0, drain};
+    assign base       = {{(3-COUNT_BITS){1'b0}}, count} - {2'd0, drain};
     assign second     = base + {2'd0, push0};
     assign count_next = second + {2'd0, push1};
 
     always @(posedge clk) begin
         if (!reset_n) begin
-            count <= 3'd0;
+            count <= {COUNT_BITS{1'b0}};
         end else begin
-            count <= count_next;
+            count <= count_next[COUNT_BITS-1:0];
         end
     end
 
@@ -74,11 +79,11 @@ module bank_sched (
 
     genvar k;
     generate
-        for (k = 0; k < 4; k = k + 1) begin : g_entry
+        for (k = 0; k < DEPTH; k = k + 1) begin : g_entry
             wire        gated_clk;
             reg [135:0] data;
 
-            if (k < 3) begin : g_shift
+            if (k < DEPTH - 1) begin : g_shift
                 assign take_next[k] = drain & (count > k + 1);
             end else begin : g_last
                 assign take_next[k] = 1'b0;
@@ -109,7 +114,7 @@ module bank_sched (
                         data <= entries[(k+1)*136 +: 136];
                     end
                 end
-            end else if (k < 3) begin : g_data_shift
+            end else if (k < DEPTH - 1) begin : g_data_shift
                 always @(posedge gated_clk) begin
                     if (take_push0[k]) begin
                         data <= {push0_data, push0_row};
@@ -136,16 +141,14 @@ module bank_sched (
     // Newest match, for the read of the previous cycle
     assign forward_hit = |match;
 
+    integer f;
+
     always @(*) begin
         forward_data = entries[135:8];
-        if (match[1]) begin
-            forward_data = entries[271:144];
-        end
-        if (match[2]) begin
-            forward_data = entries[407:280];
-        end
-        if (match[3]) begin
-            forward_data = entries[543:416];
+        for (f = 1; f < DEPTH; f = f + 1) begin
+            if (match[f]) begin
+                forward_data = entries[f*136+8 +: 128];
+            end
         end
     end
 

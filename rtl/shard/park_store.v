@@ -1,10 +1,15 @@
 // Parked records of the shard, in two 64x64 two-port macros side by side.
-// Parks from S2 go through a write queue of four to the single write port,
-// and each record has a written flag that a release waits for. The free map,
+// Parks from S2 go through a write queue to the single write port. A lookup
+// that may park holds one of PLACES places from issue until it leaves S2
+// unparked or its record is written, so the queue needs PLACES - 1 registers
+// (see the specification, section Shard pipeline). Each record has a written
+// flag that a release waits for. The free map,
 // the list pointers and the flags are flip-flops. A fetched record lands in
 // the release register, from which it enters S0 ahead of new lookups.
 module park_store #(
-    parameter ENTRY_BITS = 5
+    parameter ENTRY_BITS  = 5,
+    parameter PLACES      = 4,
+    parameter QUEUE_DEPTH = 3
 ) (
     input  wire                  clk,
     input  wire                  reset_n,
@@ -42,19 +47,21 @@ module park_store #(
     reg  [63:0]       free;
     reg  [63:0]       written;
     reg  [6:0]        record_available;
+    localparam COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
+
     reg  [2:0]        queue_available;
-    reg  [2:0]        queue_count;
+    reg  [COUNT_BITS-1:0] queue_count;
     reg               fetching;
     reg  [ENTRY_BITS-1:0] fetching_entry;
-    wire [4*98-1:0]   queue;
+    wire [QUEUE_DEPTH*98-1:0] queue;
     reg  [64*6-1:0]   next_pointers;
     wire              queue_write;
     wire [5:0]        queue_record;
     wire [2:0]        base;
     wire [2:0]        second;
-    wire [3:0]        take_next;
-    wire [3:0]        take_park0;
-    wire [3:0]        take_park1;
+    wire [QUEUE_DEPTH-1:0] take_next;
+    wire [QUEUE_DEPTH-1:0] take_park0;
+    wire [QUEUE_DEPTH-1:0] take_park1;
     wire [127:0]      read_data;
 
     // Free records for the two slots, lowest for slot 0 and highest for slot 1
@@ -91,7 +98,7 @@ module park_store #(
     always @(posedge clk) begin
         if (!reset_n) begin
             record_available <= 7'd64;
-            queue_available  <= 3'd4;
+            queue_available  <= PLACES;
         end else begin
             record_available <= record_available - {5'd0, packet_reserve}
                                                  + {6'd0, packet_return[0]}
@@ -161,26 +168,26 @@ module park_store #(
     end
 
     // Write queue, head in a fixed register
-    assign queue_write  = (queue_count != 3'd0);
+    assign queue_write  = (queue_count != 0);
     assign queue_record = queue[5:0];
-    assign base         = queue_count - {2'd0, queue_write};
+    assign base         = {{(3-COUNT_BITS){1'b0}}, queue_count} - {2'd0, queue_write};
     assign second       = base + {2'd0, park[0]};
 
     always @(posedge clk) begin
         if (!reset_n) begin
-            queue_count <= 3'd0;
+            queue_count <= {COUNT_BITS{1'b0}};
         end else begin
-            queue_count <= second + {2'd0, park[1]};
+            queue_count <= second[COUNT_BITS-1:0] + {{(COUNT_BITS-1){1'b0}}, park[1]};
         end
     end
 
     genvar k;
     generate
-        for (k = 0; k < 4; k = k + 1) begin : g_queue
+        for (k = 0; k < QUEUE_DEPTH; k = k + 1) begin : g_queue
             wire       gated_clk;
             reg [97:0] data;
 
-            if (k < 3) begin : g_shift
+            if (k < QUEUE_DEPTH - 1) begin : g_shift
                 assign take_next[k] = queue_write & (queue_count > k + 1);
             end else begin : g_last
                 assign take_next[k] = 1'b0;
@@ -196,7 +203,7 @@ module park_store #(
                 .gated_clk   (gated_clk)
             );
 
-            if (k < 3) begin : g_data_shift
+            if (k < QUEUE_DEPTH - 1) begin : g_data_shift
                 always @(posedge gated_clk) begin
                     if (take_park0[k]) begin
                         data <= {park0_data, record0};

@@ -64,7 +64,8 @@ module rs_out (
     wire [4:0] credits_kept = credits >> reserve;
     wire [4:0] credits_stay = (parked == 2'b11) ? {credits_kept[2:0], 2'b11}
                             : (|parked) ? {credits_kept[3:0], 1'b1} : credits_kept;
-    wire [1:0] read_stay = (!behind & !out_valid & pushed) ? read + 2'd1 : read;
+    // behind implies out_valid, so an empty head alone marks the skipped copy
+    wire [1:0] read_stay = (!out_valid & pushed) ? read + 2'd1 : read;
     wire [1:0] read_pop = read + {1'b0, behind | pushed};
 
     always @(posedge clk) begin
