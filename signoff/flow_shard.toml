@@ -17,7 +17,7 @@ name = "shift"
 sdc = ["constraints/flow_shard_shift.sdc"]
 
 # Shard port budgets: each path across the shard edge gives 65% of the
-# period to the top and 35% to the shard, so 35% of 1.176 ns (0.765 ns)
+# period to the top and 35% to the shard, so 65% of 1.176 ns (0.765 ns)
 # lies outside the shard at each port in func, and 40% in shift.
 [[timing.port]]
 name = ["*"]

@@ -66,8 +66,9 @@ configurations keep e1 and list those checks as open.
 ## Build and test
 
 The project needs the `signoff` command (the sign-off checks), the ASAP7
-platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Verilator, Yosys
-and Python 3. The synthesis, layout, simulation and equivalence tools and the
+platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Verilator, Yosys,
+Python 3, KLayout (for the pictures and the GDS merge), and the Murphi model
+checker rumur with a C compiler for `make model` (Debian package `rumur`). The synthesis, layout, simulation and equivalence tools and the
 way each step calls them are described in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
