@@ -83,6 +83,7 @@ clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_
 if {[llength $trunk]} {
     unset_dont_touch [get_cells $trunk]
 }
+source flow/scan_restitch.tcl
 
 # Shards: each shard's registers follow its clock pin by the shard's own
 # mean latency, which the tree builder does not know. It balances the pin

@@ -20,27 +20,18 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set shard_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
+set shard_area [expr {$cell_area + $macro_area}]
 
-# Outline. The die is 18 + 2w + 12 + 42 um wide (west strip, two shards,
-# channel, east strip) and 2h + 48 um tall (two shards and the spine), so a
-# die of 2:1 needs w = 12 + 2h.
-set height [expr {(-12.0 + sqrt(144.0 + 8.0 * $shard_area)) / 4.0}]
+# Outline, fixed at RTL freeze. It was sized for 54% utilization of the
+# netlist of that day with the top's 2:1 die and the 10.8 um strap pitch
+# in mind (see the specification, section Floorplan), and the top and the
+# port budgets are built around it.
+set width $::env(SHARD_WIDTH)
+set height $::env(SHARD_HEIGHT)
 set row_height 0.27
 set site_width 0.054
-set height [expr {ceil($height / $row_height) * $row_height}]
-set width [expr {ceil($shard_area / $height / $site_width) * $site_width}]
-
-# Top M7 straps repeat every 10.8 um and must meet every shard at the same
-# places, so shard width plus channel is a multiple of 10.8 with a channel
-# of 6 to 12 um.
-set strap_pitch 10.8
-set rest [expr {fmod($width, $strap_pitch)}]
-if {$rest > 4.8 && $rest < 9.6} {
-    set width [expr {$width + 9.6 - $rest}]
-}
-set width [expr {round($width / $site_width) * $site_width}]
-puts [format "shard: cells %.0f um2, macros %.0f um2, outline %.3f x %.3f um" $cell_area $macro_area $width $height]
+puts [format "shard: cells %.0f um2, macros %.0f um2, outline %.3f x %.3f um, utilization %.1f%%" \
+    $cell_area $macro_area $width $height [expr {100.0 * $shard_area / ($width * ($height - 2 * $row_height))}]]
 
 # The rows stop one row short of the south and north edges. With rails on
 # the die edge, pdngen ran the M5 straps 23 nm past it to enclose their

@@ -7,8 +7,9 @@ SDC_FILE = constraints/flow_shard_place.sdc
 SYNTH_VT = RVT LVT
 ASAP7_USE_VT = RVT LVT SLVT
 
-# Floorplan
-CORE_UTILIZATION = 54
+# Floorplan: the outline fixed at RTL freeze
+SHARD_WIDTH = 225.612
+SHARD_HEIGHT = 106.38
 MACRO_ROWS_HALO_X = 2
 MACRO_ROWS_HALO_Y = 2
 IO_PLACER_H = M4
