@@ -288,6 +288,10 @@ new entry.
 A context read returns the context as its shard's banks hold it. For a flow id
 that is mid-chain that is the context from before the packet in the engine pool,
 since the shard writes a context to its bank only when a write-back is merged.
+With ECO 1 a read also sees a write-back that the shard merges in the cycle in
+which the read reaches the bank. Without contention that is a write-back taken
+at ``sw{L}`` up to one edge after the read was taken at ``lk{L}``, where the
+frozen design included only those taken up to that edge.
 
 Counters are 32 bits wide, wrap, and are cleared only by reset. A counter read
 returns the counter's value at some cycle between the acceptance of the command
@@ -350,8 +354,12 @@ Packets of one flow id on one lane             Dispatched in acceptance order, o
                                                time.
 A write-back and a lookup of one flow id in    The lookup is parked, and the write-back
 the same cycle at the shard's update stage     releases it (or an older parked packet).
-Write-back of a flow id and a new lookup of    Erratum E1, below.
-it in the read stage, nothing parked
+Write-back of a flow id and a new lookup of    Erratum E1, below. With ECO 1 the lookup
+it in the read stage, nothing parked           is updated from the merged context and
+                                               dispatched.
+A context read and a write-back of one flow    With ECO 1 the read returns the merged
+id, the write-back one edge later at the       context. The frozen design returns the
+shard ports                                    context from before the write-back.
 A release and a new lookup of one flow id      The released packet goes first. The new
                                                one is parked behind it.
 A table write and dispatches that read the     Described under Configuration.
@@ -380,7 +388,8 @@ update stage after the merge found nothing parked and freed the entry, is not
 parked. It is updated from the context that the bank held before the merge, so
 the program index and program state that the write-back carried are lost, and
 so are the counts of the packet that the write-back ended. ECO 1 adds the
-write-back register to the shard's forwarding compare and removes the fault.
+write-back register to the shard's forwarding compare and removes the fault
+(specification, section ECO 1).
 
 Flow shard ports
 ----------------

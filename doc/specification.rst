@@ -35,7 +35,7 @@ Unit                Level      Function
 ``stats``           top        the top's counters
 ``reset_sync``      top        reset synchronizer and its test bypass
 ``lk_in``           shard      lookup FIFO of 6, per lane
-``bank_sched``      shard      access to one bank, with its write buffer of 4
+``bank_sched``      shard      access to one bank, with its write buffer of 3
 ``ctx_bank``        shard      wrapper of one 256x128 context macro
 ``fwd_select``      shard      write-buffer forwarding on the bank read data
 ``ctx_update``      shard      signature compare, install, counters, timestamp
@@ -177,9 +177,26 @@ for every bank, the next buffer count plus the write-backs accepted at this
 edge for that bank is at most two.
 
 The park store is one write port and one read port wide. Two packets can park in
-one cycle, so parked records go through a write queue of 4 and each record has a
+one cycle, so parked records go through a write queue and each record has a
 written flag that a release waits for. A record holds bits 93:2 of the lookup
 word.
+
+The write queue and the write buffers are sized at their largest reachable
+occupancy. A packet lookup takes one of four queue places at S0 and gives it
+back when it leaves S2 without parking or when its record is written, so
+lookups in S1 and S2 and queued records never hold more than four places
+together. The queue writes one record a cycle whenever it holds any, and it
+grows only in a cycle in which two lookups park. Going from three records to
+four would need three queued records and two parking lookups, five places, so
+the queue never holds more than three, and it has three registers. A write
+buffer takes a merge one cycle after its write-back was accepted, and
+``sw{L}_ready`` is high only if, one cycle earlier, the buffer's next count
+plus the write-backs accepted for it was at most two. When two more merges
+arrive in one cycle, the buffer therefore holds at most two entries, and two
+entries close the bank to reads, so it drains one in that cycle. It never holds
+more than three, and it has three entries. Both bounds are
+checked as invariants of the shard pipeline model and as assertions of the
+testbench (``bench-depth`` shows both fail with one entry fewer).
 
 ``rs_out`` holds five results: a head register that drives ``rs_valid`` and
 ``rs_data``, and a ring of four behind it that is written only at its tail. The
@@ -335,8 +352,11 @@ Shard                                        198 x 95
 Channel between S0 and S1, and S2 and S3     12
 ===========================================  ===================
 
-These sizes assume 54% shard utilization. The shard outline is set again from
-the cell area measured at the first synthesis, and the die follows from it. The
+These sizes assume 54% shard utilization. The shard outline was set again from
+the cell area measured at the first synthesis, 225.612 x 106.38 um, and the die
+followed from it, 523.368 x 260.82 um (2.01:1). Both outlines are now fixed, and
+the shard keeps its outline although the frozen netlist lost the dead storage
+of the write queue and buffers (52.0% utilization in the floorplan). The
 spine is the top's placement region. North shards are placed R0 with their pin
 edge to the south, and south shards MX with their pin edge to the north.
 
@@ -431,6 +451,150 @@ offered and its ready was low.
 ``FIGURE dispatch_latency N`` and ``FIGURE tailcall_latency N``, each the
 largest in the run. The goals are at least 2.0 lookups a cycle, a dispatch
 latency of at most 12 cycles and a tail-call latency of at most 5.
+
+ECO 1
+-----
+
+Erratum E1 (interface specification, section Erratum E1) comes from the S1
+select. A write-back sits in its lane's write-back register for one cycle,
+while ``wb_merge`` merges it into the chain entry's copy, and the merged
+context enters the bank's write buffer at the end of that cycle. The S1 search
+of the write buffer cannot see it in that cycle. A lookup of the same flow
+index whose S1 cycle is the merge cycle therefore takes the macro's old data,
+and if the merge found nothing parked and freed the entry, the lookup is not
+parked at S2 and is updated from that old data.
+
+ECO 1 brings the write-back registers into the S1 compare and select beside
+the banks. Cycles are counted below as the cycle after an edge, so a lookup
+issued at S0 at edge e has its S1 cycle e and its S2 cycle e+1, and a
+write-back in the write-back register in cycle m pushes at edge m+1.
+
+Change
+~~~~~~
+
+In the S1 cycle of slot s, lane L's write-back matches when the merge pushes
+in that cycle (``merge_hit[L]``, which includes the register's valid bit) and
+its flow index (``merge{L}_index``) equals the slot's flow index
+(``s0_word{s}[11:2]``, the register that also drives the bank select). The
+matching lane's merged context (``merge{L}_data``, the word that the write
+buffer takes at the end of that cycle) replaces the buffer's or the macro's
+data. The order is newest first: write-back register, newest write-buffer
+entry of the row, macro. A flow index has at most one packet on an engine and
+therefore at most one write-back in flight, so in conforming traffic at most
+one lane matches a slot. The shard itself accepts two write-backs of one index
+in one cycle, and the write buffer then keeps lane 1's merge as the newer, so
+when both lanes match, lane 1 is taken, and the slot sees exactly what the
+buffer would show one cycle later. The two slots read different banks, so each
+lane's merge can match at most one slot.
+
+The select of each slot becomes a 3:1 multiplexer (write-back, buffer, bank)
+after the 4:1 bank multiplexer, and the write-back leg is a 2:1 multiplexer of
+the two lanes chosen by the lane compare. The compares take the write-back
+registers, the chain entries (through ``merge_hit``) and the S0 word, and
+settle about 0.7 ns into the cycle at SS, while the merged data comes last,
+after the chain table's search and copy multiplexer. The merged bit must
+therefore pass exactly one gate on its way to the S1 register (an AND-OR of
+the two lanes' data with their matches and of the frozen select's result with
+the inverse of both matches), and the priority between the legs is taken on
+the match signals.
+
+==================================  ====================================  =========================================
+Write-back of index X in cycle m    Lookup of X issued at S0 at edge e    Outcome with ECO 1
+==================================  ====================================  =========================================
+m <= e - 1                          any                                   S1 finds the merge in the buffer or the
+                                                                          macro, as in the frozen design
+m = e, nothing parked, entry freed  packet                                S1 takes the merged context. S2 finds no
+                                                                          entry, so the packet is updated from the
+                                                                          merged context and dispatched (E1 fixed)
+m = e, records parked               packet                                S1 takes the merged context. S2 finds the
+                                                                          entry and parks the packet, whose context
+                                                                          is not used
+m = e                               context read                          returns the merged context (the frozen
+                                                                          design returned the context before it)
+m = e                               counter read                          unchanged, the context is not used
+m = e + 1                           packet                                same-cycle park at S2: parked, and the
+                                                                          merge releases the oldest parked record
+==================================  ====================================  =========================================
+
+A write-back that evicts the flow merges a context with its valid bit clear,
+and a lookup that takes it at S1 misses and installs, as it would one cycle
+later from the buffer. A write-back whose index has no chain entry does not
+push, so it neither writes the bank nor matches. A released record enters S1 at
+least four cycles after the merge that released it, and no other write-back of
+its flow index can be in flight before it is dispatched, so a release never
+matches.
+
+Outcome at the ports
+~~~~~~~~~~~~~~~~~~~~
+
+The E1 row of the interface's table of requests that meet becomes an ordinary
+outcome: a write-back of a flow id and a new lookup of it in the read stage,
+with nothing parked, give a dispatch of the lookup updated from the merged
+context, with the write-back's program index and state and the counts of the
+packet that the write-back ended. A context read of a flow id also sees a
+write-back one edge later than before: the frozen design returned the context
+with the write-backs taken at ``sw{L}`` up to the edge at which the read was
+taken at ``lk{L}``, and ECO 1 includes those taken one edge after it. The
+interface's table of requests that meet has a row for that case. No port,
+width, latency, ready rule or budget changes.
+
+Timing
+~~~~~~
+
+The new path starts at the write-back registers of ``wb_merge``, runs through
+the chain table's search by flow index and its copy multiplexer to the merged
+data, and ends at the S1 context registers through the new AND-OR. In the
+frozen shard the same merged data ends at the write-buffer entries of all four
+banks, through each entry's own input select. The new path skips that select
+and takes the AND-OR instead, so its slack is about the frozen merge path's
+plus the entry select's delay (about 74 ps at SS) minus the AND-OR's (57 to
+62 ps for an AO222x2) and minus the difference in wire, which depends on where
+the S1 register of the bit lies. The frozen select's result gains one gate,
+the inverse match that gates it, on the S1 paths from the banks, the buffer
+entries and ``forward_row``. The plan reserves at least 60 ps of slack on the
+S1 paths for the fix, and the ECO's budget is taken on the path from the
+write-back registers to the S1 registers. The drivers of the merged bits gain
+two loads a lane and may be resized by the ECO.
+
+The frozen shard's figures at SS are in the table below. They come from the
+flow's timing of the routed frozen shard with its extracted parasitics
+(``make s1-paths``), from the run named there.
+
+==========================================  =============  ========
+Path                                        Slack at SS    Run
+==========================================  =============  ========
+Bank read data to S1 registers              pending        pending
+Write-buffer entries to S1 registers        pending        pending
+``forward_row`` to S1 registers             pending        pending
+Write-back registers to write-buffer data   pending        pending
+==========================================  =============  ========
+
+Layout
+~~~~~~
+
+The ECO is laid into the routed frozen shard, keeping its outline, pins, pin
+order and power grid, and the place of every cell that it does not add or
+resize. The patched RTL is synthesized, and the fan-in cones of the registers
+whose next state changed (the 256 S1 context registers) are brought into the
+database, reusing every existing net that computes the same function, so
+that only the compares, the selects and the buffers for their fan-out are new.
+Old cells left driving nothing are removed. Each new select is placed beside the
+S1 register that it drives, wherever that register lies (69 of the 256 lie in
+the forwarding column between the bank pairs and 112 east of bank B3 in the
+frozen layout of run r12), the compares beside the write-back registers, and
+every other cell is locked. Only new cells are sized or buffered, and the
+drivers of the merged bits may be resized. The nets whose
+pins changed are rerouted incrementally, and everything else keeps its wires
+where the router allows.
+
+The cell counts follow from the change. Each of the 256 S1 context bits needs
+one 3:1 select (one or two cells), each of the four lane and slot compares
+about 15 cells for 10 bits, and each of the four match signals drives 128
+selects through about eight buffers, so about 350 to 600 cells are added. The
+merged data of each lane gets two loads per bit (one for each slot), which may
+need repeaters. The cells removed are the frozen selects that the new cones
+replace, at most one or two a bit, and the nets rerouted are those of the new
+cells, the S1 registers' inputs and the merged data, about 1,000.
 
 Protocol models
 ---------------
