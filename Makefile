@@ -3,6 +3,7 @@
 include tools/tools.mk
 -include tb/bench.mk
 -include model/model.mk
+include scripts/analysis.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 include flow/asap7.mk
