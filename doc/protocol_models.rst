@@ -8,9 +8,9 @@ is written. The message model follows one flow index through lookup, park,
 dispatch, tail-call, write-back and release, with engine credits, and treats a
 message that a state does not expect as an error. The pipeline model follows
 the shard cycle by cycle from S0 to the write-back merge, with ``chain_table``,
-the park list, the park write queue and the write buffers at their smallest
-sizes, and only the stalls and bypasses that the specification states (Bianca-DISP
-specification, section Shard pipeline).
+the park list and the park write queue at their smallest sizes, the write
+buffers at the RTL's sizes, and only the stalls and bypasses that the
+specification states (Bianca-DISP specification, section Shard pipeline).
 
 Both models check the same four properties:
 
@@ -128,10 +128,16 @@ at 0). Each edge does this, in the order of the specification:
 
 * S0 issues at most one operation to each bank, a released record first, then
   the heads of ``lk_in`` 0 and 1, each with its reservations. A bank with two
-  or more buffered writes takes the oldest write instead, and a bank with no
-  read takes one if it has any.
+  or more buffered writes takes the oldest write instead. A bank with one
+  takes it only when no read issues and no ``lk_in`` head asks for that bank.
 * S1 takes the macro data and replaces it with the newest write-buffer entry of
-  the same row. With ``ECO_FORWARD`` the write-back registers come first.
+  the same row. With ``ECO_FORWARD`` the write-back registers come first, as
+  in the patch of ECO 1 (specification, section ECO 1). The patch takes a
+  write-back register only when its merge finds the chain entry
+  (``merge_hit``). The model sends a write-back only for a packet on an
+  engine, whose entry exists, so there the two conditions are the same. Two
+  write-backs of one index in one cycle, for which the patch takes lane 1,
+  never occur in the model, and the bench covers them.
 * S2 parks a lookup whose index has a chain entry, and updates and sends
   anything else.
 * The write-back registers merge, release the oldest parked record (counting a
@@ -139,8 +145,8 @@ at 0). Each edge does this, in the order of the specification:
   merged context in the bank's write buffer.
 * The park write queue writes one record a cycle to the park store, and a
   release waits until its record has been written.
-* ``sw_ready`` is high only while every write buffer has room for the
-  write-backs held and two more.
+* ``sw_ready`` is high only while, for every bank, the buffer count plus the
+  write-backs held for that bank is at most the room (2, as in the RTL).
 
 Contexts are not stored as values. Each copy of a context (bank row, buffer
 entry, chain copy, S1 and S2 data) holds how many versions it is behind the
@@ -168,28 +174,35 @@ State (``s``)                      Contents
 ``writeback``                      write-back registers
 =================================  ============================================
 
-===================  ======  ==================================================
-Size                 Model   Reason
-===================  ======  ==================================================
-chain entries        4       two in use and two reserved, the least that lets
-                             both lanes park in one cycle (a 3-entry run is
-                             also made)
-park records         2       one parked behind each index
-park write queue     2       two parks in one cycle
-write buffer         2       the least at which ``sw_ready`` can rise
-result slots         2       two operations in flight
-``lk_in``            head    only the head can issue
-===================  ======  ==================================================
+=================  ===================  =====  ============================================
+Size               Constant             Model  Reason
+=================  ===================  =====  ============================================
+chain entries      ``CHAIN_ENTRIES``    4      two in use and two reserved, the least that
+                                               lets both lanes park in one cycle (a
+                                               3-entry run is also made)
+park records       ``PARK_RECORDS``     2      one parked behind each index
+queue places       ``QUEUE_PLACES``     2      places of the park write queue, for two
+                                               parks in one cycle
+queue registers    ``QUEUE_REGISTERS``  2      the queue's largest occupancy at 2 places
+buffer room        ``BUFFER_ROOM``      2      the write buffer's room rule, as in the RTL
+buffer entries     ``BUFFER_ENTRIES``   3      the buffer's largest occupancy at a room
+                                               of 2
+result slots       ``RESULT_SLOTS``     2      two operations in flight
+``lk_in``                               head   only the head can issue
+=================  ===================  =====  ============================================
 
-The checks are the invariants "one packet of a flow index in the engine pool"
-and "every parked record belongs to a chain entry", the liveness property "the
+The checks are the invariants "one packet of a flow index in the engine pool",
+"every parked record belongs to a chain entry", "park write queue within its
+registers" and "write buffer within its entries", the liveness property "the
 shard can drain", and these assertions: an update or merge reads only the
 latest context, a dispatch has no earlier packet of its lane and index left,
 no packet is dispatched while another of its index is in the pool, S2 always
-finds the chain entry, park record and queue place that S0 reserved, the write
-buffer, result FIFO and chain list never overflow, at most one park record is
-written a cycle, and a record is never read in the cycle it is written. A
-write-back with no chain entry or with a release waiting is an error.
+finds the chain entry, park record and queue place that S0 reserved, the result
+FIFO and chain list never overflow, at most one park record is written a cycle,
+and a record is never read in the cycle it is written. A write-back with no
+chain entry or with a release waiting is an error. The queue and buffer arrays
+hold two entries more than their registers, the most that one edge can add, so
+an overflow is reported by the invariant and not by an array bound.
 
 ==========================  ===================================================
 Switch                      Variant
@@ -207,51 +220,139 @@ Switch                      Variant
                             high
 ==========================  ===================================================
 
+Queue and buffer occupancy
+--------------------------
+
+The park write queue and the write buffers are sized at the largest occupancy
+that their rules allow. The model keeps each rule apart from its storage
+(``QUEUE_PLACES`` and ``QUEUE_REGISTERS``, ``BUFFER_ROOM`` and
+``BUFFER_ENTRIES``), and the invariants "park write queue within its registers"
+and "write buffer within its entries" check the storage. Each bound is run with
+the storage at the bound and one below it.
+
+A lookup that may park takes a queue place at S0 and gives it back when it
+leaves S2 without parking or when the queue writes its record. With P places,
+the lookups in S1 and S2 and the records in the queue therefore never number
+more than P. The queue writes one record in every cycle that it holds one, and
+S2 parks at most two lookups a cycle, so a queue of q records (q at least 1)
+grows only when two lookups park at one edge. Those two held places at S2 beside the q records,
+so q + 2 is at most P, and after the edge the queue holds q + 1, at most P - 1.
+An empty queue that takes two parks holds 2. The largest occupancy is the
+greater of 2 and P - 1:
+
+======  =================  ===================================================
+Places  Largest occupancy  Where
+======  =================  ===================================================
+2       2                  the model (``QUEUE_PLACES`` 2)
+3       2
+4       3                  the RTL (``PLACES`` 4, ``QUEUE_DEPTH`` 3), and the
+                           model's queue run at the RTL's sizes
+======  =================  ===================================================
+
+At 4 places the queue reaches 3 like this (pipeline_rtl_queue_two_registers).
+X and Y are mid-chain in different banks, and lookups of X on lane 0 and Y on
+lane 1 issue at S0 at edges 6 and 7. The first pair parks at edge 8 into an
+empty queue, and at edge 9 the queue writes one record while the second pair
+parks, which leaves three. No third pair could have issued behind them, because
+the first two pairs held all four places. Four lookups in flight need four
+result slots, six chain entries (two in use and four reserved) and four park
+records, so that run sets those sizes as well.
+
+``sw_ready`` after an edge is high when, for every bank, the buffer count c
+after that edge plus the write-backs a accepted at it for that bank is at most
+the room R. A write-back pushes at the edge after its acceptance, and a bank
+takes at most two a cycle. Take a pair of write-backs of one bank accepted at
+edge t+1, which needs c + a at most R after edge t. The a pushes land at edge
+t+1, so the buffer then holds at most R. The pair pushes at edge t+2. A buffer
+of two or more entries is closed to reads and drains one, so it ends with at
+most R + 1. A buffer of one may keep its entry behind an ``lk_in`` head, so it
+ends with 3. The largest occupancy is therefore the greater of R + 1 and 3, or
+2 with no room at all. With the RTL's room of 2 that is 3 (``DEPTH`` 3), and
+the model uses the same room and entries.
+
+Two pushes in one cycle need two flow indexes of one bank, so the buffer runs
+set ``BANK_OF_Y`` to 0. In pipeline_buffer_two_entries, X's merge at edge 7
+leaves one entry in bank 0's buffer. A lookup of X at lane 1's head asks for
+bank 0 at edge 8 but waits for a result slot, and lookups of X read bank 0 at
+edges 9 and 10, so the entry stays. Write-backs of X and Y are taken on the two
+lanes at edge 10 (1 + 0 is within the room) and merge at edge 11, which leaves
+three entries. Had the lone write gone whenever no read issued, it would have
+drained at edge 8.
+With one index a bank, as in pipeline_eco, a bank has at most one write-back
+in flight, and its buffer never holds more than 2.
+
+The room must be at least 1, because a lone entry waits behind an ``lk_in``
+head. With no room (pipeline_no_room) X is on an engine with two packets parked
+behind it in both park records, Y's merge has left one entry in bank 1's
+buffer, and a lookup of Y at lane 1's head waits for a park record. ``sw_ready`` stays low while the
+buffer holds that entry, so X's write-back is never taken, and the entry never
+drains.
+
+The runs at the bound are pipeline_eco for the queue (2 places, 2 registers)
+and pipeline_eco_one_bank for the buffer (room 2, 3 entries). The runs one
+below it are pipeline_queue_one_register, pipeline_rtl_queue_two_registers and
+pipeline_buffer_two_entries.
+
 Results
 -------
 
 Every run below ended with its expected result. The verifiers were built from
 rumur 2025.02.02 output with ``-O2 -mcx16`` and run with two threads, or one
 thread where a counterexample is expected, so that the search is breadth first
-and the trace is a shortest one. Most of the time of a passing run goes to the
-liveness pass.
+and the trace is a shortest one. Two runs went side by side (``make -j2``).
+Most of the time of a passing run goes to the liveness pass.
 
-===============================  ==========================  ===============================================  =========  =====
-Run                              Switches set                Result                                           States     Time
-===============================  ==========================  ===============================================  =========  =====
-messages                         none                        No error found                                   2,725,624  64 s
-messages_credit_after_tailcall   CREDIT_AFTER_TAILCALL       deadlock                                         1,045,882  17 s
-messages_release_searches        RELEASE_SEARCHES            invariant "parked only behind a packet in        7,476      0 s
-                                                             flight" failed
-pipeline_frozen                  none                        lookup updated from a stale context (E1)         8,352      1 s
-pipeline_eco                     ECO_FORWARD                 No error found                                   52,893     52 s
-pipeline_eco_one_bank            ECO_FORWARD, BANK_OF_Y 0    No error found                                   54,738     51 s
-pipeline_eco_three_entries       ECO_FORWARD,                No error found                                   48,177     45 s
-                                 CHAIN_ENTRIES 3
-pipeline_s2_forward              ECO_FORWARD, S2_FORWARD     released packet updated from a stale context     23,499     5 s
-pipeline_merge_ignores_park      ECO_FORWARD,                invariant "every parked record belongs to a      4,005      0 s
-                                 MERGE_IGNORES_PARK          chain entry" failed
-pipeline_direct_park_write       ECO_FORWARD,                two park records written through one write port  12,843     2 s
-                                 DIRECT_PARK_WRITE
-pipeline_reads_first             ECO_FORWARD, READS_FIRST,   No error found                                   73,206     69 s
-                                 BANK_OF_Y 0
-pipeline_reads_first_one_buffer  as above, WRITE_BUFFER 1    write buffer overflow                            11,349     1 s
-===============================  ==========================  ===============================================  =========  =====
+================================  ===============================  ===============================================  =========  =====
+Run                               Switches set                     Result                                           States     Time
+================================  ===============================  ===============================================  =========  =====
+messages                          none                             No error found                                   2,725,624  62 s
+messages_credit_after_tailcall    CREDIT_AFTER_TAILCALL            deadlock                                         1,045,882  17 s
+messages_release_searches         RELEASE_SEARCHES                 invariant "parked only behind a packet in        7,476      0 s
+                                                                   flight" failed
+pipeline_frozen                   none                             lookup updated from a stale context (E1)         9,340      1 s
+pipeline_eco                      ECO_FORWARD                      No error found                                   103,117    118 s
+pipeline_eco_one_bank             ECO_FORWARD, BANK_OF_Y 0         No error found                                   129,158    155 s
+pipeline_eco_three_entries        ECO_FORWARD,                     No error found                                   92,307     100 s
+                                  CHAIN_ENTRIES 3
+pipeline_s2_forward               ECO_FORWARD, S2_FORWARD          released packet updated from a stale context     31,784     7 s
+pipeline_merge_ignores_park       ECO_FORWARD,                     invariant "every parked record belongs to a      4,005      0 s
+                                  MERGE_IGNORES_PARK               chain entry" failed
+pipeline_direct_park_write        ECO_FORWARD,                     two park records written through one write port  16,155     4 s
+                                  DIRECT_PARK_WRITE
+pipeline_reads_first              ECO_FORWARD, READS_FIRST,        No error found                                   73,206     64 s
+                                  BANK_OF_Y 0, BUFFER_ENTRIES 2
+pipeline_reads_first_one_buffer   as above, BUFFER_ENTRIES 1       invariant "write buffer within its entries"      11,349     1 s
+                                                                   failed
+pipeline_queue_one_register       ECO_FORWARD,                     invariant "park write queue within its           23,049     4 s
+                                  QUEUE_REGISTERS 1                registers" failed
+pipeline_buffer_two_entries       ECO_FORWARD, BANK_OF_Y 0,        invariant "write buffer within its entries"      50,331     11 s
+                                  BUFFER_ENTRIES 2                 failed
+pipeline_rtl_queue_two_registers  ECO_FORWARD, CHAIN_ENTRIES 6,    invariant "park write queue within its           840,771    203 s
+                                  PARK_RECORDS 4, RESULT_SLOTS 4,  registers" failed
+                                  QUEUE_PLACES 4,
+                                  QUEUE_REGISTERS 2
+pipeline_no_room                  ECO_FORWARD, BUFFER_ROOM 0,      deadlock                                         34,197     7 s
+                                  BUFFER_ENTRIES 2
+================================  ===============================  ===============================================  =========  =====
 
 The last lines of each log, as ``make model`` prints them::
 
-  messages                                 No error found, 2725624 states, 19285020 rules fired in 64s
+  messages                                 No error found, 2725624 states, 19285020 rules fired in 62s
   messages_credit_after_tailcall           deadlock, 1045882 states, 5975687 rules fired in 17s
   messages_release_searches                invariant "parked only behind a packet in flight" failed, 7476 states, 26269 rules fired in 0s
-  pipeline_frozen                          lookup updated from a stale context, 8352 states, 60669 rules fired in 1s
-  pipeline_eco                             No error found, 52893 states, 876015 rules fired in 52s
-  pipeline_eco_one_bank                    No error found, 54738 states, 884682 rules fired in 51s
-  pipeline_eco_three_entries               No error found, 48177 states, 807003 rules fired in 45s
-  pipeline_s2_forward                      released packet updated from a stale context, 23499 states, 254988 rules fired in 5s
+  pipeline_frozen                          lookup updated from a stale context, 9340 states, 63909 rules fired in 1s
+  pipeline_eco                             No error found, 103117 states, 1990143 rules fired in 118s
+  pipeline_eco_one_bank                    No error found, 129158 states, 2583882 rules fired in 155s
+  pipeline_eco_three_entries               No error found, 92307 states, 1762785 rules fired in 100s
+  pipeline_s2_forward                      released packet updated from a stale context, 31784 states, 373635 rules fired in 7s
   pipeline_merge_ignores_park              invariant "every parked record belongs to a chain entry" failed, 4005 states, 14176 rules fired in 0s
-  pipeline_direct_park_write               two park records written through one write port, 12843 states, 140616 rules fired in 2s
-  pipeline_reads_first                     No error found, 73206 states, 1302318 rules fired in 69s
-  pipeline_reads_first_one_buffer          write buffer overflow, 11349 states, 84564 rules fired in 1s
+  pipeline_direct_park_write               two park records written through one write port, 16155 states, 197478 rules fired in 4s
+  pipeline_reads_first                     No error found, 73206 states, 1302318 rules fired in 64s
+  pipeline_reads_first_one_buffer          invariant "write buffer within its entries" failed, 11349 states, 84565 rules fired in 1s
+  pipeline_queue_one_register              invariant "park write queue within its registers" failed, 23049 states, 219349 rules fired in 4s
+  pipeline_buffer_two_entries              invariant "write buffer within its entries" failed, 50331 states, 571168 rules fired in 11s
+  pipeline_rtl_queue_two_registers         invariant "park write queue within its registers" failed, 840771 states, 8349751 rules fired in 203s
+  pipeline_no_room                         deadlock, 34197 states, 392922 rules fired in 7s
 
 The specification's protocol passes both models: with the credit rule of the
 interface specification there is no deadlock, a released record skips the
@@ -361,10 +462,13 @@ where they are not already there:
   been written and whose bank is free.
 * A bank write takes the oldest buffer entry. The entry that the macro writes
   leaves the buffer at the same edge at which merges enter it.
-* ``sw{L}_ready`` counts the write-backs in both write-back registers against
-  every write buffer, whatever bank they go to. With a buffer of 2 it admits
-  write-backs only into an empty buffer, so the specification's 4 is needed for
-  throughput.
+* ``sw{L}_ready`` counts, for each bank, the buffer count and the write-backs
+  held for that bank, as the RTL does.
+* A lone buffered write waits while an ``lk_in`` head asks for its bank, as in
+  the RTL, whether or not the head issues. Reads alone cannot hold a bank every
+  cycle with two result slots, so at the model's sizes a write that waited only
+  for an issued read would never let a buffer pass 2, and the bound of 3 would
+  go unchecked.
 * ECO 1 forwards the chain copy merged with the write-back, the same value that
   enters the write buffer at the next edge, from both write-back registers and
   ahead of the write buffer.
@@ -391,16 +495,24 @@ timestamps, because a correct context version implies a correct update. It has
 no context or counter reads, no scrub or reset, no top-level path beyond
 ``rs_out``, and no tail-calls, which do not touch the shard. ``lk_in`` is its
 head alone and the engine answers after any number of cycles. Chain tables
-larger than 4 entries, more than two parked records per index, and the full
-write buffer of 4 were not run. The reads-first overflow needs more reads in
-flight than the model allows, and is shown only with a one-entry buffer.
+larger than 4 entries and more than two parked records per index are run only
+in the queue run at the RTL's sizes, which stops at its first error. The same
+run with 3 registers, which would show the RTL's queue never passing 3, is not
+in ``make model``. Its search had passed 4.4 million states after 12 minutes
+on two threads, with half a million still queued and the liveness pass still
+to come, so the RTL's queue bound rests on the derivation above and on the run
+that reaches 3. A run with 3 places, 2 registers, 3 result slots, 5 chain
+entries and 3 park records was stopped for the same reason after 900,000
+states. The reads-first overflow needs more reads in flight than the model
+allows, and is shown only with a one-entry buffer.
 
 Running
 -------
 
 ``make model`` builds a copy of each model with its switches set, generates
 the verifier with rumur (Debian package ``rumur``), compiles it with
-``-O2 -mcx16`` and runs it in ``build/model`` with a limit of 300 seconds. Each
-run must print its expected result. A run that finds nothing where a fault is
-expected, or that stops early, fails. The whole set takes about six minutes and
-is not part of CI.
+``-O2 -mcx16`` and runs it in ``build/model`` with a limit of 300 seconds (600
+for the queue run at the RTL's sizes). Each run must print its expected
+result. A run that finds nothing where a fault is expected, or that stops
+early, fails. The runs add up to about 13 minutes, the whole set took eight and
+a half with ``make -j2``, and it is not part of CI.

@@ -6,9 +6,9 @@ MODEL_THREADS := 2
 MODEL_CFLAGS := -std=gnu11 -O2 -mcx16 -pthread
 MODEL_TIMEOUT := 300
 
-# Runs: model, switches, the line the log must hold, and threads. Runs that
-# are meant to fail use one thread, so the search is breadth first and the
-# counterexample is a shortest one.
+# Runs: model, switches, the line the log must hold, threads and time limit.
+# Runs that are meant to fail use one thread, so the search is breadth first
+# and the counterexample is a shortest one.
 model_src_messages := chain_messages
 model_expect_messages := No error found
 
@@ -54,18 +54,47 @@ model_expect_pipeline_direct_park_write := two park records written through one 
 model_threads_pipeline_direct_park_write := 1
 
 model_src_pipeline_reads_first := shard_pipeline
-model_set_pipeline_reads_first := ECO_FORWARD=true READS_FIRST=true BANK_OF_Y=0
+model_set_pipeline_reads_first := ECO_FORWARD=true READS_FIRST=true BANK_OF_Y=0 BUFFER_ENTRIES=2
 model_expect_pipeline_reads_first := No error found
 
 model_src_pipeline_reads_first_one_buffer := shard_pipeline
-model_set_pipeline_reads_first_one_buffer := ECO_FORWARD=true READS_FIRST=true BANK_OF_Y=0 WRITE_BUFFER=1
-model_expect_pipeline_reads_first_one_buffer := write buffer overflow
+model_set_pipeline_reads_first_one_buffer := ECO_FORWARD=true READS_FIRST=true BANK_OF_Y=0 BUFFER_ENTRIES=1
+model_expect_pipeline_reads_first_one_buffer := invariant "write buffer within its entries" failed
 model_threads_pipeline_reads_first_one_buffer := 1
+
+# Storage one short of its largest occupancy, at the model's sizes and at the
+# RTL's queue sizes. pipeline_eco and pipeline_eco_one_bank hold the queue and
+# the buffer at that occupancy.
+model_src_pipeline_queue_one_register := shard_pipeline
+model_set_pipeline_queue_one_register := ECO_FORWARD=true QUEUE_REGISTERS=1
+model_expect_pipeline_queue_one_register := invariant "park write queue within its registers" failed
+model_threads_pipeline_queue_one_register := 1
+
+model_src_pipeline_buffer_two_entries := shard_pipeline
+model_set_pipeline_buffer_two_entries := ECO_FORWARD=true BANK_OF_Y=0 BUFFER_ENTRIES=2
+model_expect_pipeline_buffer_two_entries := invariant "write buffer within its entries" failed
+model_threads_pipeline_buffer_two_entries := 1
+
+model_src_pipeline_rtl_queue_two_registers := shard_pipeline
+model_set_pipeline_rtl_queue_two_registers := ECO_FORWARD=true CHAIN_ENTRIES=6 PARK_RECORDS=4 \
+  RESULT_SLOTS=4 QUEUE_PLACES=4 QUEUE_REGISTERS=2
+model_expect_pipeline_rtl_queue_two_registers := invariant "park write queue within its registers" failed
+model_threads_pipeline_rtl_queue_two_registers := 1
+model_timeout_pipeline_rtl_queue_two_registers := 600
+
+# With no room above a lone buffered write, the write waits behind a lane head
+# that waits for a park record, which waits for a write-back.
+model_src_pipeline_no_room := shard_pipeline
+model_set_pipeline_no_room := ECO_FORWARD=true BUFFER_ROOM=0 BUFFER_ENTRIES=2
+model_expect_pipeline_no_room := deadlock
+model_threads_pipeline_no_room := 1
 
 MODEL_RUNS := messages messages_credit_after_tailcall messages_release_searches \
   pipeline_frozen pipeline_eco pipeline_eco_one_bank pipeline_eco_three_entries \
   pipeline_s2_forward pipeline_merge_ignores_park pipeline_direct_park_write \
-  pipeline_reads_first pipeline_reads_first_one_buffer
+  pipeline_reads_first pipeline_reads_first_one_buffer \
+  pipeline_queue_one_register pipeline_buffer_two_entries \
+  pipeline_rtl_queue_two_registers pipeline_no_room
 
 .PRECIOUS: $(MODEL_DIR)/%.m $(MODEL_DIR)/%.c $(MODEL_DIR)/%.verifier $(MODEL_DIR)/%.log
 
@@ -93,7 +122,7 @@ $(MODEL_DIR)/%.verifier: $(MODEL_DIR)/%.c
 # The verifier exits non-zero when it finds an error, which some runs expect,
 # so the result is judged from the log alone.
 $(MODEL_DIR)/%.log: $(MODEL_DIR)/%.verifier
-	timeout $(MODEL_TIMEOUT) ./$< > $@ 2>&1 || true
+	timeout $(or $(model_timeout_$*),$(MODEL_TIMEOUT)) ./$< > $@ 2>&1 || true
 
 $(MODEL_DIR)/%.result: $(MODEL_DIR)/%.log
 	@grep -q -F '$(model_expect_$*)' $< \

@@ -3,8 +3,10 @@
 const
   CHAIN_ENTRIES: 4;
   PARK_RECORDS: 2;
-  PARK_QUEUE: 2;
-  WRITE_BUFFER: 2;
+  QUEUE_PLACES: 2;
+  QUEUE_REGISTERS: 2;
+  BUFFER_ROOM: 2;
+  BUFFER_ENTRIES: 3;
   RESULT_SLOTS: 2;
   BANK_OF_Y: 1;
 
@@ -17,6 +19,12 @@ const
 
   -- a context three or more versions behind is as wrong as a made-up one
   WRONG: 3;
+
+  -- The queue and buffer arrays hold two more than their registers, the most
+  -- that one edge can add, so that an overflow fails the invariants below
+  -- rather than an array bound.
+  QUEUE_ARRAY: QUEUE_REGISTERS + 2;
+  BUFFER_ARRAY: BUFFER_ENTRIES + 2;
 
 type
   lane_t: 0..1;
@@ -77,16 +85,16 @@ type
     -- banks and write buffers
     bank: array [index_t] of lag_t;
     buffer: array [bank_t] of record
-      count: 0..WRITE_BUFFER;
-      entry: array [0..WRITE_BUFFER-1] of buffer_entry_t;
+      count: 0..BUFFER_ARRAY;
+      entry: array [0..BUFFER_ARRAY-1] of buffer_entry_t;
     end;
 
     -- chain_table and park_store
     chain: array [index_t] of entry_t;
     park: array [record_t] of park_record_t;
     queue: record
-      count: 0..PARK_QUEUE;
-      entry: array [0..PARK_QUEUE-1] of record_t;
+      count: 0..QUEUE_ARRAY;
+      entry: array [0..QUEUE_ARRAY-1] of record_t;
     end;
 
     -- rs_out, engines and write-back registers
@@ -191,12 +199,12 @@ begin
   return n;
 end;
 
-function writebacks_held(o: state_t): 0..2;
+function writebacks_held(o: state_t; b: bank_t): 0..2;
 var n: 0..2;
 begin
   n := 0;
   for l: lane_t do
-    if o.writeback[l].valid then n := n + 1; end;
+    if o.writeback[l].valid & bank_of(o.writeback[l].index) = b then n := n + 1; end;
   end;
   return n;
 end;
@@ -208,7 +216,7 @@ begin
     return true;
   end;
   for b: bank_t do
-    if WRITE_BUFFER - o.buffer[b].count < writebacks_held(o) + 2 then
+    if o.buffer[b].count + writebacks_held(o, b) > BUFFER_ROOM then
       return false;
     end;
   end;
@@ -328,6 +336,7 @@ var sent_lane: array [0..1] of lane_t;
 var sent_index: array [0..1] of index_t;
 var sent_count: 0..2;
 var busy: array [bank_t] of boolean;
+var wanted: boolean;
 var op: op_t;
 var i: index_t;
 var b: bank_t;
@@ -375,7 +384,7 @@ begin
     end;
   end;
   for bb: bank_t do
-    for k: 0..WRITE_BUFFER-1 do
+    for k: 0..BUFFER_ARRAY-1 do
       if k < o.buffer[bb].count then
         n.buffer[bb].entry[k].data
           := older(o.buffer[bb].entry[k].data, moved[o.buffer[bb].entry[k].index]);
@@ -408,8 +417,8 @@ begin
   if CHAIN_ENTRIES - entries_used(o) - held_lookups(o) < lookups_free then
     lookups_free := CHAIN_ENTRIES - entries_used(o) - held_lookups(o);
   end;
-  if PARK_QUEUE - o.queue.count - held_lookups(o) < lookups_free then
-    lookups_free := PARK_QUEUE - o.queue.count - held_lookups(o);
+  if QUEUE_PLACES - o.queue.count - held_lookups(o) < lookups_free then
+    lookups_free := QUEUE_PLACES - o.queue.count - held_lookups(o);
   end;
 
   found := false;
@@ -455,11 +464,21 @@ begin
     end;
   end;
 
-  -- a bank with no read takes the oldest buffered write
+  -- A lone buffered write also waits while a lane head asks for its bank,
+  -- whether the head issues or not, as the RTL keeps the arbitration off the
+  -- drain. Two or more writes close the bank to reads and drain.
   for bb: bank_t do
-    if n.read[bb].kind = NONE & o.buffer[bb].count > 0 then
+    wanted := n.read[bb].kind != NONE;
+    if !READS_FIRST & o.buffer[bb].count = 1 then
+      for l: lane_t do
+        if o.head[l].valid & bank_of(o.head[l].index) = bb then
+          wanted := true;
+        end;
+      end;
+    end;
+    if !wanted & o.buffer[bb].count > 0 then
       n.bank[n.buffer[bb].entry[0].index] := n.buffer[bb].entry[0].data;
-      for k: 0..WRITE_BUFFER-1 do
+      for k: 0..BUFFER_ARRAY-1 do
         if k + 1 < o.buffer[bb].count then
           n.buffer[bb].entry[k] := n.buffer[bb].entry[k + 1];
         end;
@@ -472,7 +491,7 @@ begin
   -- park store write port
   if o.queue.count > 0 then
     n.park[o.queue.entry[0]].written := true;
-    for k: 0..PARK_QUEUE-1 do
+    for k: 0..QUEUE_ARRAY-1 do
       if k + 1 < o.queue.count then
         n.queue.entry[k] := o.queue.entry[k + 1];
       end;
@@ -513,7 +532,7 @@ begin
           assert park_writes <= 1 "two park records written through one write port";
           n.park[r].written := true;
         else
-          assert n.queue.count < PARK_QUEUE "park write queue overflow";
+          assert n.queue.count < QUEUE_PLACES "no park write queue place left at S2";
           n.queue.entry[n.queue.count] := r;
           n.queue.count := n.queue.count + 1;
         end;
@@ -559,7 +578,6 @@ begin
       b := bank_of(i);
       n.chain[i].copy := 0;
 
-      assert n.buffer[b].count < WRITE_BUFFER "write buffer overflow";
       n.buffer[b].entry[n.buffer[b].count].index := i;
       n.buffer[b].entry[n.buffer[b].count].data := 0;
       n.buffer[b].count := n.buffer[b].count + 1;
@@ -623,7 +641,7 @@ begin
       end;
 
       if !found then
-        for k: 0..WRITE_BUFFER-1 do
+        for k: 0..BUFFER_ARRAY-1 do
           if k < o.buffer[bb].count & o.buffer[bb].entry[k].index = i then
             data := older(o.buffer[bb].entry[k].data, moved[i]);
           end;
@@ -684,6 +702,14 @@ invariant "one packet of a flow index in the engine pool"
 invariant "every parked record belongs to a chain entry"
   forall r: record_t do
     s.park[r].used -> record_listed(s, r)
+  end;
+
+invariant "park write queue within its registers"
+  s.queue.count <= QUEUE_REGISTERS;
+
+invariant "write buffer within its entries"
+  forall b: bank_t do
+    s.buffer[b].count <= BUFFER_ENTRIES
   end;
 
 liveness "the shard can drain"
