@@ -68,6 +68,7 @@
       "+test=config",
       "+test=backpressure",
       "+test=tailcall",
+      "+test=occupancy",
       "+test=e1"
     ]
   },

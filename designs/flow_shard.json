@@ -69,6 +69,7 @@
       "+test=config",
       "+test=backpressure",
       "+test=tailcall",
+      "+test=occupancy",
       "+test=e1"
     ]
   },

@@ -352,6 +352,9 @@ module tb;
         if (finished)
             return;
         finished = 1'b1;
+`ifdef BENCH_PROBES
+        report_occupancy();
+`endif
         if (errors == 0)
             $display("BENCH PASS");
         else
@@ -1898,6 +1901,49 @@ module tb;
         drain(2000);
     endtask
 
+    // Four flows of one bank in the engine pool send their write-backs in
+    // pairs on both lanes at two edges running. The shard takes the second
+    // pair while the first enters the write buffer, so the buffer drains one
+    // and takes two and holds three. A packet of each flow follows at once
+    // and must read the merged context.
+    task automatic writeback_pairs(input int shard, input int bank);
+        logic [319:0] keys  [0:3];
+        int           flows [0:3];
+        int           first [0:3];
+        int           reference;
+        int           base;
+        logic         timed;
+        for (int index = 0; index < 4; index++) begin
+            keys[index] = find_key(shard, bank, -1);
+            flows[index] = int'(flow_of(keys[index]));
+            reserve_flow(keys[index], 1'b0, 999);
+            fl_hold[flows[index]] = 1'b1;
+            queue_packet_word(index % 2, keys[index], cycle, first[index]);
+        end
+        step(30);
+        for (int index = 0; index < 4; index++)
+            if (!packet_sent(first[index]))
+                fail($sformatf("write-back pairs: packet %h not dispatched in time", 24'(first[index])));
+
+        base = cycle + 2;
+        for (int index = 0; index < 4; index++) begin
+            timed = 1'b0;
+            for (int job = 0; job < wb_jobs.size(); job++) begin
+                if (int'(wb_jobs[job].word[139:128]) == flows[index]) begin
+                    wb_jobs[job].due = 32'(base + index / 2);
+                    wb_jobs[job].lane = 2'(index % 2);
+                    timed = 1'b1;
+                end
+            end
+            if (!timed)
+                fail($sformatf("bench: write-back pairs, no write-back of flow %h to time", 12'(flows[index])));
+            fl_hold[flows[index]] = 1'b0;
+            queue_packet_word(index % 2, keys[index], base + 3, reference);
+        end
+        step(40);
+        drain(2000);
+    endtask
+
     // Every miss goes to engine 9, whose credits are held, so the results of
     // one shard back up into its result FIFO. A parked packet is then released
     // while both lanes bring a new flow of that shard at about the same time.
@@ -1958,10 +2004,31 @@ module tb;
         gen_on[0] = 1'b0;
         gen_on[1] = 1'b0;
         finish(1'b1);
-        $display("FIGURE lookups_per_cycle %0.3f", real'(window_accepted) / real'(window_high - window_low));
+        $display("FIGURE lookups_per_cycle %0.6f", real'(window_accepted) / real'(window_high - window_low));
+        $display("FIGURE window_descriptors %0d", window_accepted);
+        $display("FIGURE window_cycles %0d", window_high - window_low);
         $display("FIGURE ingress_stall_cycles %0d", window_stalls);
         if (offer_misses > 0)
             fail($sformatf("bench: %0d cycles without a descriptor to offer", offer_misses));
+    endtask
+
+    // The park write queue and every write buffer of each shard filled to
+    // their bounds from the ports
+    task automatic test_occupancy();
+        start(10);
+        default_traffic();
+        wb_delay_low = 2;
+        wb_delay_high = 2;
+        for (int shard = 0; shard < 4; shard++)
+            park_burst(shard, 0, 2);
+        default_traffic();
+        for (int shard = 0; shard < 4; shard++)
+            for (int bank = 0; bank < 4; bank++)
+                writeback_pairs(shard, bank);
+        finish(1'b1);
+`ifdef BENCH_PROBES
+        check_bounds_reached();
+`endif
     endtask
 
     task automatic test_latency();
@@ -2561,6 +2628,7 @@ module tb;
             "config":       test_config();
             "backpressure": test_backpressure();
             "tailcall":     test_tailcall();
+            "occupancy":    test_occupancy();
             "e1":           test_e1();
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
@@ -2578,5 +2646,397 @@ module tb;
         fail($sformatf("watchdog: run still going after %0d cycles", limit));
         finish_run();
     end
+
+`ifdef BENCH_PROBES
+    // -----------------------------------------------------------------
+    // Probes inside the shards
+    //
+    // Only make bench defines BENCH_PROBES. The sign-off command builds the
+    // bench without it, because its rules keep a bench at the ports, so its
+    // runs check neither the occupancy bounds nor print the peaks.
+
+    // Occupancy of the park write queue and the bank write buffers, as the
+    // next edge will load it, in int so that an overflow cannot wrap
+    logic probe_running      [0:3];
+    int   probe_queue_next   [0:3];
+    int   probe_queue_limit  [0:3];
+    int   probe_queue_peak   [0:3];
+    int   probe_buffer_next  [0:3][0:3];
+    int   probe_buffer_limit [0:3][0:3];
+    int   probe_buffer_peak  [0:3][0:3];
+
+    // S0 of one shard, for the stall report
+    typedef struct packed {
+        logic [1:0] head_valid;
+        logic [1:0] go;
+        logic       go_release;
+        logic       fetch;
+        logic [1:0] packet;
+        logic [1:0] bank0;
+        logic [1:0] bank1;
+        logic [1:0] release_bank;
+        logic [3:0] readable;
+        logic       one_slot;
+        logic       two_slots;
+        logic [1:0] entry_ge;
+        logic [1:0] record_ge;
+        logic [1:0] queue_ge;
+        logic [1:0] push;
+        logic       rs_ready;
+    } issue_view_t;
+
+    issue_view_t probe_issue   [0:3];
+    int          probe_fill    [0:3][0:1];
+    int          probe_entries [0:3];
+    logic        probe_no_entry [0:3];
+    logic [3:0]  probe_bus_held [0:1];
+    logic        probe_command;
+
+`define PROBE_BUFFER(S, B) \
+    probe_buffer_next[S][B] = int'(dut.u_shard``S.g_bank[B].u_sched.count) \
+                            - int'(dut.u_shard``S.g_bank[B].u_sched.drain) \
+                            + int'(dut.u_shard``S.g_bank[B].u_sched.push0) \
+                            + int'(dut.u_shard``S.g_bank[B].u_sched.push1); \
+    probe_buffer_limit[S][B] = dut.u_shard``S.g_bank[B].u_sched.DEPTH;
+
+`define PROBE_SHARD(S) \
+    probe_running[S] = dut.u_shard``S.reset_n; \
+    probe_queue_next[S] = int'(dut.u_shard``S.u_park.queue_count) \
+                        - int'(dut.u_shard``S.u_park.queue_write) \
+                        + int'(dut.u_shard``S.u_park.park[0]) \
+                        + int'(dut.u_shard``S.u_park.park[1]); \
+    probe_queue_limit[S] = dut.u_shard``S.u_park.QUEUE_DEPTH; \
+    `PROBE_BUFFER(S, 0) \
+    `PROBE_BUFFER(S, 1) \
+    `PROBE_BUFFER(S, 2) \
+    `PROBE_BUFFER(S, 3) \
+    probe_issue[S].head_valid   = {dut.u_shard``S.u_issue.lane1_valid, dut.u_shard``S.u_issue.lane0_valid}; \
+    probe_issue[S].go           = {dut.u_shard``S.u_issue.go1, dut.u_shard``S.u_issue.go0}; \
+    probe_issue[S].go_release   = dut.u_shard``S.u_issue.go_release; \
+    probe_issue[S].fetch        = dut.u_shard``S.u_issue.fetch; \
+    probe_issue[S].packet       = {dut.u_shard``S.u_issue.packet1, dut.u_shard``S.u_issue.packet0}; \
+    probe_issue[S].bank0        = dut.u_shard``S.u_issue.bank0; \
+    probe_issue[S].bank1        = dut.u_shard``S.u_issue.bank1; \
+    probe_issue[S].release_bank = dut.u_shard``S.u_issue.release_bank; \
+    probe_issue[S].readable     = dut.u_shard``S.u_issue.readable; \
+    probe_issue[S].one_slot     = dut.u_shard``S.u_issue.one_slot; \
+    probe_issue[S].two_slots    = dut.u_shard``S.u_issue.two_slots; \
+    probe_issue[S].entry_ge     = {dut.u_shard``S.u_issue.entry_ge2, dut.u_shard``S.u_issue.entry_ge1}; \
+    probe_issue[S].record_ge    = {dut.u_shard``S.u_issue.record_ge2, dut.u_shard``S.u_issue.record_ge1}; \
+    probe_issue[S].queue_ge     = {dut.u_shard``S.u_issue.queue_ge2, dut.u_shard``S.u_issue.queue_ge1}; \
+    probe_issue[S].push         = {dut.u_shard``S.u_lk_in1.push, dut.u_shard``S.u_lk_in0.push}; \
+    probe_issue[S].rs_ready     = dut.u_shard``S.rs_ready; \
+    probe_fill[S][0] = $countones(dut.u_shard``S.u_lk_in0.valid); \
+    probe_fill[S][1] = $countones(dut.u_shard``S.u_lk_in1.valid); \
+    probe_entries[S] = $countones(dut.u_shard``S.u_chain.valid); \
+    probe_no_entry[S] = !dut.u_shard``S.u_chain.entry_ge1;
+
+    // At the falling edge the shards' signals have settled. The bench's own
+    // inputs change at this edge too, but the top registers every one of
+    // them before a shard sees it.
+    always @(negedge clk) begin
+        `PROBE_SHARD(0)
+        `PROBE_SHARD(1)
+        `PROBE_SHARD(2)
+        `PROBE_SHARD(3)
+        probe_bus_held[0] = dut.u_steer0.lk_valid & ~dut.u_steer0.lk_ready;
+        probe_bus_held[1] = dut.u_steer1.lk_valid & ~dut.u_steer1.lk_ready;
+        probe_command = dut.u_steer0.command_active_next | dut.u_crc32_key0.config_next;
+        check_occupancy();
+        if (stall_report)
+            record_history();
+    end
+
+    function automatic void check_occupancy();
+        for (int shard = 0; shard < 4; shard++) begin
+            if (probe_running[shard] !== 1'b1)
+                continue;
+            if (probe_queue_next[shard] > probe_queue_peak[shard])
+                probe_queue_peak[shard] = probe_queue_next[shard];
+            if (probe_queue_next[shard] > probe_queue_limit[shard]) begin
+                fail($sformatf("occupancy: the park write queue of shard %0d would hold %0d records, more than its %0d registers (QUEUE_DEPTH)",
+                               shard, probe_queue_next[shard], probe_queue_limit[shard]));
+                finish_run();
+            end
+            for (int bank = 0; bank < 4; bank++) begin
+                if (probe_buffer_next[shard][bank] > probe_buffer_peak[shard][bank])
+                    probe_buffer_peak[shard][bank] = probe_buffer_next[shard][bank];
+                if (probe_buffer_next[shard][bank] > probe_buffer_limit[shard][bank]) begin
+                    fail($sformatf("occupancy: the write buffer of shard %0d bank %0d would hold %0d entries, more than its %0d (DEPTH)",
+                                   shard, bank, probe_buffer_next[shard][bank], probe_buffer_limit[shard][bank]));
+                    finish_run();
+                end
+            end
+        end
+    endfunction
+
+    // Printed by finish_run before the verdict
+    function automatic void report_occupancy();
+        int queue_peak;
+        int buffer_peak;
+        queue_peak = 0;
+        buffer_peak = 0;
+        for (int shard = 0; shard < 4; shard++) begin
+            $display("INFO shard %0d: park write queue peak %0d of %0d, write buffer peaks %0d %0d %0d %0d of %0d",
+                     shard, probe_queue_peak[shard], probe_queue_limit[shard], probe_buffer_peak[shard][0],
+                     probe_buffer_peak[shard][1], probe_buffer_peak[shard][2], probe_buffer_peak[shard][3],
+                     probe_buffer_limit[shard][0]);
+            if (probe_queue_peak[shard] > queue_peak)
+                queue_peak = probe_queue_peak[shard];
+            for (int bank = 0; bank < 4; bank++)
+                if (probe_buffer_peak[shard][bank] > buffer_peak)
+                    buffer_peak = probe_buffer_peak[shard][bank];
+        end
+        $display("FIGURE park_queue_peak %0d", queue_peak);
+        $display("FIGURE write_buffer_peak %0d", buffer_peak);
+    endfunction
+
+    // A test that fills the queue and the buffers checks that every shard
+    // reached each bound, since a bound that no traffic reaches keeps
+    // registers that serve nothing
+    function automatic void check_bounds_reached();
+        for (int shard = 0; shard < 4; shard++) begin
+            if (probe_queue_peak[shard] != probe_queue_limit[shard])
+                fail($sformatf("occupancy: the park write queue of shard %0d reached %0d of its %0d registers",
+                               shard, probe_queue_peak[shard], probe_queue_limit[shard]));
+            for (int bank = 0; bank < 4; bank++)
+                if (probe_buffer_peak[shard][bank] != probe_buffer_limit[shard][bank])
+                    fail($sformatf("occupancy: the write buffer of shard %0d bank %0d reached %0d of its %0d entries",
+                                   shard, bank, probe_buffer_peak[shard][bank], probe_buffer_limit[shard][bank]));
+        end
+    endfunction
+
+    initial begin
+        for (int shard = 0; shard < 4; shard++) begin
+            probe_queue_peak[shard] = 0;
+            for (int bank = 0; bank < 4; bank++)
+                probe_buffer_peak[shard][bank] = 0;
+        end
+    end
+
+    // -----------------------------------------------------------------
+    // Stall report (+stall_report)
+    //
+    // For each cycle in which a lane offered and its ingress ready was low,
+    // names the shard whose lk_in held the lane's lookup bus and what held
+    // that lane's head at S0 since the FIFO was last empty. A run with a
+    // measurement window reports only the stalls that its figure counts.
+
+    localparam int HISTORY = 64;
+
+    localparam int HOLD_NONE         = 0;
+    localparam int HOLD_BUFFER       = 1;
+    localparam int HOLD_RELEASE_BANK = 2;
+    localparam int HOLD_LANE0_BANK   = 3;
+    localparam int HOLD_SLOTS_TAKEN  = 4;
+    localparam int HOLD_RESULT       = 5;
+    localparam int HOLD_RESULT_FETCH = 6;
+    localparam int HOLD_ENTRY        = 7;
+    localparam int HOLD_RECORD       = 8;
+    localparam int HOLD_PLACE        = 9;
+    localparam int HOLD_UNKNOWN      = 10;
+
+    logic        stall_report;
+    logic        stall_edge      [0:1];
+    int          history_hold    [0:HISTORY-1][0:3][0:1];
+    logic [1:0]  history_bank    [0:HISTORY-1][0:3][0:1];
+    int          history_fill    [0:HISTORY-1][0:3][0:1];
+    logic [1:0]  history_push    [0:HISTORY-1][0:3];
+    logic        history_ready   [0:HISTORY-1][0:3];
+    int          history_entries [0:HISTORY-1][0:3];
+    logic        history_no_entry [0:HISTORY-1][0:3];
+    logic [3:0]  history_bus     [0:HISTORY-1][0:1];
+    logic        history_command [0:HISTORY-1];
+    int          history_cycle   [0:HISTORY-1];
+
+    initial begin
+        stall_report = 1'b0;
+        if ($test$plusargs("stall_report"))
+            stall_report = 1'b1;
+        stall_edge[0] = 1'b0;
+        stall_edge[1] = 1'b0;
+        for (int index = 0; index < HISTORY; index++)
+            history_cycle[index] = -1;
+    end
+
+    // The first condition of S0 that kept a lane's head from issuing
+    function automatic int hold_reason(input issue_view_t view, input int lane);
+        logic [1:0] bank;
+        logic       pair;
+        if (!view.head_valid[lane] || view.go[lane])
+            return HOLD_NONE;
+        bank = (lane == 0) ? view.bank0 : view.bank1;
+        if (!view.readable[bank])
+            return HOLD_BUFFER;
+        if (view.go_release && bank == view.release_bank)
+            return HOLD_RELEASE_BANK;
+        if (lane == 1 && view.go[0] && bank == view.bank0)
+            return HOLD_LANE0_BANK;
+        if (lane == 1 && view.go_release && view.go[0])
+            return HOLD_SLOTS_TAKEN;
+        pair = (lane == 1) && view.go[0];
+        if (!(pair ? view.two_slots : view.one_slot))
+            return view.fetch ? HOLD_RESULT_FETCH : HOLD_RESULT;
+        pair = (lane == 1) && view.go[0] && view.packet[0];
+        if (view.packet[lane]) begin
+            if (!view.entry_ge[pair])
+                return HOLD_ENTRY;
+            if (!view.record_ge[pair])
+                return HOLD_RECORD;
+            if (!view.queue_ge[pair])
+                return HOLD_PLACE;
+        end
+        return HOLD_UNKNOWN;
+    endfunction
+
+    function automatic string hold_name(input int reason, input logic [1:0] bank);
+        case (reason)
+            HOLD_BUFFER:       return $sformatf("bank %0d closed by its write buffer", bank);
+            HOLD_RELEASE_BANK: return $sformatf("bank %0d taken by a release", bank);
+            HOLD_LANE0_BANK:   return $sformatf("bank %0d taken by lane 0", bank);
+            HOLD_SLOTS_TAKEN:  return "both issue slots taken by a release and lane 0";
+            HOLD_RESULT:       return "no result slot in rs_out";
+            HOLD_RESULT_FETCH: return "no result slot in rs_out, the last one taken by a release fetch";
+            HOLD_ENTRY:        return "no chain entry";
+            HOLD_RECORD:       return "no park record";
+            HOLD_PLACE:        return "no park-queue place";
+            default:           return "no condition of S0";
+        endcase
+    endfunction
+
+    function automatic void record_history();
+        int   at;
+        logic counted;
+        at = cycle % HISTORY;
+        history_cycle[at] = cycle;
+        for (int shard = 0; shard < 4; shard++) begin
+            for (int lane = 0; lane < 2; lane++) begin
+                history_hold[at][shard][lane] = hold_reason(probe_issue[shard], lane);
+                history_bank[at][shard][lane] = (lane == 0) ? probe_issue[shard].bank0 : probe_issue[shard].bank1;
+                history_fill[at][shard][lane] = probe_fill[shard][lane];
+                if (probe_running[shard] === 1'b1 && history_hold[at][shard][lane] == HOLD_UNKNOWN)
+                    fail($sformatf("stall report: the lane %0d head of shard %0d was held with every condition of S0 met",
+                                   lane, shard));
+            end
+            history_push[at][shard] = probe_issue[shard].push;
+            history_ready[at][shard] = probe_issue[shard].rs_ready;
+            history_entries[at][shard] = probe_entries[shard];
+            history_no_entry[at][shard] = probe_no_entry[shard];
+        end
+        for (int lane = 0; lane < 2; lane++)
+            history_bus[at][lane] = probe_bus_held[lane];
+        history_command[at] = probe_command;
+        counted = window_low == 1000000
+                  || (cycle - release_cycle >= window_low && cycle - release_cycle < window_high);
+        for (int lane = 0; lane < 2; lane++) begin
+            if (stall_edge[lane] && counted)
+                report_stall(lane);
+            stall_edge[lane] = 1'b0;
+        end
+    endfunction
+
+    // The ready that was low at edge k fell at edge k - 1, because the lookup
+    // bus was held in the cycle from edge k - 2
+    function automatic void report_stall(input int lane);
+        int    held_at;
+        int    shard;
+        int    at;
+        int    span;
+        int    arrived [0:1];
+        int    ready_low;
+        int    held;
+        int    entries_peak;
+        int    entries_out;
+        logic  whole;
+        int    reasons [string];
+        string name;
+        string text;
+        string since;
+
+        held_at = (cycle - 2) % HISTORY;
+        if (history_cycle[held_at] != cycle - 2) begin
+            fail($sformatf("stall report: no history for the stall of lane %0d", lane));
+            return;
+        end
+        shard = -1;
+        for (int index = 0; index < 4; index++)
+            if (history_bus[held_at][lane][index])
+                shard = index;
+        if (shard < 0) begin
+            if (lane == 0 && history_command[held_at])
+                $display("STALL cycle %0d lane 0: a configuration descriptor waits while a command is answered",
+                         cycle - release_cycle);
+            else
+                $display("STALL cycle %0d lane %0d: the lookup bus was not held by a shard", cycle - release_cycle, lane);
+            return;
+        end
+
+        // Back to the cycle in which the lane's lk_in of that shard was empty
+        arrived[0] = 0;
+        arrived[1] = 0;
+        ready_low = 0;
+        held = 0;
+        span = 0;
+        entries_peak = 0;
+        entries_out = 0;
+        whole = 1'b0;
+        for (int back = 2; back < HISTORY; back++) begin
+            at = (cycle - back) % HISTORY;
+            if (history_cycle[at] != cycle - back || history_fill[at][shard][lane] == 0) begin
+                whole = 1'b1;
+                break;
+            end
+            span++;
+            if (history_entries[at][shard] > entries_peak)
+                entries_peak = history_entries[at][shard];
+            if (history_no_entry[at][shard])
+                entries_out++;
+            for (int side = 0; side < 2; side++)
+                if (history_push[at][shard][side])
+                    arrived[side]++;
+            if (!history_ready[at][shard])
+                ready_low++;
+            if (history_hold[at][shard][lane] != HOLD_NONE) begin
+                held++;
+                name = hold_name(history_hold[at][shard][lane], history_bank[at][shard][lane]);
+                if (reasons.exists(name))
+                    reasons[name]++;
+                else
+                    reasons[name] = 1;
+            end
+        end
+        if (whole)
+            since = $sformatf("the %0d cycles since it was empty", span);
+        else
+            since = $sformatf("the last %0d cycles (never empty)", span);
+
+        // Conditions by the cycles they held the head, most first
+        text = "";
+        while (reasons.size() > 0) begin
+            string most;
+            most = "";
+            foreach (reasons[key])
+                if (most == "" || reasons[key] > reasons[most])
+                    most = key;
+            if (text != "")
+                text = {text, ", "};
+            text = {text, $sformatf("%s %0d", most, reasons[most])};
+            reasons.delete(most);
+        end
+        $display("STALL cycle %0d lane %0d: shard %0d, whose lk_in %0d holds %0d", cycle - release_cycle, lane, shard,
+                 lane, history_fill[held_at][shard][lane]);
+        $display("STALL   in %s: lookups of shard %0d from lane 0 %0d and lane 1 %0d, rs_ready low %0d, chain entries valid up to %0d, none free %0d",
+                 since, shard, arrived[0], arrived[1], ready_low, entries_peak, entries_out);
+        $display("STALL   head held %0d cycles: %s", held, text);
+    endfunction
+
+    always @(posedge clk) begin
+        if (stall_report && !in_reset && cycle >= judge_from) begin
+            for (int lane = 0; lane < 2; lane++)
+                if (ing_valid[lane] && ing_ready[lane] !== 1'b1)
+                    stall_edge[lane] = 1'b1;
+        end
+    end
+`endif
 
 endmodule
