@@ -375,6 +375,24 @@ about 950 wires (656 result bits, two 142-bit write-back buses, scan and
 control) against about 1,750 tracks on M4 and M6, so the spine has M6 power
 straps only at its west end (see Power).
 
+.. figure:: ../runs/bianca_disp_units.png
+
+   The routed top of run r17, cells coloured by unit (``make unit-pictures``).
+
+.. figure:: ../runs/flow_shard_units.png
+
+   The routed shard of run r17, cells coloured by unit.
+
+The pictures show the data flow. At the top the ingress and CRC logic fills
+the west strip, the lookup buses' registers sit at the spine's west end and
+along it, and the collector, dispatch, program tables and tail-call and
+write-back inputs crowd the spine's east end and the east strip. Inside a
+shard the lookup FIFOs sit by the pins at the south-east and the park store by
+its macros at the north-east. The chain table, the largest unit, spreads over
+the middle and between the bank pairs, and the forwarding and update logic
+runs under the banks and between the pairs, where the bank data and the
+write buffers meet.
+
 Inside a shard, placed R0 with the spine to the south, the columns from west to
 east are: bank pair B0 (MY) and B1 (R0) with their pins facing a 12 um channel,
 the forwarding and update logic (about 30 um), bank pair B2 and B3 in the same
@@ -563,11 +581,18 @@ flow's timing of the routed frozen shard with its extracted parasitics
 ==========================================  =============  ========
 Path                                        Slack at SS    Run
 ==========================================  =============  ========
-Bank read data to S1 registers              pending        pending
-Write-buffer entries to S1 registers        pending        pending
-``forward_row`` to S1 registers             pending        pending
-Write-back registers to write-buffer data   pending        pending
+Bank read data to S1 registers              +576.5 ps      r17
+Write-buffer registers to S1 registers      +123.3 ps      r17
+(entries, ``forward_row`` and counts)
+Write-back registers to write-buffer data   +77.0 ps       r17
 ==========================================  =============  ========
+
+The S1 paths keep twice the 60 ps that the plan reserves, and the new path
+should keep about 77 + 74 - 60 = 91 ps less its extra wire, so the frozen
+layout needs no change for the ECO. The forwarding column between the bank
+pairs is 55% full (cells over free row area, 36.7 to 64.9% in bands along
+it), so it has room for the compares and the few selects whose registers
+lie there. No blockage was added.
 
 Layout
 ~~~~~~
