@@ -8,8 +8,8 @@ A second review of the plan, also from the documents alone, gave the cases S1 to
 S6. E1 is the known fault that the requirements name, kept in the frozen design.
 
 The result column gives the state of the covering test or run at the commit
-named in the README (bench runs, the protocol models, the shard's sign-off run
-r12 and the top's run r13).
+named in the README (bench runs, the protocol models, and the whole sign-off
+runs of r17).
 
 First review
 ------------
@@ -131,7 +131,7 @@ Second review
    * - S3
      - high
      - Two packets park in one cycle against a park store with one write port.
-     - A park write queue of 4, reserved at S0, and a written flag that a release waits for.
+     - A park write queue with four places reserved at S0 (three registers, its largest occupancy), and a written flag that a release waits for.
      - bench ``test=race``, pipeline model
      - pass (bench and model)
    * - S4
@@ -152,6 +152,109 @@ Second review
      - The response goes to the engine that the command names and spends one of its credits.
      - bench ``test=config``
      - pass
+
+Findings on the built design
+----------------------------
+
+A reading of the built design at the first RTL freeze (its layouts of runs
+r12 and r13) gave D1 to D7. D1 changed the RTL after that freeze, and the new
+freeze is named in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 8
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Result
+   * - D1
+     - medium
+     - The fourth register of the park write queue and the fourth entry of each bank write buffer can never hold data, so 642 flip-flops and their selects serve nothing. The result FIFO's read pointer has a redundant term.
+     - Queue and buffers sized at their largest reachable occupancy, three, derived in the specification (Shard pipeline). The read-pointer term is gone.
+     - pipeline model invariants, testbench occupancy assertions, ``make bench-depth``
+     - pass: both invariants hold and fail with one entry fewer; ``bench-depth`` fires on both copies; every bench run passes but e1
+   * - D2
+     - low
+     - The workload printed its throughput with three decimals, so 19,999 descriptors in 10,000 cycles passed a goal of 2.0 as 2.000.
+     - The exact ratio with six decimals, the figure and stall count of seeds 1 to 8 in the specification, and the cause of each stall in run record r15.
+     - bench ``test=workload``, seeds 1 to 8
+     - seed 1 (sign-off): 2.000000; seed 6: 1.999900 with one stall (r15)
+   * - D3
+     - medium
+     - The top grew from 17,783 synthesized cells to 45,536 routed, the shard from 39,169 to 52,589, with no account of the added cells.
+     - Breakdown by kind and region (run record r16). Scan chains were stitched before the clock tree, so most links crossed leaf clock nets and needed hold buffers in shift. They are now regrouped by leaf net after the tree.
+     - ``make cell-growth``
+     - routed cells: shard 52,589 to 44,814, top 45,536 to 43,814; scan-link hold buffers 5,261 to 657 and 2,800 to 151 (r16). Ingress hold and ``load_slew`` buffers stay, listed in the README
+   * - D4
+     - medium
+     - ECO 1 extends the one-cycle S1 path, and nothing showed that the frozen layout leaves it room.
+     - S1 and merge path slack at SS and the forwarding column's density measured on the frozen shard (specification, ECO 1).
+     - ``make s1-paths``
+     - S1 +123.3 ps, merge +77.0 ps, column 55% full; no blockage needed (r17)
+   * - D5
+     - low
+     - The shard's sign-off configuration called 0.765 ns 35% of the period.
+     - It is 65% of the period, outside the shard.
+     - reading
+     - fixed
+   * - D6
+     - low
+     - The committed pictures showed mostly the supply grid.
+     - Placed pictures of both levels with the main units coloured, used in the specification's floorplan section.
+     - ``make unit-pictures``
+     - pictures of run r17 in the specification, section Floorplan
+   * - D7
+     - low
+     - ``make model`` needs rumur, which the README's build list did not name.
+     - The build list names it.
+     - reading
+     - fixed
+
+ECO 1 review
+------------
+
+The section ECO 1 of the specification was reviewed before the patch was
+written, from the requirements, the specification and the interface, by
+working concrete cases through it. Only faults shown by a concrete case are
+listed. Each finding changed the section as the fix column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 8
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Result
+   * - F1
+     - medium
+     - The section reserved its 60 ps on the S1 paths, but the new path is the merge path (69 ps of slack to the write buffers in the layout of run r12) plus one select. With a select of 57 to 112 ps at SS, little or nothing is left.
+     - The budget is taken on the path from the write-back registers to the S1 registers. The merged bit passes exactly one AND-OR gate, the priority is taken on the early match signals, and the merged bits' drivers may be resized.
+     - ECO timing at SS of ``u_wb_merge*`` and ``forward_row`` to ``s1_context*``; bench ``test=e1`` on the ECO netlist
+     - open: ECO 1 not yet laid out
+   * - F2
+     - low
+     - A context read taken at ``lk0`` one edge before a write-back of its flow id at ``sw0`` returns the merged context with ECO 1 and the old one in the frozen design, while the section said nothing else at the ports changes.
+     - The interface's table of requests that meet and its Configuration section give the new window.
+     - bench ``test=read_race``, the write-back swept from two edges before to three after the read
+     - open: case written after the review, see the README
+   * - F3
+     - low
+     - Only 69 of the 256 S1 registers lie in the forwarding column, so selects placed there would add up to 100 um of wire to the merged data path.
+     - Each select is placed beside the S1 register that it drives.
+     - distance of each new select to its register after the ECO placement
+     - open: ECO 1 not yet laid out
+   * - F4
+     - low
+     - Two write-backs of one index taken on both lanes at one edge both match the S1 slot, and the lane choice was undefined.
+     - Lane 1 is taken, as the write buffer's order has it.
+     - bench ``test=e1``, case of two write-backs of one index
+     - open: case written after the review, see the README
 
 Known erratum
 -------------

@@ -311,6 +311,10 @@ Entries stay allocated while a result waits in the collector, so occupancy
 peaks near 28 in one shard although the mean is about 14. MID_CHAIN stays at
 32, the planned value.
 
+With the park write queue and the write buffers sized at three (section Shard
+pipeline), a shard synthesizes to 36,408 cells and 9,531 flip-flops, 2,761
+cells and 647 flip-flops fewer than before.
+
 Clocking
 --------
 
@@ -464,6 +468,24 @@ under 32. The run prints ``FIGURE lookups_per_cycle X``, the descriptors
 accepted per cycle over cycles 2,000 to 12,000, and
 ``FIGURE ingress_stall_cycles N``, the cycles in that window in which a lane
 offered and its ready was low.
+
+The figure is printed with six decimals, with the window's descriptor and
+cycle counts (``FIGURE window_descriptors`` and ``FIGURE window_cycles``). The
+sign-off runs use seed 1, the bench's default. Seeds 1 to 8 give:
+
+======  ===================  ===========  ============
+Seed    lookups_per_cycle    Descriptors  Stall cycles
+======  ===================  ===========  ============
+1       2.000000             20,000       0
+2 to 5  2.000000             20,000       0
+6       1.999900             19,999       1
+7, 8    2.000000             20,000       0
+======  ===================  ===========  ============
+
+Seed 6 misses the goal by one descriptor. Its stall comes from a burst of one
+shard's flows on both lanes, which fills that shard's chain table (run record
+r15). The goal of 2.0 is therefore met on seed 1 and on seven seeds of eight,
+not on every seed.
 
 ``+test=latency`` sends one descriptor and one tail-call at a time, and prints
 ``FIGURE dispatch_latency N`` and ``FIGURE tailcall_latency N``, each the
