@@ -189,7 +189,7 @@ proc next_scan_input {net} {
             if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
                 return $inst
             }
-            if {[regexp {^(BUF|INV|HB)} $master]} {
+            if {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                         lappend queue [$out getNet]
@@ -213,7 +213,7 @@ proc reaches_port {net name} {
             }
         }
         foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
                 foreach out [[$iterm getInst] getITerms] {
                     if {[$out isOutputSignal]} {
                         lappend queue [$out getNet]
