@@ -59,13 +59,13 @@ First review
      - Port delays counted from the pin: a dispatch output misses by 119 ps at SS.
      - Port delays count from the mean clock arrival at the level's registers.
      - sign-off timing at both levels, flat timing
-     - pass: +28.2 ps shard, +50.4 ps top, flat +28.5 ps
+     - pass: +41.3 ps shard, +48.3 ps top, flat +29.2 ps
    * - R7
      - medium
      - At a write-back delay of 40 cycles the 32-entry table fills in 2.3% of shard-cycles and throughput stays under 2.
      - The workload's write-backs come 20 cycles after dispatch, and ``test=full`` fills the table on purpose.
      - bench ``test=workload``
-     - pass: 2.000 lookups a cycle
+     - pass: 2.000000 lookups a cycle on seed 1
    * - R8
      - medium
      - A round-robin collector loses a slot whenever both lanes hit one shard, and the backlog drifts until ingress stalls.
@@ -95,7 +95,7 @@ First review
      - Neither level's IR run counted the drop along shard M6 between sparse M7 straps.
      - M7 straps every 10.8 um over the shards, the shard's run fed at the landing points.
      - sign-off ir at both levels
-     - pass: shard 0.53%, top 1.55% VDD and 1.58% VSS
+     - pass: shard 0.56%, top 1.54% VDD and 1.59% VSS
    * - R13
      - medium
      - Point-to-point write-backs put 1,960 wires through a 1,360-track spine.

@@ -21,3 +21,5 @@ r12,bianca_disp,whole sign-off (stopped in drc),,,,4,,104560,,,slack passed; IR 
 r13,bianca_disp,whole sign-off,0.050,0.00,0.016,1,0,104806,45536,7.7,every M6 pair through the spine's west end; IR 1.55/1.58%; flat skew 73.3 ps
 r14,flow_shard,make signoff (clean clone),0.028,0.00,0.012,29,0,14273,52589,1.8,repeats r12 exactly
 r14,bianca_disp,make signoff (clean clone),0.050,0.00,0.016,1,0,104806,45536,7.7,repeats r13 exactly
+r17,flow_shard,whole sign-off,0.041,0.00,0.011,36,0,13405,44814,2.6,RTL e6d95ba; outline fixed; chains regrouped by leaf clock net; IR 0.56%
+r17,bianca_disp,whole sign-off,0.048,0.00,0.016,69,0,104643,43814,7.6,IR 1.54/1.59%; flat skew 91.4 ps; function group again from a clean clone (r17b)

@@ -3,36 +3,40 @@ bianca_disp,bench_dispatch_latency,9
 bianca_disp,bench_ingress_stall_cycles,0
 bianca_disp,bench_lookups_per_cycle,2
 bianca_disp,bench_tailcall_latency,2
+bianca_disp,bench_window_cycles,10000
+bianca_disp,bench_window_descriptors,20000
 bianca_disp,bench_window_end_ns,14126
 bianca_disp,bench_window_start_ns,2366
-bianca_disp,cell_area_um2,5794.28
+bianca_disp,cell_area_um2,5631.82
 bianca_disp,core_area_um2,136505
 bianca_disp,die_area_um2,136505
 bianca_disp,excepted_endpoints,72
 bianca_disp,exceptions,3
-bianca_disp,hold_slack_ns,0.015711
+bianca_disp,hold_slack_ns,0.016099
 bianca_disp,multicycles,15
 bianca_disp,period_ns,1.176
-bianca_disp,power_mw,205.862
-bianca_disp,setup_slack_ns,0.05039
+bianca_disp,power_mw,204.808
+bianca_disp,setup_slack_ns,0.048321
 bianca_disp,synth_cells,17783
 bianca_disp,timed_endpoints,26004
-bianca_disp,wire_length_um,572625
+bianca_disp,wire_length_um,608056
 flow_shard,bench_dispatch_latency,9
 flow_shard,bench_ingress_stall_cycles,0
 flow_shard,bench_lookups_per_cycle,2
 flow_shard,bench_tailcall_latency,2
+flow_shard,bench_window_cycles,10000
+flow_shard,bench_window_descriptors,20000
 flow_shard,bench_window_end_ns,14126
 flow_shard,bench_window_start_ns,2366
-flow_shard,cell_area_um2,8077.84
+flow_shard,cell_area_um2,7210.66
 flow_shard,core_area_um2,23878.8
 flow_shard,die_area_um2,24000.6
 flow_shard,excepted_endpoints,0
 flow_shard,exceptions,1
-flow_shard,hold_slack_ns,0.011579
+flow_shard,hold_slack_ns,0.01137
 flow_shard,period_ns,1.176
-flow_shard,power_mw,41.9921
-flow_shard,setup_slack_ns,0.028221
-flow_shard,synth_cells,39169
-flow_shard,timed_endpoints,42628
-flow_shard,wire_length_um,531496
+flow_shard,power_mw,41.8184
+flow_shard,setup_slack_ns,0.041317
+flow_shard,synth_cells,36408
+flow_shard,timed_endpoints,40030
+flow_shard,wire_length_um,535749
