@@ -14,6 +14,16 @@ bench_json = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1]))
 BENCH_SOURCES = $(wildcard sim/*.v) $(call bench_json)
 BENCH_RUNS = $(if $(filter all,$(TEST)),$(BENCH_TESTS),$(TEST))
 
+# Folder that holds the rtl/ and sim/ trees to build, for example a patched
+# copy. BENCH_ECO=1 marks ECO 1's RTL: the runs get +eco1, and signoff/pending
+# no longer excuses a failing run.
+BENCH_RTL_ROOT ?= .
+BENCH_ECO ?=
+bench_root = $(if $(filter .,$(BENCH_RTL_ROOT)),$(1),$(patsubst sim/%,$(BENCH_RTL_ROOT)/sim/%,$(patsubst rtl/%,$(BENCH_RTL_ROOT)/rtl/%,$(1))))
+BENCH_BUILD_SOURCES = $(call bench_root,$(BENCH_SOURCES))
+BENCH_PLUSARGS = $(if $(BENCH_ECO), +eco1)
+BENCH_PENDING = $(if $(BENCH_ECO),/dev/null,signoff/pending)
+
 # The probes inside the shards, which the sign-off builds leave out
 BENCH_DEFINES = +define+BENCH_PROBES
 
@@ -22,9 +32,9 @@ VERILATOR_FLAGS = --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 
                   --top-module tb -j $(BENCH_JOBS) --build-jobs $(BENCH_JOBS) $(BENCH_DEFINES)
 
 .PHONY: bench bench-fourstate bench-depth
-$(BENCH_DIR)/obj/Vtb: $(BENCH_SOURCES) tb/bench.mk
+$(BENCH_DIR)/obj/Vtb: $(BENCH_BUILD_SOURCES) tb/bench.mk
 	@mkdir -p $(BENCH_DIR)
-	$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $(BENCH_DIR)/obj -o Vtb $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
+	$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $(BENCH_DIR)/obj -o Vtb $(BENCH_BUILD_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
 
 # A run passes on a last line of BENCH PASS with both occupancy peaks
@@ -33,13 +43,13 @@ bench: $(BENCH_DIR)/obj/Vtb
 	@status=0; for test in $(BENCH_RUNS); do \
 	  log=$(BENCH_DIR)/$$test.log; \
 	  start=$$(date +%s.%N); \
-	  $(BENCH_DIR)/obj/Vtb +test=$$test +seed=$(SEED) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  $(BENCH_DIR)/obj/Vtb +test=$$test +seed=$(SEED) +period_ns=$(BENCH_PERIOD)$(BENCH_PLUSARGS) > $$log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  grep '^FIGURE' $$log | sed 's/^/    /'; \
 	  peaks=$$(grep -c '^FIGURE park_queue_peak \|^FIGURE write_buffer_peak ' $$log); \
 	  if [ "$$(grep -v '^- \|^FIGURE' $$log | tail -1)" = "BENCH PASS" ] && [ "$$peaks" = 2 ]; then \
 	    printf '%-14s pass  %5.1f s\n' $$test $$seconds; \
-	  elif grep -q "^bianca_disp:bench:run/test=$$test " signoff/pending; then \
+	  elif grep -q "^bianca_disp:bench:run/test=$$test " $(BENCH_PENDING); then \
 	    printf '%-14s known %5.1f s  (signoff/pending)\n' $$test $$seconds; \
 	  elif [ "$$peaks" != 2 ]; then \
 	    printf '%-14s FAIL  %5.1f s  no occupancy peaks, see %s\n' $$test $$seconds $$log; status=1; \
@@ -49,12 +59,12 @@ bench: $(BENCH_DIR)/obj/Vtb
 	done; exit $$status
 
 # Four-state run of one test from an unknown start
-$(BENCH_DIR)/fourstate.f: $(BENCH_SOURCES) tb/bench.mk
+$(BENCH_DIR)/fourstate.f: $(BENCH_BUILD_SOURCES) tb/bench.mk
 	@mkdir -p $(BENCH_DIR)
-	@printf '%s\n' $(BENCH_SOURCES) > $@
+	@printf '%s\n' $(BENCH_BUILD_SOURCES) > $@
 
 bench-fourstate: $(BENCH_DIR)/fourstate.f
-	$(call sim_run,$(BENCH_DIR)/fourstate.f,tb,$(SEED),+test=$(if $(filter all,$(TEST)),latency,$(TEST)) +period_ns=$(BENCH_PERIOD)) \
+	$(call sim_run,$(BENCH_DIR)/fourstate.f,tb,$(SEED),+test=$(if $(filter all,$(TEST)),latency,$(TEST)) +period_ns=$(BENCH_PERIOD)$(BENCH_PLUSARGS)) \
 	  > $(BENCH_DIR)/fourstate.log 2>&1; grep '^FIGURE\|^ERROR\|^BENCH' $(BENCH_DIR)/fourstate.log; \
 	  test "$$(grep -v '^FIGURE' $(BENCH_DIR)/fourstate.log | tail -1)" = "BENCH PASS"
 

@@ -15,6 +15,12 @@ module tb;
     // descriptor's read stage meets the write-back register (erratum E1)
     localparam int E1_OFFSET = -3;
 
+    // Edges from the ports to the shard ports without contention: a context
+    // read accepted on ing0 is taken at lk0 READ_TO_SHARD edges later, and a
+    // write-back on wb{L} at sw{L} WRITEBACK_TO_SHARD edges later
+    localparam int READ_TO_SHARD      = 4;
+    localparam int WRITEBACK_TO_SHARD = 1;
+
     // Bounds that the guard against erratum E1 relies on: a write-back merges
     // within MERGE_WINDOW cycles of its handshake, a flow is not offered for
     // REOFFER_GAP cycles after its write-back, and at most LOOKUP_DEPTH lookups
@@ -73,6 +79,7 @@ module tb;
 
     // Run settings
     string           test_name;
+    logic            eco1;
     real             period_ns;
     longint unsigned random_state;
 
@@ -199,6 +206,11 @@ module tb;
     logic         fl_no_calls  [FLOWS];
     int           fl_reads     [FLOWS];
     int           fl_offset    [FLOWS];
+    logic         fl_read_set    [FLOWS];
+    logic [127:0] fl_read_expect [FLOWS];
+    logic         fl_pair        [FLOWS];
+    logic         fl_pair_taken  [FLOWS];
+    string        fl_note        [FLOWS];
     int           lookup_seq   [0:1][0:3];
 
     // Program table
@@ -378,6 +390,8 @@ module tb;
     endfunction
 
     function automatic string flow_note(input int flow);
+        if (fl_note[flow] != "")
+            return $sformatf(" [%s]", fl_note[flow]);
         if (fl_directed[flow] && fl_offset[flow] != 999)
             return $sformatf(" [directed trial, descriptor accepted at offset %0d from the write-back]", fl_offset[flow]);
         return "";
@@ -409,6 +423,10 @@ module tb;
             fl_tail[1][flow] = -1;
             fl_hold[flow] = 1'b0;
             fl_reads[flow] = 0;
+            fl_read_set[flow] = 1'b0;
+            fl_pair[flow] = 1'b0;
+            fl_pair_taken[flow] = 1'b0;
+            fl_note[flow] = "";
         end
         for (int lane = 0; lane < 2; lane++) begin
             ing_current_on[lane] = 1'b0;
@@ -648,6 +666,13 @@ module tb;
                 packets_alive--;
             end
             fl_pool_slot[flow] = -1;
+            tally[shard_tally(shard, T_MERGE)]++;
+        end else if (fl_pair[flow] && fl_wb_cycle[flow] == cycle) begin
+            // The second write-back of a pair merges from the same copy, and
+            // the write buffer keeps lane 1's merge as the newer
+            if (lane == 1)
+                fl_ctx[flow] = ctx_merge(fl_sent_ctx[flow], word[127:0], word[140]);
+            fl_pair_taken[flow] = 1'b1;
             tally[shard_tally(shard, T_MERGE)]++;
         end else begin
             tally[shard_tally(shard, T_DROP)]++;
@@ -891,7 +916,12 @@ module tb;
                 status = STATUS_DONE;
                 if (fl_reads[flow] > 0)
                     fl_reads[flow]--;
-                if (fl_known[flow] && word[199:72] !== fl_ctx[flow])
+                if (fl_read_set[flow]) begin
+                    fl_read_set[flow] = 1'b0;
+                    if (word[199:72] !== fl_read_expect[flow])
+                        fail($sformatf("context read of flow %h against its write-back: %h, expected %h%s", flow,
+                                       word[199:72], fl_read_expect[flow], flow_note(flow)));
+                end else if (fl_known[flow] && word[199:72] !== fl_ctx[flow])
                     fail($sformatf("context read of flow %h: %h, expected %h", flow, word[199:72], fl_ctx[flow]));
                 if (!fl_known[flow] && word[72] !== 1'b0)
                     fail($sformatf("context read of flow %h: %h, expected an invalid context", flow,
@@ -1986,6 +2016,170 @@ module tb;
     endtask
 
     // -----------------------------------------------------------------
+    // Directed cases of ECO 1
+
+    task automatic wait_dispatch(input int reference, input int limit, input string what);
+        int start;
+        int slot;
+        start = cycle;
+        slot = reference % SLOTS;
+        while (!(pk_ref[slot] === 24'(reference) && pk_sent[slot]) && !finished) begin
+            step(1);
+            if (cycle - start > limit) begin
+                fail($sformatf("%s: packet %h not dispatched in time", what, 24'(reference)));
+                return;
+            end
+        end
+    endtask
+
+    function automatic logic time_writeback(input int flow, input int due, input int lane);
+        for (int index = 0; index < wb_jobs.size(); index++) begin
+            if (int'(wb_jobs[index].word[139:128]) == flow) begin
+                wb_jobs[index].due = 32'(due);
+                wb_jobs[index].lane = 2'(lane);
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
+    // A context read taken at lk0 and a write-back of its flow id taken at
+    // sw{L} `offset` edges after it, at the shard ports. The flow is mid-chain
+    // with nothing parked, and its first write-back gave the bank a known
+    // context. The read returns the merged context up to the last edge of
+    // the design's window and the context from before the write-back after it.
+    task automatic read_race(input int offset, input int wb_lane, input int shard);
+        logic [319:0] key;
+        logic [127:0] merged;
+        int           flow;
+        int           reference;
+        int           base;
+        int           window;
+        logic         timed;
+        key = find_key(shard, -1, -1);
+        flow = int'(flow_of(key));
+        reserve_flow(key, 1'b0, 999);
+        fl_hold[flow] = 1'b1;
+        fl_note[flow] = $sformatf("context read at lk0, write-back at sw%0d %0d edges after it", wb_lane, offset);
+
+        queue_packet_word(wb_lane, key, cycle, reference);
+        wait_dispatch(reference, 30, "read race, first packet");
+        void'(time_writeback(flow, cycle, wb_lane));
+        fl_hold[flow] = 1'b0;
+        while (fl_pool[flow] && !finished)
+            step(1);
+        fl_hold[flow] = 1'b1;
+        queue_packet_word(wb_lane, key, cycle + REOFFER_GAP, reference);
+        wait_dispatch(reference, REOFFER_GAP + 30, "read race, second packet");
+        step(4);
+
+        window = eco1 ? 1 : 0;
+        base = cycle + 4;
+        timed = 1'b0;
+        for (int index = 0; index < wb_jobs.size(); index++) begin
+            if (int'(wb_jobs[index].word[139:128]) == flow) begin
+                merged = ctx_merge(fl_sent_ctx[flow], wb_jobs[index].word[127:0], wb_jobs[index].word[140]);
+                timed = 1'b1;
+            end
+        end
+        if (!timed) begin
+            fail($sformatf("bench: read race, no write-back of flow %h to time", 12'(flow)));
+            return;
+        end
+        if (merged === fl_ctx[flow])
+            fail($sformatf("bench: read race, the write-back of flow %h leaves its context unchanged", 12'(flow)));
+        fl_read_set[flow] = 1'b1;
+        fl_read_expect[flow] = offset <= window ? merged : fl_ctx[flow];
+        ing_queue[0].push_back('{word: make_descriptor(KIND_CONFIG, make_command(OP_CONTEXT_READ, 4'(random_below(16)),
+                                                                                 12'(flow), '0),
+                                                       24'(next_reference()), '0, '0, '0),
+                                 due: 32'(base)});
+        void'(time_writeback(flow, base + READ_TO_SHARD - WRITEBACK_TO_SHARD + offset, wb_lane));
+        fl_hold[flow] = 1'b0;
+`ifdef BENCH_PROBES
+        probe_mark(flow);
+`endif
+        wait_commands();
+        drain(500);
+        if (fl_read_set[flow])
+            fail($sformatf("read race: no response to the context read of flow %h", 12'(flow)));
+`ifdef BENCH_PROBES
+        probe_offset(shard, 0, wb_lane, offset, "read race");
+`endif
+    endtask
+
+    // Two write-backs of one flow id taken at sw0 and sw1 at one edge, one
+    // edge after a packet P2 of that flow was taken at lk{lane}, with nothing
+    // parked. The first carries program index A and the second B, so P2 must
+    // be dispatched with B, and a context read while P2 is in the engine pool
+    // returns B. The engine pool of the interface never sends such a pair.
+    task automatic writeback_pair(input int shard, input int lane);
+        logic [319:0] key;
+        logic [127:0] context_a;
+        logic [127:0] context_b;
+        int           flow;
+        int           reference;
+        int           second;
+        int           base;
+        logic         timed;
+        key = find_key(shard, -1, -1);
+        flow = int'(flow_of(key));
+        reserve_flow(key, 1'b0, E1_OFFSET);
+        fl_hold[flow] = 1'b1;
+        fl_pair[flow] = 1'b1;
+        fl_note[flow] = $sformatf("packet at lk%0d, write-backs at sw0 and sw1 one edge after it", lane);
+        queue_packet_word(lane, key, cycle, reference);
+        wait_dispatch(reference, 30, "write-back pair, first packet");
+        step(4);
+
+        // Program indices A and B differ, and neither write-back evicts
+        base = cycle + 4;
+        context_a = random128();
+        context_b = random128();
+        context_a[29:21] = 9'(random_range(0, 255));
+        context_b[29:21] = 9'(256 + random_range(0, 255));
+        timed = 1'b0;
+        for (int index = 0; index < wb_jobs.size(); index++) begin
+            if (int'(wb_jobs[index].word[139:128]) == flow) begin
+                wb_jobs[index].word = make_writeback(context_a, 12'(flow), 4'({3'(random32()), 1'b0}));
+                wb_jobs[index].due = 32'(base - E1_OFFSET);
+                wb_jobs[index].lane = 2'd0;
+                timed = 1'b1;
+            end
+        end
+        if (!timed) begin
+            fail($sformatf("bench: write-back pair, no write-back of flow %h to time", 12'(flow)));
+            return;
+        end
+        wb_jobs.push_back('{word: make_writeback(context_b, 12'(flow), 4'({3'(random32()), 1'b0})),
+                            due: 32'(base - E1_OFFSET), lane: 2'd1, forced: 1'b0});
+        queue_packet_word(lane, key, base, second);
+        fl_hold[flow] = 1'b0;
+`ifdef BENCH_PROBES
+        probe_mark(flow);
+`endif
+        while (fl_wb_cycle[flow] < base && !finished)
+            step(1);
+        fl_hold[flow] = 1'b1;
+        wait_dispatch(second, 30, "write-back pair, packet P2");
+        if (!fl_pair_taken[flow])
+            fail($sformatf("write-back pair of flow %h: the two write-backs were not taken at one edge", 12'(flow)));
+        if (ctx_program(fl_ctx[flow]) !== context_b[29:21])
+            fail($sformatf("bench: write-back pair of flow %h, lane 1's program index %0d not in the expected context",
+                           12'(flow), context_b[29:21]));
+`ifdef BENCH_PROBES
+        probe_offset(shard, lane, 0, 1, "write-back pair");
+        probe_offset(shard, lane, 1, 1, "write-back pair");
+`endif
+
+        // The pair's merge must stay in the bank while P2 is on its engine
+        queue_command(OP_CONTEXT_READ, random_below(16), flow, '0);
+        wait_commands();
+        fl_hold[flow] = 1'b0;
+        drain(500);
+    endtask
+
+    // -----------------------------------------------------------------
     // Tests
 
     task automatic test_workload();
@@ -2188,6 +2382,12 @@ module tb;
         for (int shard = 0; shard < 4; shard++)
             queued_release(shard, shard % 2);
         park_write_sweep();
+
+        // A context read against a write-back of its flow, from two edges
+        // before to three after the read at the shard ports
+        for (int offset = -2; offset <= 3; offset++)
+            for (int lane = 0; lane < 2; lane++)
+                read_race(offset, lane, (offset + 2 + lane) % 4);
         finish(1'b1);
     endtask
 
@@ -2202,7 +2402,16 @@ module tb;
                 trial++;
             end
         end
+        drain(2000);
+
+        // Write-backs of one flow on both lanes at one edge
+        for (int shard = 0; shard < 4; shard++)
+            for (int lane = 0; lane < 2; lane++)
+                writeback_pair(shard, lane);
         finish(1'b1);
+`ifdef BENCH_PROBES
+        check_meetings();
+`endif
     endtask
 
     task automatic test_full();
@@ -2606,6 +2815,11 @@ module tb;
 
         test_name = "workload";
         void'($value$plusargs("test=%s", test_name));
+        eco1 = $test$plusargs("eco1");
+        if (eco1)
+            $display("INFO expected outcomes of the design with ECO 1");
+        else
+            $display("INFO expected outcomes of the frozen design");
         seed = 1;
         void'($value$plusargs("seed=%d", seed));
         random_state = 64'h9e3779b97f4a7c15 ^ (64'(seed) * 64'hbf58476d1ce4e5b9);
@@ -2731,6 +2945,96 @@ module tb;
     probe_entries[S] = $countones(dut.u_shard``S.u_chain.valid); \
     probe_no_entry[S] = !dut.u_shard``S.u_chain.entry_ge1;
 
+    // Shard-port edges of the flow that a directed case of ECO 1 follows
+    int probe_flow;
+    int probe_lookup_edge    [0:1];
+    int probe_writeback_edge [0:1];
+
+    // Packets whose S1 cycle held a merge of their flow index in the
+    // write-back register, by slot and write-back lane, and those that met
+    // both lanes' merges at once, by shard
+    int probe_meetings      [0:1][0:1];
+    int probe_pair_meetings [0:3];
+
+`define PROBE_PORTS(S) \
+    if (probe_flow >= 0 && probe_flow % 4 == S) begin \
+        if (dut.u_shard``S.lk0_valid && dut.u_shard``S.lk0_ready && int'(dut.u_shard``S.lk0_data[11:2]) == probe_flow / 4) \
+            probe_lookup_edge[0] = cycle + 1; \
+        if (dut.u_shard``S.lk1_valid && dut.u_shard``S.lk1_ready && int'(dut.u_shard``S.lk1_data[11:2]) == probe_flow / 4) \
+            probe_lookup_edge[1] = cycle + 1; \
+        if (dut.u_shard``S.sw0_valid && dut.u_shard``S.sw0_ready && int'(dut.u_shard``S.sw0_data[137:128]) == probe_flow / 4) \
+            probe_writeback_edge[0] = cycle + 1; \
+        if (dut.u_shard``S.sw1_valid && dut.u_shard``S.sw1_ready && int'(dut.u_shard``S.sw1_data[137:128]) == probe_flow / 4) \
+            probe_writeback_edge[1] = cycle + 1; \
+    end \
+    count_meeting(S, 0, dut.u_shard``S.s0_valid[0], dut.u_shard``S.s0_word0[11:0], dut.u_shard``S.merge_hit, \
+                  dut.u_shard``S.merge0_index, dut.u_shard``S.merge1_index); \
+    count_meeting(S, 1, dut.u_shard``S.s0_valid[1], dut.u_shard``S.s0_word1[11:0], dut.u_shard``S.merge_hit, \
+                  dut.u_shard``S.merge0_index, dut.u_shard``S.merge1_index);
+
+    function automatic void count_meeting(input int shard, input int slot, input logic valid, input logic [11:0] word,
+                                          input logic [1:0] merge_hit, input logic [9:0] index0,
+                                          input logic [9:0] index1);
+        logic [1:0] match;
+        if (probe_running[shard] !== 1'b1 || valid !== 1'b1 || word[1:0] !== 2'd0)
+            return;
+        match[0] = merge_hit[0] === 1'b1 && index0 === word[11:2];
+        match[1] = merge_hit[1] === 1'b1 && index1 === word[11:2];
+        if (match == 2'b11)
+            probe_pair_meetings[shard]++;
+        else if (match[0])
+            probe_meetings[slot][0]++;
+        else if (match[1])
+            probe_meetings[slot][1]++;
+    endfunction
+
+    function automatic void probe_mark(input int flow);
+        probe_flow = flow;
+        for (int lane = 0; lane < 2; lane++) begin
+            probe_lookup_edge[lane] = -1;
+            probe_writeback_edge[lane] = -1;
+        end
+    endfunction
+
+    // The offset at the shard ports that a case was timed for from the ports
+    function automatic void probe_offset(input int shard, input int lookup_lane, input int wb_lane, input int offset,
+                                         input string what);
+        if (probe_lookup_edge[lookup_lane] < 0 || probe_writeback_edge[wb_lane] < 0)
+            fail($sformatf("%s: flow %h not seen at lk%0d and sw%0d of shard %0d", what, 12'(probe_flow),
+                           lookup_lane, wb_lane, shard));
+        else if (probe_writeback_edge[wb_lane] - probe_lookup_edge[lookup_lane] != offset)
+            fail($sformatf("%s: flow %h taken at lk%0d at edge %0d and at sw%0d at edge %0d, %0d edges apart, not %0d",
+                           what, 12'(probe_flow), lookup_lane, probe_lookup_edge[lookup_lane], wb_lane,
+                           probe_writeback_edge[wb_lane], probe_writeback_edge[wb_lane] - probe_lookup_edge[lookup_lane],
+                           offset));
+    endfunction
+
+    // The e1 run must provoke the read-stage meeting on both write-back lanes
+    // in both slots, and the pair in every shard
+    function automatic void check_meetings();
+        for (int slot = 0; slot < 2; slot++)
+            for (int lane = 0; lane < 2; lane++) begin
+                $display("INFO S1 slot %0d met a merge of lane %0d %0d times", slot, lane, probe_meetings[slot][lane]);
+                if (probe_meetings[slot][lane] == 0)
+                    fail($sformatf("e1: no packet in S1 slot %0d met a merge of its flow on write-back lane %0d",
+                                   slot, lane));
+            end
+        for (int shard = 0; shard < 4; shard++) begin
+            $display("INFO shard %0d: %0d packets met both lanes' merges", shard, probe_pair_meetings[shard]);
+            if (probe_pair_meetings[shard] == 0)
+                fail($sformatf("e1: no packet of shard %0d met both lanes' merges of its flow", shard));
+        end
+    endfunction
+
+    initial begin
+        probe_flow = -1;
+        for (int slot = 0; slot < 2; slot++)
+            for (int lane = 0; lane < 2; lane++)
+                probe_meetings[slot][lane] = 0;
+        for (int shard = 0; shard < 4; shard++)
+            probe_pair_meetings[shard] = 0;
+    end
+
     // At the falling edge the shards' signals have settled. The bench's own
     // inputs change at this edge too, but the top registers every one of
     // them before a shard sees it.
@@ -2742,6 +3046,10 @@ module tb;
         probe_bus_held[0] = dut.u_steer0.lk_valid & ~dut.u_steer0.lk_ready;
         probe_bus_held[1] = dut.u_steer1.lk_valid & ~dut.u_steer1.lk_ready;
         probe_command = dut.u_steer0.command_active_next | dut.u_crc32_key0.config_next;
+        `PROBE_PORTS(0)
+        `PROBE_PORTS(1)
+        `PROBE_PORTS(2)
+        `PROBE_PORTS(3)
         check_occupancy();
         if (stall_report)
             record_history();
