@@ -331,3 +331,6 @@ endif
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# Hand-off views for chip integration
+include scripts/handoff.mk
