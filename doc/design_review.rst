@@ -241,8 +241,8 @@ listed. Each finding changed the section as the fix column says.
      - low
      - A context read taken at ``lk0`` one edge before a write-back of its flow id at ``sw0`` returns the merged context with ECO 1 and the old one in the frozen design, while the section said nothing else at the ports changes.
      - The interface's table of requests that meet and its Configuration section give the new window.
-     - bench ``test=read_race``, the write-back swept from two edges before to three after the read
-     - open: case written after the review, see the README
+     - bench ``test=race``, the write-back swept from two edges before to three after the read, on both lanes
+     - frozen design pass; patched RTL pass with ``+eco1``; ECO layout not yet built
    * - F3
      - low
      - Only 69 of the 256 S1 registers lie in the forwarding column, so selects placed there would add up to 100 um of wire to the merged data path.
@@ -254,7 +254,7 @@ listed. Each finding changed the section as the fix column says.
      - Two write-backs of one index taken on both lanes at one edge both match the S1 slot, and the lane choice was undefined.
      - Lane 1 is taken, as the write buffer's order has it.
      - bench ``test=e1``, case of two write-backs of one index
-     - open: case written after the review, see the README
+     - patched RTL pass (frozen design fails e1 as known); ECO layout not yet built
 
 Known erratum
 -------------

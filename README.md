@@ -84,6 +84,7 @@ way each step calls them are described in [tools/README.rst](tools/README.rst).
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command and the project's own scripts (flat timing and clock, scan chains and shift, netlist reset, floorplan, cells and SLVT) |
 | `make netsim` | the scan chain report, the scan shift and the reset from an unknown state on both routed netlists |
 | `make flat` | flat clock insertion and skew, and flat timing of both levels, at SS and FF |
+| `make handoff` | the hand-off views of the frozen design (and of ECO 1 once built) under build/handoff/ |
 | `make bench-depth` | the occupancy run on RTL copies with one queue register or buffer entry fewer, which must fail |
 | `make cell-growth`, `make s1-paths`, `make unit-pictures` | where the layout's cells come from, the S1 and merge paths of the routed shard, and the coloured unit pictures |
 | `make model` | the Murphi models of the chain protocol (outside CI) |
@@ -118,9 +119,12 @@ Not yet done (ECO 1 and hand-off):
   run at RTL, the pipeline model's ECO runs find no error, and the review's
   findings F1 to F4 changed the specification. The ECO's stage scripts
   (`eco/eco.mk`, `scripts/eco_cones.py`) are in progress and not committed,
-  `signoff/*_eco1.toml` are not yet run, and the directed bench cases of F2
-  and F4 are not yet committed.
-* `make handoff` and the hand-off SDC with numeric budgets are in progress.
+  `signoff/*_eco1.toml` are not yet run. The directed bench cases of F2 and
+  F4 pass on the patched RTL with `+eco1` (`make bench BENCH_RTL_ROOT=...
+  BENCH_ECO=1`); the ECO's design files do not pass `+eco1` yet.
+* `make handoff` builds the frozen set of views, with SDCs that state every
+  budget as a number and read back within 0.001 ps at every port (run record
+  r18). The ECO set waits for the ECO's layout.
 
 Weaknesses found and not changed in the frozen design:
 
@@ -143,5 +147,5 @@ Weaknesses found and not changed in the frozen design:
   late.
 * The top holds 5,559 flops against the specification's bound of 6,000.
 
-`make ci` passed on a clean clone of commit `20b366b` with an empty HOME in 16
-minutes (12 steps, 0 failed).
+`make ci` passed on a clean clone of commit `3cd823d` with an empty HOME in
+about 17 minutes (12 steps, 0 failed).
