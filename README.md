@@ -140,6 +140,10 @@ Weaknesses found and not changed in the frozen design:
   behind clock gates whose subtrees make them late against the mean arrival
   that the budgets count from, and the router-stage repair sharpens edges
   into the shards that no limit asks for. Two tries at either were not kept.
+* The top's global placement did not repeat on a clean rebuild (run record
+  r17): the shard's layout repeats exactly, the top's differs from its first
+  timing-driven repair on (+38.2 ps setup and 43,146 cells against +29.2 ps
+  and 43,814 in the flow's report). The top's figures rest on the r17 build.
 * The workload goal of 2.0 holds on seed 1, which sign-off runs, and on seven
   of eight seeds; seed 6 gives 1.999900 (run record r15).
 * A written flag raised early on park records 0, 1 and 63 cannot be shown by
