@@ -1,0 +1,35 @@
+# The top after ECO 1: the frozen top's routed layout with the ECO'd
+# shard's views and GDS. ECO 1 changes nothing at the shard's pins, so the
+# top's own netlist and wires stay as they are, and only its GDS is merged
+# again. Sign-off of signoff/bianca_disp_eco1.toml then times it against
+# the ECO'd shard's Liberty.
+
+ECO_TOP_START ?= build/flow/bianca_disp
+ECO_TOP_DIR ?= $(ECO_DIR)_top
+ECO_TOP_FILES = final.odb final.def final.v final.spef
+
+.PHONY: eco-top
+eco-top: $(ECO_TOP_DIR)/final.gds
+
+$(ECO_TOP_DIR)/final.def: $(addprefix $(ECO_TOP_START)/,$(ECO_TOP_FILES))
+	mkdir -p $(ECO_TOP_DIR)/logs
+	cp $(addprefix $(ECO_TOP_START)/,$(ECO_TOP_FILES)) $(ECO_TOP_DIR)/
+	cp -r $(ECO_TOP_START)/synth $(ECO_TOP_DIR)/
+
+$(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_DIR)/abstract/flow_shard.lef
+	$(MAKE) --no-print-directory LEVEL=bianca_disp BUILD=$(ECO_TOP_DIR)/build LEVEL_DIR=$(ECO_TOP_DIR) \
+	  BLOCK_GDS=$(ECO_DIR)/final.gds BLOCK_LEFS=$(ECO_DIR)/abstract/flow_shard.lef \
+	  BLOCK_LIBS=$(ECO_DIR)/abstract/flow_shard_SS.lib level-gds -o $(ECO_TOP_DIR)/final.def
+
+# Design file of the top over the patched RTL copy of eco-rtl
+ECO_TOP_DESIGN = $(ECO_DIR)/bianca_disp.json
+.PHONY: eco-top-design
+eco-top-design: $(ECO_TOP_DESIGN)
+$(ECO_TOP_DESIGN): $(ECO_DESIGN) designs/bianca_disp.json eco/eco_top.mk
+	@python3 -c 'import json, sys; \
+	  design = json.load(open(sys.argv[1])); \
+	  local = lambda path: sys.argv[2] + "/" + path if path.split("/")[0] in ("rtl", "sim") else path; \
+	  design["files"] = [local(path) for path in design["files"]]; \
+	  design["bench"]["files"] = [local(path) for path in design["bench"]["files"]]; \
+	  json.dump(design, open(sys.argv[3], "w"), indent=2)' designs/bianca_disp.json $(ECO_DIR)/rtl $@.new
+	mv $@.new $@

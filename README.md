@@ -118,8 +118,13 @@ Not yet done (ECO 1 and hand-off):
 * ECO 1 is not yet laid into the routed shard. The patch passes every bench
   run at RTL, the pipeline model's ECO runs find no error, and the review's
   findings F1 to F4 changed the specification. The ECO's stage scripts
-  (`eco/eco.mk`, `scripts/eco_cones.py`) are in progress and not committed,
-  `signoff/*_eco1.toml` are not yet run. The directed bench cases of F2 and
+  (`eco/eco.mk`, `eco/eco_top.mk`, `flow/eco_*.tcl`, `scripts/eco_cones.py`,
+  described in eco/README.rst) were proved end to end on a test patch against
+  an earlier routed shard (equivalence proved, routing clean), but are not yet
+  included by the Makefile nor run on `eco/e1.patch`, and
+  `signoff/*_eco1.toml` (their `[frozen]` except list and goals still to be
+  filled) are not yet run. The cone script needs the Python package
+  `python-sat`. The directed bench cases of F2 and
   F4 pass on the patched RTL with `+eco1` (`make bench BENCH_RTL_ROOT=...
   BENCH_ECO=1`); the ECO's design files do not pass `+eco1` yet.
 * `make handoff` builds the frozen set of views, with SDCs that state every
