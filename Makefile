@@ -170,9 +170,10 @@ netsim:
 	$(MAKE) --no-print-directory netlist-reset || status=1; \
 	exit $$status
 
-# Sign-off: both levels to GDS, the sign-off command on the shard and then
-# the top, and the project's own checks. Every step runs, and the target
-# fails at the end if any step did.
+# Sign-off: both levels to GDS and ECO 1 on the routed shard, the sign-off
+# command on the frozen shard and top, then with the release bars on the
+# ECO'd shard and top, and the project's own checks on both hierarchies.
+# Every step runs, and the target fails at the end if any step did.
 SIGNOFF ?= signoff
 SIGNOFF_OUT = build/signoff
 # For example SIGNOFF_FLAGS=--record, to write the run's figures to runs/signoff.csv
@@ -180,11 +181,16 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) top-gds
+	$(MAKE) eco eco-top eco-top-design
 	@status=0; \
 	$(PIN_CPUS) $(SIGNOFF) run -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) signoff/flow_shard.toml --out $(SIGNOFF_OUT)/flow_shard || status=1; \
 	$(PIN_CPUS) $(SIGNOFF) run -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) signoff/bianca_disp.toml --out $(SIGNOFF_OUT)/bianca_disp || status=1; \
+	$(PIN_CPUS) $(SIGNOFF) run -j $(FLOW_THREADS) --release $(SIGNOFF_FLAGS) signoff/flow_shard_eco1.toml --out $(SIGNOFF_OUT)/flow_shard_eco1 || status=1; \
+	$(PIN_CPUS) $(SIGNOFF) run -j $(FLOW_THREADS) --release $(SIGNOFF_FLAGS) signoff/bianca_disp_eco1.toml --out $(SIGNOFF_OUT)/bianca_disp_eco1 || status=1; \
 	$(MAKE) flat || status=1; \
 	$(MAKE) netsim || status=1; \
+	$(MAKE) eco-flat || status=1; \
+	$(MAKE) eco-netsim || status=1; \
 	$(MAKE) check-floorplan count-cells || status=1; \
 	exit $$status
 
@@ -334,3 +340,7 @@ ci:
 
 # Hand-off views for chip integration
 include scripts/handoff.mk
+
+# Functional ECO 1 on the routed shard, and the top over its views
+include eco/eco.mk
+include eco/eco_top.mk

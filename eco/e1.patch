@@ -49,16 +49,18 @@
      output wire [127:0]     context0,
      output wire [127:0]     context1
  );
-@@ -13,6 +23,8 @@
+@@ -13,6 +23,10 @@
      wire [127:0] bank_data1;
      wire [127:0] buffer_data0;
      wire [127:0] buffer_data1;
-+    wire [127:0] stored0;
-+    wire [127:0] stored1;
++    // Kept through synthesis, so that the ECO reuses the frozen select's
++    // nets and adds one compare for each lane and slot and one select a bit
++    (* keep *) wire [127:0] stored0;
++    (* keep *) wire [127:0] stored1;
  
      // Bank multiplexer
      assign bank_data0   = read_data[bank0*128 +: 128];
-@@ -20,9 +32,17 @@
+@@ -20,9 +34,17 @@
      assign buffer_data0 = forward_data[bank0*128 +: 128];
      assign buffer_data1 = forward_data[bank1*128 +: 128];
  
@@ -71,10 +73,10 @@
 +    assign stored1 = forward_hit[bank1] ? buffer_data1 : bank_data1;
 +
 +    // Write-back register compare, ECO 1
-+    wire lane0_slot0 = merge_hit[0] & (merge0_index == index0);
-+    wire lane1_slot0 = merge_hit[1] & (merge1_index == index0);
-+    wire lane0_slot1 = merge_hit[0] & (merge0_index == index1);
-+    wire lane1_slot1 = merge_hit[1] & (merge1_index == index1);
++    (* keep *) wire lane0_slot0 = merge_hit[0] & (merge0_index == index0);
++    (* keep *) wire lane1_slot0 = merge_hit[1] & (merge1_index == index0);
++    (* keep *) wire lane0_slot1 = merge_hit[0] & (merge0_index == index1);
++    (* keep *) wire lane1_slot1 = merge_hit[1] & (merge1_index == index1);
 +
 +    assign context0 = lane1_slot0 ? merge1_data : (lane0_slot0 ? merge0_data : stored0);
 +    assign context1 = lane1_slot1 ? merge1_data : (lane0_slot1 ? merge0_data : stored1);

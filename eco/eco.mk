@@ -47,6 +47,7 @@ $(ECO_DESIGN): $(ECO_PATCH) $(ECO_SOURCES) designs/flow_shard.json eco/eco.mk
 	  local = lambda path: sys.argv[2] + "/" + path if path.split("/")[0] in ("rtl", "sim") else path; \
 	  design["files"] = [local(path) for path in design["files"]]; \
 	  design["bench"]["files"] = [local(path) for path in design["bench"]["files"]]; \
+	  design["bench"]["plusargs"] = [run + " +eco1" for run in design["bench"]["plusargs"]]; \
 	  json.dump(design, open(sys.argv[3], "w"), indent=2)' designs/flow_shard.json $(ECO_DIR)/rtl $@.new
 	mv $@.new $@
 
@@ -65,6 +66,19 @@ ECO_TARGET_report = $(ECO_DIR)/reports/eco_changes.txt
 ECO_AFTER_DROUTE = final gds abstract equiv report
 $(addprefix eco-,$(ECO_STEPS)): eco-%: $(ECO_DESIGN)
 	$(eco_make) $(if $(filter $*,$(ECO_AFTER_DROUTE)),eco-link -o $(ECO_DIR)/9_droute.odb) $(ECO_TARGET_$*)
+
+# Flat timing and the netlist checks over the ECO'd hierarchy: the top's
+# routed netlist (which the ECO leaves alone) with the ECO'd shard in all
+# four places
+ECO_CHECK_VARS = SHARD_NETLIST=$(ECO_DIR)/final.v SHARD_SPEF=$(ECO_DIR)/final.spef \
+  NETSIM_SHARD=$(ECO_DIR)/final.v
+.PHONY: eco-flat eco-netsim eco-s1-paths
+eco-s1-paths:
+	$(MAKE) --no-print-directory SHARD_LAYOUT=$(ECO_DIR) ANALYSIS_DIR=$(ECO_DIR)/analysis S1_ECO=1 s1-paths
+eco-flat:
+	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) FLAT_DIR=$(ECO_DIR)/flat flat
+eco-netsim:
+	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) NETSIM_DIR=$(ECO_DIR)/netsim netsim
 
 ifneq ($(ECO_LEVEL),)
 ifeq ($(origin layout_stage),undefined)

@@ -4,6 +4,9 @@
 # again. Sign-off of signoff/bianca_disp_eco1.toml then times it against
 # the ECO'd shard's Liberty.
 
+# The inner level make that merges the GDS has ECO_TOP_LEVEL set and skips
+# these rules, whose final.gds would otherwise replace the level's own.
+ifeq ($(ECO_TOP_LEVEL),)
 ECO_TOP_START ?= build/flow/bianca_disp
 ECO_TOP_DIR ?= $(ECO_DIR)_top
 ECO_TOP_FILES = final.odb final.def final.v final.spef
@@ -17,7 +20,7 @@ $(ECO_TOP_DIR)/final.def: $(addprefix $(ECO_TOP_START)/,$(ECO_TOP_FILES))
 	cp -r $(ECO_TOP_START)/synth $(ECO_TOP_DIR)/
 
 $(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_DIR)/abstract/flow_shard.lef
-	$(MAKE) --no-print-directory LEVEL=bianca_disp BUILD=$(ECO_TOP_DIR)/build LEVEL_DIR=$(ECO_TOP_DIR) \
+	$(MAKE) --no-print-directory ECO_TOP_LEVEL=1 LEVEL=bianca_disp BUILD=$(ECO_TOP_DIR)/build LEVEL_DIR=$(ECO_TOP_DIR) \
 	  BLOCK_GDS=$(ECO_DIR)/final.gds BLOCK_LEFS=$(ECO_DIR)/abstract/flow_shard.lef \
 	  BLOCK_LIBS=$(ECO_DIR)/abstract/flow_shard_SS.lib level-gds -o $(ECO_TOP_DIR)/final.def
 
@@ -31,5 +34,7 @@ $(ECO_TOP_DESIGN): $(ECO_DESIGN) designs/bianca_disp.json eco/eco_top.mk
 	  local = lambda path: sys.argv[2] + "/" + path if path.split("/")[0] in ("rtl", "sim") else path; \
 	  design["files"] = [local(path) for path in design["files"]]; \
 	  design["bench"]["files"] = [local(path) for path in design["bench"]["files"]]; \
+	  design["bench"]["plusargs"] = [run + " +eco1" for run in design["bench"]["plusargs"]]; \
 	  json.dump(design, open(sys.argv[3], "w"), indent=2)' designs/bianca_disp.json $(ECO_DIR)/rtl $@.new
 	mv $@.new $@
+endif

@@ -29,6 +29,7 @@ s1-paths: export SC_LEF = $(ALL_SC_LEF)
 s1-paths: export S1_LAYOUT = $(SHARD_LAYOUT)
 s1-paths: export S1_CORNER := $(S1_CORNER)
 s1-paths: export S1_REPORT = $(ANALYSIS_DIR)/s1_paths_$(S1_CORNER).rpt
+s1-paths: export S1_ECO ?= 0
 s1-paths:
 	@mkdir -p $(ANALYSIS_DIR)
 	@rm -f $(S1_REPORT)

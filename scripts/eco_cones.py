@@ -4,9 +4,9 @@
 transplant takes the routed start netlist, the start's own synthesized
 netlist (the base) and the synthesized netlist of the patched RTL.
 Registers, macros, clock gates and ports match by name; gates and nets do
-not. All three are simulated on the same random patterns, and every
-register, macro or clock gate input and every output port whose signature
-differs between base and patched netlist is changed. Random patterns miss
+not. All three are simulated on the same random patterns (uniform, sparse
+and dense), and every register, macro or clock gate input and every output
+port whose signature differs between base and patched netlist is changed. Random patterns miss
 rare conditions (a carry into a high bit), so the other bits of a bus with
 a change are proved by SAT. The cone of each changed pin is then walked back
 in the patched netlist: a start net proved equal to the patched net is
@@ -916,12 +916,24 @@ def transplant(options):
         pairs[label] = found
     pairs["start"] = {name: name for name in start_sources}
 
-    # Random patterns, the same for a source in every netlist
+    # Random patterns, the same for a source in every netlist. A third of
+    # them are uniform, a third sparse (each bit 1 with a chance of 1/16)
+    # and a third dense (15/16), so that wide compares and enables that
+    # uniform patterns almost never meet (a valid bit and ten equal index
+    # bits, say) are met some hundred times.
     mask = (1 << options.patterns) - 1
+    third = options.patterns // 3
+    uniform_mask = (1 << third) - 1
+    sparse_mask = ((1 << (2 * third)) - 1) ^ uniform_mask
+    dense_mask = mask ^ uniform_mask ^ sparse_mask
     state_cache = {}
 
     def draw(name_key):
-        return random.Random(f"{options.seed}:{name_key}").getrandbits(options.patterns)
+        generator = random.Random(f"{options.seed}:{name_key}")
+        words = [generator.getrandbits(options.patterns) for _ in range(9)]
+        sparse = words[1] & words[2] & words[3] & words[4]
+        dense = words[5] | words[6] | words[7] | words[8]
+        return (words[0] & uniform_mask) | (sparse & sparse_mask) | (dense & dense_mask)
 
     def source_value(key):
         if key[0] == "port":

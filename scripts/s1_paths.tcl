@@ -212,6 +212,10 @@ lappend slacks [worst_path "(a) bank read data to the S1 context registers" $ban
 lappend slacks [worst_path "(b) write-buffer entries to the S1 context registers" $buffer_entries $contexts]
 lappend slacks [worst_path "(c) write-back registers through the copy lookup to the write-buffer entries" $merge_registers $entry_data]
 lappend slacks [worst_path "(c2) chain copy registers to the write-buffer entries" $chain_copies $entry_data]
+# ECO 1's path, which the frozen shard does not have: S1_ECO=1 asks for it
+if {[info exists ::env(S1_ECO)] && $::env(S1_ECO)} {
+    lappend slacks [worst_path "(d) write-back registers to the S1 context registers (ECO 1's path)" $merge_registers $contexts]
+}
 
 # Forwarding column: from the east edge of the west bank pair to the west
 # edge of the east pair, cells clipped to it, over its rows less taps

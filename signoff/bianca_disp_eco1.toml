@@ -17,6 +17,28 @@ start = "build/flow/bianca_disp/final.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
 reason = "ECO 1 is inside the shard; the top only takes the ECO'd shard's views and GDS"
 
+# Targets of the ECO at the top (specification, ECO 1, Layout): nothing of
+# the top's own changes
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bianca_disp_func.sdc"]
