@@ -625,23 +625,90 @@ resize. The patched RTL is synthesized, and the fan-in cones of the registers
 whose next state changed (the 256 S1 context registers) are brought into the
 database, reusing every existing net that computes the same function, so
 that only the compares, the selects and the buffers for their fan-out are new.
-Old cells left driving nothing are removed. Each new select is placed beside the
-S1 register that it drives, wherever that register lies (69 of the 256 lie in
-the forwarding column between the bank pairs and 112 east of bank B3 in the
-frozen layout of run r12), the compares beside the write-back registers, and
-every other cell is locked. Only new cells are sized or buffered, and the
+Old cells left driving nothing are removed. Each new cell is placed at the
+mean of the cells that it connects to and legalized with every start cell
+locked. The S1 registers lie wherever the frozen placement put them (69 of
+the 256 in the forwarding column between the bank pairs and 112 east of bank
+B3 in the frozen layout of run r12), so a select is drawn towards its
+register, its merged data and its match signal alike (see Result below). Only new cells are sized or buffered, and the
 drivers of the merged bits may be resized. The nets whose
 pins changed are rerouted incrementally, and everything else keeps its wires
 where the router allows.
 
-The cell counts follow from the change. Each of the 256 S1 context bits needs
-one 3:1 select (one or two cells), each of the four lane and slot compares
-about 15 cells for 10 bits, and each of the four match signals drives 128
-selects through about eight buffers, so about 350 to 600 cells are added. The
-merged data of each lane gets two loads per bit (one for each slot), which may
-need repeaters. The cells removed are the frozen selects that the new cones
-replace, at most one or two a bit, and the nets rerouted are those of the new
-cells, the S1 registers' inputs and the merged data, about 1,000.
+The first estimate of the counts took the merged data of each lane as a net
+that the frozen shard already has: one 3:1 select a bit, four compares of
+about 15 cells, about eight buffers for each match signal, so 350 to 600
+cells added, one or two removed a bit, and about 1,000 nets rerouted. The
+transplant showed otherwise. Synthesis of the frozen shard folded the chain
+table's copy multiplexer into each write-buffer entry's input select, so no
+net carries ``merge{L}_data`` alone, and the ECO has to build the merged bit
+of each lane again from the chain search and copy terms beside its select.
+With the frozen select's result and the four lane compares kept through the
+patched synthesis (``(* keep *)`` in the patch), so that the transplant can
+reuse them, the transplant adds 1,333 cells (AND4, AND5 and AND3 terms of the
+copy multiplexer, OA332 and AO332 selects, inverters), reuses 2,332 frozen
+nets and removes nothing. Without the keeps it added 2,653 cells and removed
+1,607. The repair then adds buffers for the match signals' fan-out of 128 and
+for the new loads, and resizes the drivers of the chain search and merged
+data that the new cones load. The router rewires the changed nets and many
+neighbours beside them.
+
+The ECO's goals in ``signoff/flow_shard_eco1.toml`` follow from these counts
+and were set after the transplant and the first layout run of the ECO, not
+before: at most 1,700 cells added (1,333 and up to about a fifth more for
+the repair), none removed, at most 100 resized, at most 40 moved (resized
+cells that legalization shifts, and their neighbours), and at most 9,500 nets
+rerouted. At the top the goals are zero on each count.
+
+Result
+~~~~~~
+
+Run r19 laid ECO 1 into the routed shard of run r17 (``make eco``), and the
+sign-off's whole run of ``signoff/flow_shard_eco1.toml`` passed every check
+but its record of figures, which a first run cannot have. The figures below
+come from that run and from ``make eco-s1-paths``, ``make eco-flat`` and
+``make eco-netsim`` on the same layout.
+
+==========================================  ================  ============
+Figure                                      ECO 1 (r19)       Frozen (r17)
+==========================================  ================  ============
+Cells added / removed / resized / moved     1,537 / 0 / 77 /  --
+                                            35
+Nets rerouted                               8,757 (sign-off   --
+                                            counts 8,754)
+Setup / hold slack, sign-off, all corners   +35.1 / +11.4 ps  +41.3 / +11.4 ps
+Write-back registers to S1 registers        +12.8 ps          no such path
+(the ECO's path, flow timing at SS)
+Write-buffer registers to S1 registers      +24.3 ps          +123.3 ps
+Write-back registers to write-buffer data   +27.9 ps          +77.0 ps
+Bank read data to S1 registers              +460.4 ps         +576.5 ps
+Flat timing, func SS setup / FF hold        +12.8 / +6.9 ps   (r19 frozen top)
+                                                              +46.5 / +5.8 ps
+==========================================  ================  ============
+
+The ECO's path kept 12.8 ps at SS in the flow's timing, against the 91 ps
+less wire that the section expected. The match signals settle later than
+the 0.7 ns assumed above: the write-back index passes the chain table's
+search by flow index (about 470 ps from the register) before the copied
+compare terms, and the fan-out of 128 takes three repeaters, so the match
+reaches the selects about 1.0 ns into the cycle. The merged bit passes one
+OA332 before the S1 register, as planned. The write-buffer and merge paths
+lost 50 to 100 ps to the new loads on the chain search and the copy terms,
+and keep 24 to 28 ps. The sign-off's own timing of the whole shard gives
++35.1 ps at its worst path.
+
+Of the 35 start cells that moved, 26 were resized by the ECO's repair and 9
+were not: these drive reused nets, were left free for sizing, and were moved
+by up to 0.54 um when the router-stage repair legalized repeaters beside
+them. All 35 are listed under ``except`` in the ECO's ``[frozen]`` table. A
+run that locked those drivers in the router-stage repair moved only resized
+cells but missed setup by 41.1 ps, since the drivers could then not be
+resized either, and was not kept. The new selects stand where the placement
+put them, at the mean of their pins, not beside their registers as review
+finding F3 asked: the median distance from an S1 register to the cell that
+drives its D pin is 11.4 um after the ECO, against 7.4 um for the frozen
+select (90% within 36.0 and 36.7 um, largest 91.2 and 65.3 um;
+``scripts/eco_select_distance.py``).
 
 Protocol models
 ---------------

@@ -63,7 +63,10 @@ eco-cones compares three netlists: the routed start, its own synthesized
 netlist (the base) and the patched one. Registers, macros, clock gates and
 ports match by name; a register whose name suffix of cell kind changed
 (``$_SDFF_PP0_`` to ``$_SDFFE_PP0P_``, say) matches by the rest of its name.
-All three are simulated on the same random patterns, with the matched
+All three are simulated on the same random patterns (a third uniform, a
+third sparse with each bit 1 at a chance of 1/16, a third dense at 15/16, so
+that wide compares are met; with uniform patterns alone the ten-bit index
+compare of e1.patch was never met and no pin was found changed), with the matched
 sources taking the same values, ``scan_en`` and ``test_mode`` held at 0, and
 the cell functions taken from the Liberty files. An input pin of a register,
 macro or clock gate, or an output port, is changed when its signature in the
@@ -136,5 +139,30 @@ resized by the repair (eco_repair), wires destroyed and nets left without a
 guide (eco_groute), and violations after the route and at the end
 (eco_droute). The worst setup and hold slacks of each corner are printed as
 ``eco slacks`` lines, and ``reports/`` holds the usual stage reports.
+
+The transplant reuses a start net only where the patched netlist has a net
+of the same function. Synthesis is free to fold a patch's logic into its
+neighbours, so e1.patch keeps the frozen select's result and the four lane
+compares with ``(* keep *)``; without them the transplant copied the bank
+multiplexers again (2,653 cells added and 1,607 removed, against 1,333 and
+none).
+
+The top
+-------
+
+``eco/eco_top.mk`` copies the frozen top's routed files into
+``build/eco1_top`` and merges its GDS again with the ECO'd shard's
+(``make eco-top``); ``make eco-top-design`` writes the top's design file over
+the patched RTL. ``make eco-top-same`` checks that the top's DEF, netlist and
+SPEF are byte for byte the frozen top's, and fails otherwise (seen with
+``ECO_TOP_START=build/eco1``).
+
+Checks over the ECO'd hierarchy
+-------------------------------
+
+``make eco-flat`` and ``make eco-netsim`` run the flat timing and the netlist
+checks with the ECO'd shard in all four places (results under
+``build/eco1/flat`` and ``build/eco1/netsim``), and ``make eco-s1-paths`` the
+S1 path report with the ECO's own path.
 
 The transplant needs ``python-sat`` (``pip install python-sat``).

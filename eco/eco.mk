@@ -72,7 +72,12 @@ $(addprefix eco-,$(ECO_STEPS)): eco-%: $(ECO_DESIGN)
 # four places
 ECO_CHECK_VARS = SHARD_NETLIST=$(ECO_DIR)/final.v SHARD_SPEF=$(ECO_DIR)/final.spef \
   NETSIM_SHARD=$(ECO_DIR)/final.v
-.PHONY: eco-flat eco-netsim eco-s1-paths
+.PHONY: eco-flat eco-netsim eco-s1-paths eco-picture
+# The ECO'd shard's units, with the cells that the ECO added in black
+eco-picture:
+	@mkdir -p $(ECO_DIR)/analysis
+	$(MAKE) --no-print-directory SHARD_LAYOUT=$(ECO_DIR) ANALYSIS_DIR=$(ECO_DIR)/analysis \
+	  UNIT_PICTURE_FIRST='"ECO 1 cells:0x000000:^$(ECO_NAME)_"' unit-picture-shard
 eco-s1-paths:
 	$(MAKE) --no-print-directory SHARD_LAYOUT=$(ECO_DIR) ANALYSIS_DIR=$(ECO_DIR)/analysis S1_ECO=1 s1-paths
 eco-flat:

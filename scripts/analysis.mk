@@ -40,10 +40,14 @@ s1-paths:
 # Placed pictures of both levels with their units in colour, and the count
 # of each unit
 UNIT_PICTURE_WIDTH ?= 1600
+UNIT_PICTURE_FIRST ?=
 unit_picture = $(PYTHON) scripts/unit_picture.py --lef '$(ANALYSIS_LEFS)' --width $(UNIT_PICTURE_WIDTH) \
+  $(if $(UNIT_PICTURE_FIRST),--first $(UNIT_PICTURE_FIRST)) \
   $(1)/final.def $(ANALYSIS_DIR)/$(2)_units.png > $(ANALYSIS_DIR)/$(2)_units.txt 2>&1; \
   status=$$?; cat $(ANALYSIS_DIR)/$(2)_units.txt; exit $$status
-unit-pictures:
+unit-pictures: unit-picture-shard
+	@$(call unit_picture,$(TOP_LAYOUT),bianca_disp)
+.PHONY: unit-picture-shard
+unit-picture-shard:
 	@mkdir -p $(ANALYSIS_DIR)
 	@$(call unit_picture,$(SHARD_LAYOUT),flow_shard)
-	@$(call unit_picture,$(TOP_LAYOUT),bianca_disp)

@@ -1,7 +1,11 @@
 #!/usr/bin/env python3
 """Placed picture of a level with its main units in colour, drawn by KLayout.
 
-Usage: scripts/unit_picture.py --lef FILES [--width PIXELS] LEVEL.def OUT.png
+Usage: scripts/unit_picture.py --lef FILES [--width PIXELS] [--first LABEL:COLOUR:PATTERN] LEVEL.def OUT.png
+
+--first puts a unit of one's own ahead of the level's, which takes cells by
+name alone (for example the cells that an ECO added,
+'--first "ECO 1 cells:0x000000:^eco1_"').
 """
 import argparse
 import collections
@@ -66,7 +70,8 @@ def outputs(netlist, inst):
 # by a unit in FEEDING takes that unit instead, because the S1 registers and
 # the ingress registers feed whole stages of logic (the context update, the
 # CRC) whose registers belong to other units.
-def assign_units(netlist, units, feeding):
+def assign_units(netlist, units, feeding, by_name_only=()):
+    """by_name_only: labels that take cells by name alone, never by a vote"""
     unit = {}
     voting = []
     for name, (master, x, y, orient) in netlist.cells.items():
@@ -117,7 +122,7 @@ def assign_units(netlist, units, feeding):
             if driver is None or driver[0] == "PIN":
                 continue
             source = feeder.get(driver[0]) if driver[0] in voters else unit.get(driver[0])
-            if source and source not in (CLOCK[0], REST[0]):
+            if source and source not in (CLOCK[0], REST[0]) and source not in by_name_only:
                 votes[source] += 1
         feeder[name] = votes.most_common(1)[0][0] if votes else None
 
@@ -130,7 +135,7 @@ def assign_units(netlist, units, feeding):
                 if load == "PIN" or netlist.is_shard(load):
                     continue
                 target = driven.get(load) if load in voters else unit.get(load)
-                if target and target != CLOCK[0]:
+                if target and target != CLOCK[0] and target not in by_name_only:
                     votes[target] += 1
         # A cell that drives only ports or shard pins goes with what feeds it
         driven[name] = votes.most_common(1)[0][0] if votes else (feeder[name] or REST[0])
@@ -230,7 +235,8 @@ def draw(design, lefs, unit, units, png, width):
         view.insert_layer(view.end_layers(), node)
     for label in labels:
         add_layer(macro_layers[label], colours[label], 4, frame=0x303030)
-    for label in labels:
+    # The first unit is drawn last, on top
+    for label in reversed(labels):
         add_layer(cell_layers[label], colours[label], 0)
     add_layer(outline_layer, 0x000000, 1)
     add_layer(text_layer, 0x000000, 0)
@@ -251,6 +257,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[],
                         help="LEF files of the cells, macros and the shard abstract, several in quotes")
     parser.add_argument("--width", type=int, default=1600)
+    parser.add_argument("--first", action="append", default=[], metavar="LABEL:COLOUR:PATTERN",
+                        help="a unit ahead of the level's own, colour in hex")
     args = parser.parse_args()
     try:
         lefs = read_lefs([path for value in args.lef for path in value.split()])
@@ -258,8 +266,14 @@ def main():
         if design.name not in UNITS:
             raise ReadError(f"no units are defined for {design.name}")
         netlist = Netlist(design, lefs)
-        units = UNITS[design.name]
-        unit, how = assign_units(netlist, units, FEEDING[design.name])
+        units = list(UNITS[design.name])
+        for spec in reversed(args.first):
+            fields = spec.split(":", 2)
+            if len(fields) != 3:
+                raise ReadError(f"--first {spec}: give LABEL:COLOUR:PATTERN")
+            units.insert(0, (fields[0], int(fields[1], 16), fields[2]))
+        first = {spec.split(":", 1)[0] for spec in args.first}
+        unit, how = assign_units(netlist, units, FEEDING[design.name], first)
         if os.path.exists(args.png):
             os.remove(args.png)
         counts, labels = draw(design, lefs, unit, units, args.png, args.width)
