@@ -113,4 +113,25 @@ Over the ECO'd hierarchy (``make eco-flat``): insertion 441.7 ps SS and
 hold +6.9 ps at FF, shift setup +4,867.6 ps and hold +6.9 ps; every check
 passes. ``make eco-netsim`` passes at both levels, as for the frozen netlists.
 
-ECO_TOP_RESULT
+The ECO's top (``bianca_disp_eco1``) is the frozen top's routed layout with
+the ECO'd shard's views and GDS (``make eco-top``); ``make eco-top-same``
+finds its DEF, netlist and SPEF equal to the frozen top's. Its whole run
+ended ``SIGNOFF FAIL`` with 27 checks passed: ``frozen`` open on its
+``tool:`` row (the check refuses a start equal to the final DEF), ``goals``
+failed on the five ECO counts that only ``frozen`` measures (the other four
+goals passed; the rows for these five were added to signoff/pending while
+the run was under way), ``levels`` failed because the shard's r19 run says
+FAIL (on ``record`` alone), and ``record`` failed as for the shard.
+
+=============================================  ========================
+ECO'd top (``bianca_disp_eco1``)               r19
+=============================================  ========================
+Setup / hold slack, all corners                +69.3 / +11.3 ps
+Bench (with +eco1), e1 included                15 of 15
+Coverage lines / branches                      99.4% / 99.0%
+Mutants all / control                          93.3% / 100%
+Gate-level runs                                24 of 24
+Static IR drop VDD / VSS                       1.40% / 1.43%
+DRC, LVS, routing, equivalence                 pass
+Cells over all levels                          165,328
+=============================================  ========================

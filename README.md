@@ -28,12 +28,12 @@ rebuilt with pinned threads, ECO scripts of `dc09dac`; runs/r19_eco1.rst).
 | Sign-off verdict, shard / top | SIGNOFF PASS | every check passes but `record` (first run) / every check passes but `frozen` (tool) | OPEN on E1's rows / OPEN on E1's rows |
 | Outline, shard / top | 24,001 / 136,505 um2 | 24,000.6 / 136,504.8 um2, unchanged | 24,000.6 / 136,504.8 um2 |
 | ECO changes at the shard | goals of the ECO section | 1,537 cells added, 0 removed, 77 resized, 35 moved, 8,754 nets rerouted | |
-| Setup slack, shard / top, sign-off at every corner | 0 at 1.176 ns, SS with 5% OCV | +35.1 ps / +70.7 ps | +41.3 ps / +70.7 ps |
-| Hold slack, shard / top | 0, 8 ps uncertainty | +11.4 ps / see r19 record | +11.4 ps / +11.3 ps |
+| Setup slack, shard / top, sign-off at every corner | 0 at 1.176 ns, SS with 5% OCV | +35.1 ps / +69.3 ps | +41.3 ps / +70.7 ps |
+| Hold slack, shard / top | 0, 8 ps uncertainty | +11.4 ps / +11.3 ps | +11.4 ps / +11.3 ps |
 | Flat timing across both levels, func SS setup / FF hold | 0 | +12.8 / +6.9 ps | +46.5 / +5.8 ps |
 | Insertion delay, pin to any flop or SRAM | at most 590 ps | 441.7 ps SS, 285.6 ps FF | 430.8 ps SS, 285.6 ps FF |
 | Clock skew, both levels flat | at most 100 ps | 89.0 ps SS, 46.9 ps FF | 78.2 ps SS, 47.6 ps FF |
-| Static IR drop, shard / top | 0.75% / 2.25% | 0.57% / see r19 record | 0.56% / 1.43% |
+| Static IR drop, shard / top | 0.75% / 2.25% | 0.57% / 1.43% | 0.56% / 1.43% |
 | DRC and LVS, both levels | no marker beyond a stock block's | pass, pass | pass, pass |
 | Equivalence of the routed netlists | proved | shard equal to the patched RTL (eqcheck and sign-off) | both levels equal to the RTL |
 | Erratum E1 (`+test=e1`) | | **passes** (bench and gate level) | fails, as known |
@@ -44,8 +44,8 @@ rebuilt with pinned threads, ECO scripts of `dc09dac`; runs/r19_eco1.rst).
 | Scan chains | 36, none over 1,500 flops | 8 a shard, 4 at the top, at most 1,390; every chain shifts | the same |
 | No control output unknown after reset (netlists) | none | none, at both levels | none |
 | SLVT share, shard / top | at most 32% | 2.9% / 6.6% | 2.6% / 6.6% |
-| Coverage (lines / branches) | at least 90% | shard 98.8% / 98.8% with e1 | top 99.4% / 99.0%, shard 98.8% / 98.7% without e1 |
-| Mutants caught (all / control) | 85% / 70% | shard 96.7% / 95% with e1 | top 93.3% / 100%, shard 96.7% / 95% without e1 |
+| Coverage (lines / branches) | at least 90% | top 99.4% / 99.0%, shard 98.8% / 98.8%, with e1 | top 99.4% / 99.0%, shard 98.8% / 98.7% without e1 |
+| Mutants caught (all / control) | 85% / 70% | top 93.3% / 100%, shard 96.7% / 95%, with e1 (shard survivors 31 and 107 as before) | top 93.3% / 100%, shard 96.7% / 95% without e1 |
 
 The routed shard after ECO 1 holds 46,351 cells, 351 over the 46,000 that the
 locked limits give as the shard's ceiling (twice its estimate of 23,000).
