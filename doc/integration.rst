@@ -36,9 +36,9 @@ and the project's own timing uses it at every corner too. The top has no LEF
 or Liberty abstract yet, so the chip times the block from its netlist and
 parasitics, with the shard's Liberty views for the four instances.
 
-``make handoff HANDOFF_SETS=frozen`` writes the frozen set alone. Until the
-ECO'd levels are built, the ``eco1`` part fails and names the files that it
-misses. Each set also holds ``check.txt``, the read-back of every SDC (see
+``make handoff HANDOFF_SETS=frozen`` writes the frozen set alone. The
+``eco1`` part needs ``make eco eco-top`` first; without the ECO'd levels it
+fails and names the files that it misses. Each set also holds ``check.txt``, the read-back of every SDC (see
 Timing budgets).
 
 Timing budgets
@@ -216,4 +216,11 @@ taken at ``lk{L}``.
 The ECO'd shard's views replace the frozen ones. ``build/handoff/eco1/`` holds
 the ECO'd shard and the top built on it, whose own netlist, wires and
 parasitics are the frozen top's and whose GDS is merged again with the ECO'd
-shard. Its SDCs are written on those layouts in the same way.
+shard. Its SDCs are written on those layouts in the same way. In run r19 the
+ECO set had 29 views and all 12 of its SDC read-backs passed, with a largest
+residual of 0.001 ps at a port. The ECO'd shard's worst setup slack at SS is
++35.1 ps in the sign-off (+41.3 ps frozen) and its hold at FF +11.4 ps, as
+before; its worst internal path now runs from the write-back registers to the
+S1 context registers. The shard's routed cell count grows from 44,814 to
+46,351 and its power at the sign-off's corner from 41.8 to 42.1 mW; its pins,
+outline, supply pins and M7 landing points are unchanged.

@@ -135,3 +135,12 @@ Static IR drop VDD / VSS                       1.40% / 1.43%
 DRC, LVS, routing, equivalence                 pass
 Cells over all levels                          165,328
 =============================================  ========================
+
+Hand-off views of ECO 1
+-----------------------
+
+``make handoff HANDOFF_SETS=eco1`` on these layouts wrote 29 views under
+``build/handoff/eco1`` and read every SDC back in a fresh timing session
+against the project's constraints: 12 of 12 read-backs pass, with a largest
+residual of 0.001 ps at a port (the frozen set's read-backs are in run record
+r18).
