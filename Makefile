@@ -178,6 +178,9 @@ SIGNOFF ?= signoff
 SIGNOFF_OUT = build/signoff
 # For example SIGNOFF_FLAGS=--record, to write the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
+# The ECO configurations run with the release bars, except in a run that
+# records figures, which the sign-off command does not combine with them
+ECO_RELEASE = $(if $(filter --record,$(SIGNOFF_FLAGS)),,--release)
 .PHONY: signoff
 signoff:
 	$(MAKE) top-gds
@@ -185,8 +188,8 @@ signoff:
 	@status=0; \
 	$(PIN_CPUS) $(SIGNOFF) run -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) signoff/flow_shard.toml --out $(SIGNOFF_OUT)/flow_shard || status=1; \
 	$(PIN_CPUS) $(SIGNOFF) run -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) signoff/bianca_disp.toml --out $(SIGNOFF_OUT)/bianca_disp || status=1; \
-	$(PIN_CPUS) $(SIGNOFF) run -j $(FLOW_THREADS) --release $(SIGNOFF_FLAGS) signoff/flow_shard_eco1.toml --out $(SIGNOFF_OUT)/flow_shard_eco1 || status=1; \
-	$(PIN_CPUS) $(SIGNOFF) run -j $(FLOW_THREADS) --release $(SIGNOFF_FLAGS) signoff/bianca_disp_eco1.toml --out $(SIGNOFF_OUT)/bianca_disp_eco1 || status=1; \
+	$(PIN_CPUS) $(SIGNOFF) run -j $(FLOW_THREADS) $(ECO_RELEASE) $(SIGNOFF_FLAGS) signoff/flow_shard_eco1.toml --out $(SIGNOFF_OUT)/flow_shard_eco1 || status=1; \
+	$(PIN_CPUS) $(SIGNOFF) run -j $(FLOW_THREADS) $(ECO_RELEASE) $(SIGNOFF_FLAGS) signoff/bianca_disp_eco1.toml --out $(SIGNOFF_OUT)/bianca_disp_eco1 || status=1; \
 	$(MAKE) flat || status=1; \
 	$(MAKE) netsim || status=1; \
 	$(MAKE) eco-flat || status=1; \

@@ -165,4 +165,9 @@ checks with the ECO'd shard in all four places (results under
 ``build/eco1/flat`` and ``build/eco1/netsim``), and ``make eco-s1-paths`` the
 S1 path report with the ECO's own path.
 
+The transplant runs itself again under a fixed hash seed
+(``PYTHONHASHSEED=0``), since the order of Python's sets of names decides
+among equal nets: a clean-checkout run of an earlier version added 1,353
+cells where the working copy had added 1,333 from the same inputs.
+
 The transplant needs ``python-sat`` (``pip install python-sat``).

@@ -31,11 +31,17 @@ proc read_changes {steps} {
 # release_held leaves them.
 proc hold_untouched {changes} {
     set ::held_cells {}
+    set ::marked_cells {}
     set ::held_nets {}
     set block [ord::get_db_block]
     set free [dict merge [dict get $changes cells] [dict get $changes drivers]]
     foreach inst [$block getInsts] {
-        if {![dict exists $free [$inst getName]] && ![$inst isDoNotTouch]} {
+        if {[dict exists $free [$inst getName]]} {
+            continue
+        }
+        if {[$inst isDoNotTouch]} {
+            lappend ::marked_cells $inst
+        } else {
             $inst setDoNotTouch 1
             lappend ::held_cells $inst
         }
@@ -50,10 +56,12 @@ proc hold_untouched {changes} {
     return [list [llength $::held_cells] [llength $::held_nets]]
 }
 
-# Held cells locked too, for steps that place cells of their own
+# Held cells locked too, for steps that place cells of their own, and
+# the cells that were marked before (the clock tree), which a repair
+# that touches the tree could otherwise move
 proc lock_held {} {
     set ::locked_cells {}
-    foreach inst $::held_cells {
+    foreach inst [concat $::held_cells $::marked_cells] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend ::locked_cells $inst
@@ -76,6 +84,7 @@ proc release_held {} {
         $net setDoNotTouch 0
     }
     set ::held_cells {}
+    set ::marked_cells {}
     set ::held_nets {}
 }
 

@@ -22,6 +22,7 @@ import argparse
 import fnmatch
 import gzip
 import math
+import os
 import random
 import re
 import sys
@@ -1524,7 +1525,18 @@ def report(options):
         out.write("\n".join(lines) + "\n")
 
 
+def fixed_hash_seed():
+    """Runs the script again under a fixed hash seed, unless it already
+    runs under one. The seed fixes the order of Python's sets of names, and
+    so the choice among equal nets: with random seeds, two runs on the same
+    inputs added 1,333 and 1,353 cells."""
+    if os.environ.get("PYTHONHASHSEED") != "0":
+        environment = dict(os.environ, PYTHONHASHSEED="0")
+        os.execve(sys.executable, [sys.executable] + sys.argv, environment)
+
+
 def main():
+    fixed_hash_seed()
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     commands = parser.add_subparsers(dest="command", required=True)
     cones = commands.add_parser("transplant")

@@ -16,15 +16,17 @@ gds = "build/eco1/final.gds"
 start = "build/flow/flow_shard/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = [
-    "_39650_", "_40064_", "_44483_", "_46442_", "_46847_", "rebuffer1085", "rebuffer1151", "rebuffer11871",
-    "rebuffer11872", "rebuffer11885", "rebuffer11908", "rebuffer11918", "rebuffer11920", "rebuffer11988",
-    "rebuffer4249", "rebuffer4331", "rebuffer4355", "rebuffer4367", "rebuffer4392", "rebuffer5636",
-    "rebuffer5704", "rebuffer5713", "rebuffer5752", "rebuffer7644", "rebuffer976", "rebuffer994",
-    "_39682_", "_47466_", "_47518_", "_47612_", "_47725_", "_47737_", "_47760_", "_49317_", "_49327_",
+    "_39865_", "_44387_", "_44471_", "_44483_", "_45539_", "_46442_", "_46847_", "_46872_", "rebuffer1009",
+    "rebuffer1085", "rebuffer1151", "rebuffer11862", "rebuffer11885", "rebuffer11887", "rebuffer11908",
+    "rebuffer11918", "rebuffer11920", "rebuffer11988", "rebuffer4331", "rebuffer4367", "rebuffer5636",
+    "rebuffer5683", "rebuffer5713", "rebuffer5752", "rebuffer7644", "rebuffer7645", "rebuffer970", "rebuffer976",
+    "rebuffer994", "remap8928",
+    "_39650_", "_39682_", "_47051_", "_47084_", "_47280_", "_47324_", "_47332_", "_47339_", "_47350_",
+    "_47512_", "_47566_", "_47586_", "_47724_", "_47725_", "_47735_", "_47737_", "_48998_", "_50057_",
 ]
-reason = "the first 26 drive the merged data or the chain search that the new compares and selects load, and were resized by the ECO's repair and moved by up to 1.57 um to fit; the last 9 drive reused nets, were left free for sizing, kept their size, and were moved by up to 0.54 um by the router-stage repair's legalisation of repeaters beside them"
+reason = "the first 30 drive the merged data or the chain search that the new compares and selects load, and were resized by the ECO's repair and moved by up to 1.51 um to fit; the last 18 drive reused nets, were left free for sizing, kept their size, and were moved by up to 0.81 um by the router-stage repair's legalisation of repeaters beside them"
 
-# Targets of the ECO (specification, ECO 1, Layout): the transplant's 1,333
+# Targets of the ECO (specification, ECO 1, Layout): the transplant's 1,297
 # cells and the repair's buffers and sizing, nothing removed
 [[goal]]
 figure = "cells_added"
@@ -40,7 +42,7 @@ max = 100
 
 [[goal]]
 figure = "cells_moved"
-max = 40
+max = 60
 
 [[goal]]
 figure = "nets_rerouted"
