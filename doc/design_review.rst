@@ -236,7 +236,7 @@ listed. Each finding changed the section as the fix column says.
      - The section reserved its 60 ps on the S1 paths, but the new path is the merge path (69 ps of slack to the write buffers in the layout of run r12) plus one select. With a select of 57 to 112 ps at SS, little or nothing is left.
      - The budget is taken on the path from the write-back registers to the S1 registers. The merged bit passes exactly one AND-OR gate, the priority is taken on the early match signals, and the merged bits' drivers may be resized.
      - ECO timing at SS of ``u_wb_merge*`` and ``forward_row`` to ``s1_context*``; bench ``test=e1`` on the ECO netlist
-     - r19: write-back registers to S1 +12.8 ps, write-buffer registers to S1 +24.3 ps at SS (``make eco-s1-paths``); sign-off +35.1 ps; e1 passes in the ECO's bench and gate-level runs. The 91 ps expected were not kept (specification, ECO 1, Result)
+     - r21: write-back registers to S1 +15.4 ps, write-buffer registers to S1 +29.0 ps, chain entry to S1 +8.3 ps at SS (flow timing); e1 passes in the ECO's bench and gate-level runs. The 91 ps expected were not kept (specification, ECO 1, Result)
    * - F2
      - low
      - A context read taken at ``lk0`` one edge before a write-back of its flow id at ``sw0`` returns the merged context with ECO 1 and the old one in the frozen design, while the section said nothing else at the ports changes.
@@ -248,13 +248,13 @@ listed. Each finding changed the section as the fix column says.
      - Only 69 of the 256 S1 registers lie in the forwarding column, so selects placed there would add up to 100 um of wire to the merged data path.
      - Each select is placed beside the S1 register that it drives.
      - distance of each new select to its register after the ECO placement (``scripts/eco_select_distance.py``)
-     - not met as written: the selects stand at the mean of their pins, median 11.4 um from their register against 7.4 um for the frozen select (largest 91.2 um); the S1 path meets timing (r19)
+     - not met as written: the selects stand at the mean of their pins, median 11.4 um from their register against 7.4 um for the frozen select (largest 91.2 um); the S1 path meets timing (r21)
    * - F4
      - low
      - Two write-backs of one index taken on both lanes at one edge both match the S1 slot, and the lane choice was undefined.
      - Lane 1 is taken, as the write buffer's order has it.
      - bench ``test=e1``, case of two write-backs of one index
-     - patched RTL and the ECO's routed netlist pass (r19); the frozen design fails e1 as known
+     - patched RTL and the ECO's routed netlist pass (r19, r21); the frozen design fails e1 as known
 
 Known erratum
 -------------

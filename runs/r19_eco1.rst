@@ -13,6 +13,13 @@ freeze ``e6d95ba``):
   ``signoff/bianca_disp_eco1.toml``, flat timing and ``make netsim`` over the
   ECO'd hierarchy. The ECO's scripts are those of commit ``dc09dac``.
 
+The ECO layout of this run was made again in run r21 (runs/r21_eco1.rst):
+the transplant chose among equal nets in the order of Python's sets, which a
+random hash seed changes from run to run, so a clean checkout did not repeat
+it, and the router-stage repair moved clock cells that were not locked. The
+ECO figures below are those of r19's layout; the release figures are r21's.
+The frozen top's figures below stand.
+
 Excerpts of the reports are in runs/r19_signoff_bianca_disp.txt,
 runs/r19_signoff_flow_shard_eco1.txt, runs/r19_signoff_bianca_disp_eco1.txt
 and runs/r19_flat_netsim.txt. The coloured picture of the ECO'd shard, with

@@ -23,3 +23,6 @@ r14,flow_shard,make signoff (clean clone),0.028,0.00,0.012,29,0,14273,52589,1.8,
 r14,bianca_disp,make signoff (clean clone),0.050,0.00,0.016,1,0,104806,45536,7.7,repeats r13 exactly
 r17,flow_shard,whole sign-off,0.041,0.00,0.011,36,0,13405,44814,2.6,RTL e6d95ba; outline fixed; chains regrouped by leaf clock net; IR 0.56%
 r17,bianca_disp,whole sign-off,0.048,0.00,0.016,69,0,104643,43814,7.6,IR 1.54/1.59%; flat skew 91.4 ps; function group again from a clean clone (r17b)
+r19,bianca_disp,whole sign-off,0.071,0.00,0.011,69,0,104643,43146,6.6,frozen top rebuilt with pinned threads; repeats a clean clone byte for byte; IR 1.40/1.43%; flat skew 78.2 ps
+r19,flow_shard_eco1,whole sign-off,0.035,0.00,0.011,36,0,13405,46351,2.9,first ECO 1 layout; FAIL on record alone; transplant not repeatable; superseded by r21
+r21,flow_shard_eco1,whole sign-off,0.026,0.00,0.011,36,0,13405,46326,2.9,ECO 1 repeatable; SIGNOFF PASS with --record; 1512 added 0 removed 80 resized 48 moved

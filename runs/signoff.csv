@@ -40,3 +40,23 @@ flow_shard,setup_slack_ns,0.041317
 flow_shard,synth_cells,36408
 flow_shard,timed_endpoints,40030
 flow_shard,wire_length_um,535749
+flow_shard_eco1,bench_dispatch_latency,9
+flow_shard_eco1,bench_ingress_stall_cycles,0
+flow_shard_eco1,bench_lookups_per_cycle,2
+flow_shard_eco1,bench_tailcall_latency,2
+flow_shard_eco1,bench_window_cycles,10000
+flow_shard_eco1,bench_window_descriptors,20000
+flow_shard_eco1,bench_window_end_ns,14126
+flow_shard_eco1,bench_window_start_ns,2366
+flow_shard_eco1,cell_area_um2,7380.02
+flow_shard_eco1,core_area_um2,23878.8
+flow_shard_eco1,die_area_um2,24000.6
+flow_shard_eco1,excepted_endpoints,0
+flow_shard_eco1,exceptions,1
+flow_shard_eco1,hold_slack_ns,0.01137
+flow_shard_eco1,period_ns,1.176
+flow_shard_eco1,power_mw,42.1242
+flow_shard_eco1,setup_slack_ns,0.025736
+flow_shard_eco1,synth_cells,36899
+flow_shard_eco1,timed_endpoints,40030
+flow_shard_eco1,wire_length_um,589978
