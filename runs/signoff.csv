@@ -20,6 +20,27 @@ bianca_disp,setup_slack_ns,0.048321
 bianca_disp,synth_cells,17783
 bianca_disp,timed_endpoints,26004
 bianca_disp,wire_length_um,608056
+bianca_disp_eco1,bench_dispatch_latency,9
+bianca_disp_eco1,bench_ingress_stall_cycles,0
+bianca_disp_eco1,bench_lookups_per_cycle,2
+bianca_disp_eco1,bench_tailcall_latency,2
+bianca_disp_eco1,bench_window_cycles,10000
+bianca_disp_eco1,bench_window_descriptors,20000
+bianca_disp_eco1,bench_window_end_ns,14126
+bianca_disp_eco1,bench_window_start_ns,2366
+bianca_disp_eco1,cell_area_um2,5591.42
+bianca_disp_eco1,core_area_um2,136505
+bianca_disp_eco1,die_area_um2,136505
+bianca_disp_eco1,excepted_endpoints,72
+bianca_disp_eco1,exceptions,3
+bianca_disp_eco1,hold_slack_ns,0.011269
+bianca_disp_eco1,multicycles,15
+bianca_disp_eco1,period_ns,1.176
+bianca_disp_eco1,power_mw,205.64
+bianca_disp_eco1,setup_slack_ns,0.069164
+bianca_disp_eco1,synth_cells,17783
+bianca_disp_eco1,timed_endpoints,26004
+bianca_disp_eco1,wire_length_um,604224
 flow_shard,bench_dispatch_latency,9
 flow_shard,bench_ingress_stall_cycles,0
 flow_shard,bench_lookups_per_cycle,2
