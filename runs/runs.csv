@@ -26,3 +26,5 @@ r17,bianca_disp,whole sign-off,0.048,0.00,0.016,69,0,104643,43814,7.6,IR 1.54/1.
 r19,bianca_disp,whole sign-off,0.071,0.00,0.011,69,0,104643,43146,6.6,frozen top rebuilt with pinned threads; repeats a clean clone byte for byte; IR 1.40/1.43%; flat skew 78.2 ps
 r19,flow_shard_eco1,whole sign-off,0.035,0.00,0.011,36,0,13405,46351,2.9,first ECO 1 layout; FAIL on record alone; transplant not repeatable; superseded by r21
 r21,flow_shard_eco1,whole sign-off,0.026,0.00,0.011,36,0,13405,46326,2.9,ECO 1 repeatable; SIGNOFF PASS with --record; 1512 added 0 removed 80 resized 48 moved
+r22,flow_shard_eco1,whole sign-off --release,0.026,0.00,0.011,36,0,13405,46326,2.9,build folder rebuilt from scratch; same layout as r21; SIGNOFF PASS under the release bars (30 checks)
+r22,bianca_disp_eco1,whole sign-off --record,0.069,0.00,0.011,69,0,104643,43146,6.6,r21's ECO top; SIGNOFF OPEN with 28 checks passed; open only frozen and goals (tool rows); IR 1.43%
