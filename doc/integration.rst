@@ -216,11 +216,13 @@ taken at ``lk{L}``.
 The ECO'd shard's views replace the frozen ones. ``build/handoff/eco1/`` holds
 the ECO'd shard and the top built on it, whose own netlist, wires and
 parasitics are the frozen top's and whose GDS is merged again with the ECO'd
-shard. Its SDCs are written on those layouts in the same way. In run r19 the
+shard. Its SDCs are written on those layouts in the same way. In run r22 the
 ECO set had 29 views and all 12 of its SDC read-backs passed, with a largest
 residual of 0.001 ps at a port. The ECO'd shard's worst setup slack at SS is
-+35.1 ps in the sign-off (+41.3 ps frozen) and its hold at FF +11.4 ps, as
-before; its worst internal path now runs from the write-back registers to the
-S1 context registers. The shard's routed cell count grows from 44,814 to
-46,351 and its power at the sign-off's corner from 41.8 to 42.1 mW; its pins,
++25.7 ps in the sign-off (+41.3 ps frozen) and its hold at FF +11.4 ps, as
+before; in the flow's timing its worst path runs from a chain entry's index
+register through the search to an S1 context register (+8.3 ps), and the
+ECO's own path from the write-back registers to the S1 registers keeps
++15.4 ps. The shard's routed cell count grows from 44,814 to
+46,326 and its power at the sign-off's corner from 41.8 to 42.1 mW; its pins,
 outline, supply pins and M7 landing points are unchanged.

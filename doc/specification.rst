@@ -669,7 +669,10 @@ repeat, since the transplant chose among equal nets in a random order; r21
 fixed the order and locked the clock tree during the router-stage repair
 (run records r19 and r21). The figures below come from r21's layout, the
 sign-off's whole run of ``signoff/flow_shard_eco1.toml`` on it, and
-``make eco-s1-paths``, ``make eco-flat`` and ``make eco-netsim``.
+``make eco-s1-paths``, ``make eco-flat`` and ``make eco-netsim``. Runs r22
+(the working copy, from an empty build folder) and r23 (``make signoff`` in
+a clean clone) made the same layout byte for byte and the same figures; the
+shard's run under the release bars gives SIGNOFF PASS in both.
 
 ==========================================  ================  ============
 Figure                                      ECO 1 (r21)       Frozen (r17)

@@ -1,5 +1,5 @@
 Run r22: every result rebuilt from an empty build folder, and the ECO's runs under the release bars
-==================================================================================================
+===================================================================================================
 
 The build folder of the working copy was empty at the start of this run (the
 machine had been replaced), so every result was made again from the

@@ -28,3 +28,7 @@ r19,flow_shard_eco1,whole sign-off,0.035,0.00,0.011,36,0,13405,46351,2.9,first E
 r21,flow_shard_eco1,whole sign-off,0.026,0.00,0.011,36,0,13405,46326,2.9,ECO 1 repeatable; SIGNOFF PASS with --record; 1512 added 0 removed 80 resized 48 moved
 r22,flow_shard_eco1,whole sign-off --release,0.026,0.00,0.011,36,0,13405,46326,2.9,build folder rebuilt from scratch; same layout as r21; SIGNOFF PASS under the release bars (30 checks)
 r22,bianca_disp_eco1,whole sign-off --record,0.069,0.00,0.011,69,0,104643,43146,6.6,r21's ECO top; SIGNOFF OPEN with 28 checks passed; open only frozen and goals (tool rows); IR 1.43%
+r23,flow_shard,make signoff (clean clone),0.041,0.00,0.011,36,0,13405,44814,2.6,release run; layouts repeat r17/r19 byte for byte; SIGNOFF OPEN on E1's rows
+r23,bianca_disp,make signoff (clean clone),0.071,0.00,0.011,69,0,104643,43146,6.6,release run; SIGNOFF OPEN on E1's rows; IR 1.43%; flat skew 78.2 ps
+r23,flow_shard_eco1,make signoff --release (clean clone),0.026,0.00,0.011,36,0,13405,46326,2.9,release run; SIGNOFF PASS under the release bars (30 checks)
+r23,bianca_disp_eco1,make signoff --release (clean clone),0.069,0.00,0.011,69,0,104643,43146,6.6,release run; SIGNOFF FAIL on the tool rows alone (frozen; goals); 29 checks pass; flat skew 84.4 ps

@@ -11,33 +11,48 @@ four instances of one hardened partition, `flow_shard`, with 28 SRAM macros.
 
 ![Routed top level](runs/bianca_disp_small.png)
 
-**Release 1.0: ECO 1 laid into the frozen design; not signed off as a whole.**
+**Release 1.0: ECO 1 laid into the frozen design. The
+ECO'd shard signs off under the release bars; the ECO'd top is open on a
+sign-off tool row, so the release is not signed off as a whole.**
 The RTL is frozen at commit `e6d95ba`; ECO 1 (`eco/e1.patch`, specification
 section ECO 1) removes erratum E1 from the routed shard in all four instances
 without a new layout, keeping the outline, pins, port budgets and the place
-of every cell it does not add or resize. The ECO'd shard's whole sign-off run
-(r21) gives SIGNOFF PASS. The ECO'd top cannot give SIGNOFF PASS: the
-sign-off's frozen check refuses a top that the ECO leaves byte for byte as it
-was (a `tool:` row in `signoff/pending`, with `make eco-top-same` standing
-in); its whole run in r19, on the first ECO layout, passed 27 checks, and a
-partial run on r21's layout is recorded in runs/r21_eco1.rst. The frozen
-design stays buildable as it was, with only E1's rows open, and a clean
-checkout rebuilds its layouts byte for byte (r20). Figures: ECO 1 from run
-r21 (ECO scripts of commit `0a438ca`), the frozen top from r19
-(rebuilt with pinned threads), the frozen shard from r17; run records
-runs/r17_closure.rst, runs/r19_eco1.rst and runs/r21_eco1.rst.
+of every cell it does not add or resize. Run r23, in a clean clone, built
+both levels of the frozen design and of the ECO from an empty build folder
+(at commit `ad79836`), byte for byte as the working copy has them; then
+`make signoff` at commit `fd99a51`, which changed no input of a layout step,
+rebuilt nothing and ran the sign-off command on all four configurations,
+the ECO's with `--release`, and the project's own checks:
 
-| Target | Limit | ECO 1 (r21; top r19) | Frozen (r19 top, r17 shard) |
+| Configuration | Verdict (r23) | Open |
+|---|---|---|
+| `flow_shard_eco1`, `--release` | **SIGNOFF PASS**, 30 checks pass | none |
+| `bianca_disp_eco1`, `--release` | SIGNOFF FAIL, 29 checks pass | frozen and its five goals, on `tool:` rows (below), which the release bars do not take |
+| `flow_shard` (frozen) | SIGNOFF OPEN, 25 checks pass | E1's rows: bench, coverage, mutants, gatesim |
+| `bianca_disp` (frozen) | SIGNOFF OPEN, 25 checks pass | E1's rows (bench, coverage, mutants, gatesim, levels) |
+
+The ECO'd top's whole run with `--record` (r22) passed 28 checks with only
+the `tool:` rows open: the sign-off's frozen check refuses a top that ECO 1
+leaves byte for byte as it was, and the five goals come from that check;
+`make eco-top-same` stands in. Flat timing across the ECO'd hierarchy
+passes, and `make handoff` builds both sets of views (12 of 12 read-backs
+each, r22). This README is release 1.0; its figures come from commit
+`fd99a51` (run r23) unless the table names another run, and no design,
+flow or constraint file has changed since. Run
+records runs/r22_rebuild_release_bars.rst and runs/r23_release.rst, with
+the ECO's layout in runs/r21_eco1.rst.
+
+| Target | Limit | ECO 1 (r23) | Frozen (r23) |
 |---|---|---|---|
-| Sign-off verdict, shard / top | SIGNOFF PASS | SIGNOFF PASS / not PASS: `frozen` cannot run (tool) | OPEN on E1's rows / OPEN on E1's rows |
+| Sign-off verdict, shard / top | SIGNOFF PASS | SIGNOFF PASS with `--release` / FAIL with `--release` on the `tool:` rows alone (OPEN in r22's plain run) | OPEN on E1's rows / OPEN on E1's rows |
 | Outline, shard / top | 24,001 / 136,505 um2 | 24,000.6 / 136,504.8 um2, unchanged | 24,000.6 / 136,504.8 um2 |
-| ECO changes at the shard | goals of the ECO section | 1,512 cells added, 0 removed, 80 resized, 48 moved, 9,012 nets rerouted | |
-| Setup slack, shard / top, sign-off at every corner | 0 at 1.176 ns, SS with 5% OCV | +25.7 ps / +69.2 ps (r21 partial) | +41.3 ps / +70.7 ps |
-| Hold slack, shard / top | 0, 8 ps uncertainty | +11.4 ps / +11.3 ps (r21 partial) | +11.4 ps / +11.3 ps |
+| ECO changes at the shard | goals of the ECO section | 1,512 cells added, 0 removed, 80 resized, 48 moved, 9,010 nets rerouted (sign-off's count) | |
+| Setup slack, shard / top, sign-off at every corner | 0 at 1.176 ns, SS with 5% OCV | +25.7 ps / +69.2 ps | +41.3 ps / +70.7 ps |
+| Hold slack, shard / top | 0, 8 ps uncertainty | +11.4 ps / +11.3 ps | +11.4 ps / +11.3 ps |
 | Flat timing across both levels, func SS setup / FF hold | 0 | +8.3 / +7.4 ps | +46.5 / +5.8 ps |
 | Insertion delay, pin to any flop or SRAM | at most 590 ps | 437.1 ps SS, 285.6 ps FF | 430.8 ps SS, 285.6 ps FF |
 | Clock skew, both levels flat | at most 100 ps | 84.4 ps SS, 46.9 ps FF | 78.2 ps SS, 47.6 ps FF |
-| Static IR drop, shard / top | 0.75% / 2.25% | 0.57% / 1.43% (r19) | 0.56% / 1.43% |
+| Static IR drop, shard / top | 0.75% / 2.25% | 0.57% / 1.43% | 0.56% / 1.43% |
 | DRC and LVS, both levels | no marker beyond a stock block's | pass, pass | pass, pass |
 | Equivalence of the routed netlists | proved | shard equal to the patched RTL (eqcheck and sign-off) | both levels equal to the RTL |
 | Erratum E1 (`+test=e1`) | | **passes** (bench and gate level) | fails, as known |
@@ -48,8 +63,8 @@ runs/r17_closure.rst, runs/r19_eco1.rst and runs/r21_eco1.rst.
 | Scan chains | 36, none over 1,500 flops | 8 a shard, 4 at the top, at most 1,390; every chain shifts | the same |
 | No control output unknown after reset (netlists) | none | none, at both levels | none |
 | SLVT share, shard / top | at most 32% | 2.9% / 6.6% | 2.6% / 6.6% |
-| Coverage (lines / branches) | at least 90% | shard 98.8% / 98.8% with e1 (r21); top 99.4% / 99.0% with e1 (r19) | top 99.4% / 99.0%, shard 98.8% / 98.7% without e1 |
-| Mutants caught (all / control) | 85% / 70% | shard 96.7% / 95% with e1, survivors 31 and 107 as before (r21); top 93.3% / 100% (r19) | top 93.3% / 100%, shard 96.7% / 95% without e1 |
+| Coverage (lines / branches) | at least 90% | shard 98.8% / 98.8%, top 99.4% / 99.0%, with e1 | top 99.4% / 99.0%, shard 98.8% / 98.7% without e1 (r17) |
+| Mutants caught (all / control) | 85% / 70% | shard 96.7% / 95%, survivors 31 and 107 as before; top 93.3% / 100%; with e1 | top 93.3% / 100%, shard 96.7% / 95% without e1 (r17) |
 
 The routed shard after ECO 1 holds 46,326 cells, 326 over the 46,000 that the
 locked limits give as the shard's ceiling (twice its estimate of 23,000).
@@ -111,26 +126,23 @@ Every miss of the frozen design stands in `signoff/pending` with its figure.
 All of them come from erratum E1: the e1 bench run at both levels, coverage,
 mutants and gate-level runs, which need every run to pass, and the top's
 `levels`, which needs the shard's run to pass. The ECO configurations have no
-such rows.
+row of E1.
 
 Open in release 1.0:
 
-* `bianca_disp_eco1:frozen` (a `tool:` row): the sign-off's frozen check
-  refuses a start whose content equals the final layout, and ECO 1 leaves the
-  top's DEF, netlist and parasitics byte for byte as the frozen top's; the
-  database form of the start is one the sign-off's OpenROAD cannot read.
-  `make eco-top-same` stands in (it compares the three files, and fails on
-  another start). A copy of the start with one comment line passed all seven
-  kept kinds with no change, in a run kept out of the record. While this row
-  stands, the ECO'd top cannot give SIGNOFF PASS, nor pass `--release`.
-* The ECO configurations' `record` check needs their first figures in
-  `runs/signoff.csv`, which a `make signoff SIGNOFF_FLAGS=--record` run
-  writes.
-* `make signoff` from a clean checkout was not run whole. Run r20 rebuilt
-  the frozen layouts from a clean clone byte for byte, and showed that the
-  ECO's transplant did not repeat (fixed in r21, whose transplant repeated in
-  a clean clone); it was stopped there. The ECO configurations were not run
-  with `--release` on r21's layout.
+* `bianca_disp_eco1:frozen` and the five goals that only that check
+  measures (`tool:` rows): the sign-off's frozen check refuses a start whose
+  content equals the final layout ('frozen.start is the final layout
+  itself'), and ECO 1 leaves the top's DEF, netlist and parasitics byte for
+  byte as the frozen top's; the database form of the start is one the
+  sign-off's OpenROAD cannot read. It was tried again with signoff 1.6d
+  (r22, r23), with the same result. `make eco-top-same` stands in (it
+  compares the three files, and fails on another start). A copy of the start
+  with one comment line passed all seven kept kinds with no change, in a run
+  kept out of the record. While these rows stand, the ECO'd top gives
+  SIGNOFF OPEN in a plain run (r22: 28 checks pass) and SIGNOFF FAIL with
+  `--release` (r23: 29 checks pass), whose bars take no open item; so
+  `make signoff` ends with a non-zero status after every step has run.
 
 Weaknesses found and not changed:
 
@@ -153,7 +165,7 @@ Weaknesses found and not changed:
   clock-gate enable inverted) need better tests; the bench's occupancy
   assertions, which would see an overfilled buffer, run only in `make bench`
   and not in the sign-off runs.
-* The flat SS clock skew is 89.0 ps after the ECO (78.2 ps frozen) against
+* The flat SS clock skew is 84.4 ps after the ECO (r21, r22; 78.2 ps frozen) against
   100 ps.
 * The top's hold buffers from input ports and its `load_slew` buffers stay
   (run record r16): the port registers sit behind clock gates whose subtrees
@@ -169,5 +181,5 @@ Weaknesses found and not changed:
   late.
 * The top holds 5,559 flops against the specification's bound of 6,000.
 
-`make ci` passed on a clean clone of commit `d463f87` with an empty HOME in
+`make ci` passed on a clean clone of commit `fd99a51` with an empty HOME in
 about 20 minutes (15 steps, 0 failed), the ECO's two bench runs included.
