@@ -429,6 +429,56 @@ landing points, so the drop along the shard's M6 between landing points is
 counted there. The macro powers for the analysis are 3.5 mW for a 256x128 bank,
 2.5 mW for a 256x64 table macro and 1.5 mW for a 64x64 register file.
 
+Power and area of the top
+-------------------------
+
+Release 1.0 grew the top from 17,783 synthesized cells to 43,146 routed (run
+r23), 35% over the 32,000 cells that the locked limits give as the top's
+ceiling, read on the routed netlist as for the shard. The breakdown of run
+r16 (``make cell-growth``, runs/r16_cell_growth.rst), repeated on run r23's
+layout, names where the added cells come from:
+
+=============================================  ========  ==========  ===========
+Added at the top (run r23)                     cells     area um2    power mW
+=============================================  ========  ==========  ===========
+``load_slew`` buffers, added at global route   11,167    905.2       3.75
+``load_slew`` buffers, earlier stages          501       43.4        0.25
+hold buffers (5,220 of them from input ports)  6,640     576.2       1.82
+repeaters (``rebuffer*``)                      4,369     367.3       1.63
+port buffers                                   1,482     110.0       0.68
+ties on shard inputs                           839       36.9        0
+=============================================  ========  ==========  ===========
+
+Areas are the cells' LEF outlines; powers are those of each instance in run
+r23's sign-off power run (power/instances.tsv, internal, switching and
+leakage), on the workload at 850 MHz.
+
+The 11,167 buffers added at global route come from the router-stage repair's
+cures against switching neighbours: "Found 11441 net(s) into or over blocks
+that need sharper edges". The sign-off times without crosstalk, and the shard
+pins' views allow 320 ps of transition, so no limit or path asks for them;
+this release removes them, and the repair keeps buffering every net that
+breaks a slew, capacitance or fanout limit. The goals take the top without
+them and credit nothing else:
+
+* Routed cells (``placed_cells``): 43,146 less 11,167 is 31,979, within the
+  ceiling of 32,000. The goal is the ceiling.
+* Cell area (``cell_area_um2``): 5,591.4 um2 less the buffers' 905.2 um2 is
+  4,686.2 um2; the goal is at most 4,690 um2.
+* The top's own share of power: the top's ``power_mw`` less the four shards'
+  own runs (4 x 41.8184 mW for the frozen shard, 4 x 42.1242 mW after ECO 1),
+  37.14 mW in run r23 in both configurations. A removed buffer's output wire
+  stays, driven by the cell before it, so only the buffers' internal power
+  (1.18 mW) and leakage (0.006 mW) are counted as saved, not their switching
+  power, nor that of their input pins: at most 35.96 mW, and the goal is at
+  most 36.0 mW.
+
+The hold buffers from input ports are attacked at their cause (section Clocking
+and runs/r24_top_recovery.rst), and what that saves is margin on these goals,
+not a part of them. The goals stand as ``[[goal]]`` entries in
+signoff/bianca_disp.toml and signoff/bianca_disp_eco1.toml; the locked limits
+are unchanged.
+
 Timing budgets
 --------------
 

@@ -137,6 +137,24 @@ what = "constant_output"
 names = ["dsp1_data[1]"]
 reason = "bit 1 of the kind field is set only for a configuration response (kind 2), which only dispatch lane 0 carries (interface specification, dispatch word and integration notes), so lane 1 drives it low"
 
+# Power and area of the top (specification, Power and area of the top):
+# the top of release 1.0 without the 11,167 buffers that the router-stage
+# repair added against switching neighbours, which no limit asks for
+[[goal]]
+figure = "placed_cells"
+max = 32000
+
+[[goal]]
+figure = "cell_area_um2"
+max = 4690
+
+# The top's own share: its power less the four shards' own runs
+# (shard after ECO 1: 42.1242 mW each, its sign-off run's power_mw)
+[[goal]]
+figure = "top_power_mw"
+value = "power_mw - 4 * 42.1242"
+max = 36.0
+
 # The top is fed at its supply bumps: 16 um pads on a 43.2 um square
 # array over the M9 straps, VDD and VSS on alternate rows, as the
 # integration notes require of the chip. scripts/bump_points.py prints
