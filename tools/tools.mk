@@ -14,7 +14,12 @@ PIN_CPUS = $(if $(FLOW_CPUS),taskset -c $(FLOW_CPUS))
 CTS_TOOL_ARGS = -max_skew $(CLOCK_MAX_SKEW) -max_slew $(CLOCK_MAX_SLEW)
 ROUTE_REPAIR_HOOK = tools/hooks/route_repair.tcl
 ROUTE_CHECK_HOOK = tools/hooks/route_check.tcl
-export CTS_TOOL_ARGS ROUTE_REPAIR_HOOK ROUTE_CHECK_HOOK
+# Settings of the layout tool for one level, sourced by its floorplan
+# script and kept in its database: the top's repairs buffer only for the
+# limits, not against switching neighbours
+LAYOUT_SETTINGS_bianca_disp = tools/hooks/top_settings.tcl
+LAYOUT_SETTINGS_HOOK = $(LAYOUT_SETTINGS_$(DESIGN_NAME))
+export CTS_TOOL_ARGS ROUTE_REPAIR_HOOK ROUTE_CHECK_HOOK LAYOUT_SETTINGS_HOOK
 
 # Synthesis of one level: $(1) top, $(2) sources, $(3) black boxes, $(4) SDC,
 # $(5) output folder
