@@ -232,6 +232,20 @@ VARS_cts = CLOCK_ROOT_BUFFER CLOCK_MACRO_BUFFER CLOCK_DELAY_BUFFER CLOCK_DELAY_S
 VARS_groute = ROUTING_ADJUSTMENT HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
 VARS_droute = HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
 VARS_final = FILL_CELLS
+# A level may bar other cells from the clock tree on than synthesis and
+# placement do (LAYOUT_DONT_USE_CELLS in its settings)
+ifneq ($(LAYOUT_DONT_USE_CELLS),)
+VARS_cts += LAYOUT_DONT_USE_CELLS
+VARS_groute += LAYOUT_DONT_USE_CELLS
+VARS_droute += LAYOUT_DONT_USE_CELLS
+VARS_final += LAYOUT_DONT_USE_CELLS
+$(addprefix $(LEVEL_DIR)/,7_cts.odb 8_groute.odb 9_droute.odb final.odb): private DONT_USE_CELLS = $(LAYOUT_DONT_USE_CELLS)
+endif
+# A level may repair hold at the tree stage with a margin of its own
+# (CTS_HOLD_SLACK_MARGIN in its settings)
+ifneq ($(CTS_HOLD_SLACK_MARGIN),)
+$(LEVEL_DIR)/7_cts.odb $(LEVEL_DIR)/vars/cts.txt: private HOLD_SLACK_MARGIN := $(CTS_HOLD_SLACK_MARGIN)
+endif
 $(LEVEL_DIR)/vars/%.txt: FORCE
 	@mkdir -p $(dir $@)
 	@printf '%s\n' $(foreach v,$(VARS_$*),'$(v)=$($(v))') > $@.new
@@ -249,7 +263,7 @@ $(NETLIST): $(call sums,$(LEVEL_FILES) tools/synth.tcl $(SDC_SOURCES)) $(LEVEL_D
 layout_stage = mkdir -p $(LOG_DIR) && $(4) INPUT_DB=$(2) $(call run_layout,$(1),$(LOG_DIR)/$(or $(3),$(notdir $(@:.odb=.log))))
 
 BLOCK_VIEWS = $(BLOCK_LEFS) $(foreach corner,SS TT FF,$(BLOCK_LIBS:_SS.lib=_$(corner).lib) $(BLOCK_LIBS:_SS.lib=_$(corner).latency))
-$(LEVEL_DIR)/1_floorplan.odb: $(call sums,$(NETLIST) $(FLOORPLAN_TCL) $(BLOCK_VIEWS)) $(COMMON) $(LEVEL_DIR)/vars/floorplan.txt
+$(LEVEL_DIR)/1_floorplan.odb: $(call sums,$(NETLIST) $(FLOORPLAN_TCL) $(LAYOUT_SETTINGS_HOOK) $(BLOCK_VIEWS)) $(COMMON) $(LEVEL_DIR)/vars/floorplan.txt
 	$(call layout_stage,$(FLOORPLAN_TCL),)
 $(LEVEL_DIR)/2_scan.odb: $(call sums,$(LEVEL_DIR)/1_floorplan.odb flow/scan_swap.tcl) $(COMMON)
 	$(call layout_stage,flow/scan_swap.tcl,$(LEVEL_DIR)/1_floorplan.odb)

@@ -336,6 +336,21 @@ total. That is 480 ps against the cap of 590 ps, and a global skew of 70 ps
 against 100 ps. The project's own script measures insertion delay and skew
 flat over both levels.
 
+The input ports' minimum delay is 0 from the mean register arrival (section
+Timing budgets). For hold the timer starts a port's data at the early
+arrival of the register nearest the mean and checks it at the late arrival
+of the capturing register, and the 5% derates on both give no credit for
+the tree they share: about 29 ps at FF, with the 8 ps of uncertainty and
+about 7 ps of hold time on top. The registers that capture the ingress,
+tail-call and write-back words sit behind their clock gates, whose branches
+the tree builder left up to 22 ps after the reference inside its skew bound
+of 30 ps, so that a port path needed about 60 ps of delay. From release 1.1
+the top's tree is built with a skew bound of 15 ps, hold repair takes the
+kit's delay cells, and the tree stage repairs no hold, because its estimates
+of the tree left the port paths at 17 to 25 ps of hold slack that global
+routing then read as about 40 ps (run record r24). The shard keeps its own
+settings.
+
 Floorplan
 ---------
 

@@ -41,10 +41,26 @@ CLOCK_MACRO_BUFFER = BUFx16f_ASAP7_75t_SL
 CLOCK_DELAY_BUFFER = BUFx4f_ASAP7_75t_SL
 CLOCK_DELAY_STEP = 13
 CLOCK_GATE_CELL = ICGx1_ASAP7_75t_SL
-CLOCK_MAX_SKEW = 30
+# Skew bound of the tree builder. At 30 ps the gated groups that capture
+# the input ports sat up to 22 ps after the mean, inside the bound, which
+# their hold paths from the ports pay for in delay cells; 15 ps keeps them
+# nearer the mean.
+CLOCK_MAX_SKEW = 15
 CLOCK_MAX_SLEW = 60
 CLOCK_ROUTING_LAYERS = M4-M6
 HOLD_SLACK_MARGIN = 10
+# No hold repair at the tree stage: its placement estimates of the tree left
+# the port paths' hold slack at 17 to 25 ps at FF, which global routing then
+# read as about 40 ps, so padding there was spent twice. Hold is repaired
+# from global routing on, at HOLD_SLACK_MARGIN.
+CTS_HOLD_SLACK_MARGIN = -1000
+# From the clock tree on, hold repair may take the kit's delay cells
+# (HB1xp67 to HB4xp67), which the weak-drive pattern *xp* bars: at FF a
+# BUFx2 gives about 11.5 ps and an HB4xp67 about 35 ps, so a port path
+# that needs 60 ps of delay takes two cells instead of five or six. The
+# other weak cells stay barred.
+LAYOUT_DONT_USE_CELLS := $(filter-out *xp*_ASAP7*,$(DONT_USE_CELLS)) \
+  *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* INVxp67_ASAP7* N*2xp67_ASAP7* *I31xp67_ASAP7*
 
 # Routing
 ROUTING_ADJUSTMENT = 0.2

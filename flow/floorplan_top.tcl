@@ -2,6 +2,11 @@
 # west strip, the shard rows around the spine, east strip
 
 source flow/common.tcl
+# Settings of the layout tool for this level, which its database keeps for
+# every later stage
+if {[info exists ::env(LAYOUT_SETTINGS_HOOK)] && $::env(LAYOUT_SETTINGS_HOOK) ne ""} {
+    source $::env(LAYOUT_SETTINGS_HOOK)
+}
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]

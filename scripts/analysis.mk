@@ -10,8 +10,8 @@ ANALYSIS_THREADS ?= 2
 ANALYSIS_SHARD_LEF ?= $(SHARD_LAYOUT)/abstract/flow_shard.lef
 ANALYSIS_LEFS = $(ALL_SC_LEF) $(MACRO_LEFS) $(ANALYSIS_SHARD_LEF)
 
-.PHONY: cell-growth s1-paths unit-pictures analysis
-analysis: cell-growth s1-paths unit-pictures
+.PHONY: cell-growth s1-paths unit-pictures pin-paths analysis
+analysis: cell-growth s1-paths unit-pictures pin-paths
 
 # Added cells of both levels by kind, region and stage, the hold buffers by
 # what they protect and the top's load_slew buffers by their nets
@@ -51,3 +51,12 @@ unit-pictures: unit-picture-shard
 unit-picture-shard:
 	@mkdir -p $(ANALYSIS_DIR)
 	@$(call unit_picture,$(SHARD_LAYOUT),flow_shard)
+
+# Worst paths into and out of the shards and edge rates at the shard pins,
+# on the top's global-route database, on global-route estimates
+PIN_PATHS_DB ?= $(TOP_LAYOUT)/8_groute.odb
+pin-paths:
+	@mkdir -p $(ANALYSIS_DIR)
+	@$(MAKE) --no-print-directory LEVEL=bianca_disp level-run RUN_SCRIPT=scripts/pin_paths.tcl RUN_DB=$(PIN_PATHS_DB) \
+	  RESULTS_DIR=$(ANALYSIS_DIR) REPORTS_DIR=$(ANALYSIS_DIR) LOG_DIR=$(ANALYSIS_DIR) > $(ANALYSIS_DIR)/pin_paths.log 2>&1; \
+	  status=$$?; grep -h '^pins: ' $(ANALYSIS_DIR)/pin_paths.log; exit $$status
