@@ -1,9 +1,9 @@
 Run r23: release 1.0, make signoff from a clean clone
 =====================================================
 
-Run r23 is the release run. A fresh clone of the repository at another path
-(``/tmp/rel/r23``), with an empty build folder, ran in two parts on eight
-pinned threads:
+Run r23 is the release run. A fresh clone of the repository in a folder of
+its own, with an empty build folder, ran in two parts on eight pinned
+threads:
 
 1. ``make top-gds eco eco-top eco-top-design`` at commit ``ad79836``, which
    built both frozen levels from synthesis to GDS and abstracts, and ECO 1
@@ -88,6 +88,6 @@ both hierarchies; the floorplan check passes (0 failed); the cell counts are
 44,814 and 43,146 routed cells, with 2.6% and 6.6% SLVT, for the frozen
 levels. The sign-off part took 2 hours 14 minutes, the whole run 2 hours
 38 minutes. Every figure equals that of r22 (the ECO's) or r19 and r17 (the
-frozen levels'), as the identical layouts lead one to expect; the runs'
+frozen levels'), as the identical layouts give reason to expect; the runs'
 record checks, which compare with ``runs/signoff.csv``, pass at all four
 configurations.
