@@ -32,3 +32,9 @@ r23,flow_shard,make signoff (clean clone),0.041,0.00,0.011,36,0,13405,44814,2.6,
 r23,bianca_disp,make signoff (clean clone),0.071,0.00,0.011,69,0,104643,43146,6.6,release run; SIGNOFF OPEN on E1's rows; IR 1.43%; flat skew 78.2 ps
 r23,flow_shard_eco1,make signoff --release (clean clone),0.026,0.00,0.011,36,0,13405,46326,2.9,release run; SIGNOFF PASS under the release bars (30 checks)
 r23,bianca_disp_eco1,make signoff --release (clean clone),0.069,0.00,0.011,69,0,104643,43146,6.6,release run; SIGNOFF FAIL on the tool rows alone (frozen; goals); 29 checks pass; flat skew 84.4 ps
+r24,bianca_disp,global route (tries),0.041,0.00,0.015,,not run,,30453,,top without edge-sharpening cures; delay cells for hold; skew bound 15 ps; no hold repair at the tree stage (from 43146 cells)
+r24,bianca_disp,sign-off in part (working copy),0.059,0.00,0.018,,not run,4479,30605,3.5,slack clocks electrical placement power ir pass; own power 34.57 mW; IR 1.26% without the shards' power
+r25,flow_shard,make signoff --record (clean clone),0.041,0.00,0.011,,0,13405,44814,2.6,release 1.1 run; shard byte for byte release 1.0's; SIGNOFF OPEN on E1's rows
+r25,bianca_disp,make signoff --record (clean clone),0.059,0.00,0.018,,0,103490,30605,3.5,release 1.1 run; SIGNOFF OPEN on E1's rows; goals pass (cells 30605; area 4478.6; own power 34.57 mW); IR 1.37%; flat skew 70.3 ps
+r25,flow_shard_eco1,make signoff --record (clean clone),0.026,0.00,0.011,,0,13405,46326,2.9,release 1.1 run; SIGNOFF PASS (29 checks; record written)
+r25,bianca_disp_eco1,make signoff --record (clean clone),0.059,0.00,0.018,,0,103490,30605,3.5,release 1.1 run; SIGNOFF OPEN on the tool rows alone (frozen; goals); 28 checks pass; flat skew 76.6 ps

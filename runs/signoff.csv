@@ -7,19 +7,20 @@ bianca_disp,bench_window_cycles,10000
 bianca_disp,bench_window_descriptors,20000
 bianca_disp,bench_window_end_ns,14126
 bianca_disp,bench_window_start_ns,2366
-bianca_disp,cell_area_um2,5631.82
+bianca_disp,cell_area_um2,4478.63
 bianca_disp,core_area_um2,136505
 bianca_disp,die_area_um2,136505
 bianca_disp,excepted_endpoints,72
 bianca_disp,exceptions,3
-bianca_disp,hold_slack_ns,0.016099
+bianca_disp,hold_slack_ns,0.018383
 bianca_disp,multicycles,15
 bianca_disp,period_ns,1.176
-bianca_disp,power_mw,204.808
-bianca_disp,setup_slack_ns,0.048321
+bianca_disp,power_mw,201.844
+bianca_disp,setup_slack_ns,0.05876
 bianca_disp,synth_cells,17783
 bianca_disp,timed_endpoints,26004
-bianca_disp,wire_length_um,608056
+bianca_disp,top_power_mw,34.5699
+bianca_disp,wire_length_um,595711
 bianca_disp_eco1,bench_dispatch_latency,9
 bianca_disp_eco1,bench_ingress_stall_cycles,0
 bianca_disp_eco1,bench_lookups_per_cycle,2
@@ -28,19 +29,20 @@ bianca_disp_eco1,bench_window_cycles,10000
 bianca_disp_eco1,bench_window_descriptors,20000
 bianca_disp_eco1,bench_window_end_ns,14126
 bianca_disp_eco1,bench_window_start_ns,2366
-bianca_disp_eco1,cell_area_um2,5591.42
+bianca_disp_eco1,cell_area_um2,4478.63
 bianca_disp_eco1,core_area_um2,136505
 bianca_disp_eco1,die_area_um2,136505
 bianca_disp_eco1,excepted_endpoints,72
 bianca_disp_eco1,exceptions,3
-bianca_disp_eco1,hold_slack_ns,0.011269
+bianca_disp_eco1,hold_slack_ns,0.018383
 bianca_disp_eco1,multicycles,15
 bianca_disp_eco1,period_ns,1.176
-bianca_disp_eco1,power_mw,205.64
-bianca_disp_eco1,setup_slack_ns,0.069164
+bianca_disp_eco1,power_mw,203.067
+bianca_disp_eco1,setup_slack_ns,0.05876
 bianca_disp_eco1,synth_cells,17783
 bianca_disp_eco1,timed_endpoints,26004
-bianca_disp_eco1,wire_length_um,604224
+bianca_disp_eco1,top_power_mw,34.5706
+bianca_disp_eco1,wire_length_um,595711
 flow_shard,bench_dispatch_latency,9
 flow_shard,bench_ingress_stall_cycles,0
 flow_shard,bench_lookups_per_cycle,2
