@@ -119,19 +119,20 @@ is in the middle of its spine edge, and the mean latency from that pin to the
 shard's registers is 204.0 ps at SS, 152.8 ps at TT and 124.6 ps at FF
 (``flow_shard_CORNER.latency``). The project's flat clock script
 (``make flat-clock``) measured the insertion delay from the block's pin to
-every flop and memory of both levels of these views in run r18:
+every flop and memory of both levels of release 1.1 in run r25:
 
 ======  ==================  ============  ==============
 Corner  Insertion, largest  Global skew   Limits
 ======  ==================  ============  ==============
-SS      427.4 ps            91.4 ps       590 ps, 100 ps
-FF      277.8 ps            50.0 ps       590 ps, 100 ps
+SS      425.2 ps            70.3 ps       590 ps, 100 ps
+FF      291.5 ps            46.6 ps       590 ps, 100 ps
 ======  ==================  ============  ==============
 
-Run r13 had measured 431.9 and 73.3 ps at SS on its earlier layout. In these
-views the shards' mean register arrival at SS rises by 19 ps from
-``u_shard0`` to ``u_shard3``, and the earliest sinks are the top's
-program-table memories at 336.0 ps.
+With the ECO'd shard the figures are 431.5 and 76.6 ps at SS and 291.5 and
+45.8 ps at FF. Release 1.0 measured 430.8 and 78.2 ps at SS (run r23). At SS
+the top's own registers arrive at 392.1 ps on average and the shards' at
+about 406 ps; the earliest sinks are registers of the ingress ports at
+354.8 ps and the shards' memories from 360.5 ps.
 
 The parser and the engine pool time against the mean arrival, as the budgets
 above do.

@@ -450,7 +450,7 @@ Power and area of the top
 Release 1.0 grew the top from 17,783 synthesized cells to 43,146 routed (run
 r23), 35% over the 32,000 cells that the locked limits give as the top's
 ceiling, read on the routed netlist as for the shard. The breakdown of run
-r16 (``make cell-growth``, runs/r16_cell_growth.rst), repeated on run r23's
+r16 (``make cell-growth``, run record r16), repeated on run r23's
 layout, names where the added cells come from:
 
 =============================================  ========  ==========  ===========
@@ -489,10 +489,15 @@ them and credit nothing else:
   most 36.0 mW.
 
 The hold buffers from input ports are attacked at their cause (section Clocking
-and runs/r24_top_recovery.rst), and what that saves is margin on these goals,
+and run record r24), and what that saves is margin on these goals,
 not a part of them. The goals stand as ``[[goal]]`` entries in
 signoff/bianca_disp.toml and signoff/bianca_disp_eco1.toml; the locked limits
 are unchanged.
+
+Result (run r25, release 1.1): 30,605 routed cells, 4,478.6 um2 of cell
+area and 34.57 mW of the top's own power in both configurations, each goal
+met. The hold buffers from input ports fell from 5,220 to 3,021; the rest of
+their need is the derates between the two trees, as section Clocking says.
 
 Timing budgets
 --------------

@@ -95,16 +95,15 @@ of its port buffer. The hold repair built that from BUFx2 cells of 11.5 ps.
 
 Three changes came out of that path, judged in turn:
 
-==========================================================  ======  =================  ===============
-Try (global route of the top)                                cells   hold buffers       setup / hold
-                                                                     (from ports)       at groute
-==========================================================  ======  =================  ===============
-release 1.0                                                  43,146  6,640 (5,220)      +38.6 / +15.1
-no edge-sharpening cures                                     35,624  8,595 (6,582)      +28.1 / +15.2
-and the kit's delay cells free for hold from the tree on     32,339  5,688 (3,801)      +31.9 / +15.6
-and a skew bound of 15 ps in place of 30                     31,435  4,939 (3,455)      +53.3 / +16.3
-and no hold repair at the tree stage (kept)                  30,453  4,006 (2,949)      +41.3 / +14.9
-==========================================================  ======  =================  ===============
+========================================================  ======  ====================  ================
+Try, at global route of the top                           cells   hold buffers (ports)  setup / hold, ps
+========================================================  ======  ====================  ================
+release 1.0                                               43,146  6,640 (5,220)         +38.6 / +15.1
+no edge-sharpening cures                                  35,624  8,595 (6,582)         +28.1 / +15.2
+and the kit's delay cells free for hold from the tree on  32,339  5,688 (3,801)         +31.9 / +15.6
+and a skew bound of 15 ps in place of 30                  31,435  4,939 (3,455)         +53.3 / +16.3
+and no hold repair at the tree stage (kept)               30,453  4,006 (2,949)         +41.3 / +14.9
+========================================================  ======  ====================  ================
 
 * The kit's delay cells HB1xp67 to HB4xp67 (about 25 to 35 ps at FF) are
   barred by the don't-use pattern ``*xp*`` that keeps the weak drives out.

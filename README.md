@@ -11,65 +11,86 @@ four instances of one hardened partition, `flow_shard`, with 28 SRAM macros.
 
 ![Routed top level](runs/bianca_disp_small.png)
 
-**Release 1.0: ECO 1 laid into the frozen design. The
-ECO'd shard signs off under the release bars; the ECO'd top is open on a
-sign-off tool row, so the release is not signed off as a whole.**
-The RTL is frozen at commit `e6d95ba`; ECO 1 (`eco/e1.patch`, specification
-section ECO 1) removes erratum E1 from the routed shard in all four instances
-without a new layout, keeping the outline, pins, port budgets and the place
-of every cell it does not add or resize. Run r23, in a clean clone, built
-both levels of the frozen design and of the ECO from an empty build folder
-(at commit `ad79836`), byte for byte as the working copy has them; then
-`make signoff` at commit `fd99a51`, which changed no input of a layout step,
-rebuilt nothing and ran the sign-off command on all four configurations,
-the ECO's with `--release`, and the project's own checks:
+**Release 1.1: power and area recovery at the top. The top's routed cells
+fall from 43,146 to 30,605, within its ceiling of 32,000, and every check
+that passed in release 1.0 passes again. The ECO'd shard signs off; the ECO'd
+top is open on a sign-off tool row, so the release is not signed off as a
+whole.** Release 1.1 is commit `08c5cfe`, whose files build every layout; the
+commits after it change only documents and run records.
+Release 1.0 is commit `f0daabf` (run r23) and can still be built from it.
 
-| Configuration | Verdict (r23) | Open |
+The RTL is frozen at commit `e6d95ba` and ECO 1 (`eco/e1.patch`,
+specification section ECO 1) removes erratum E1 from the routed shard in all
+four instances; the testbench is that of release 1.0. The shard, frozen and
+after ECO 1, is byte for byte release 1.0's (final DEFs `2e53718e` and
+`f11147af`). Release 1.1 changes only the top's layout, which the frozen and
+the ECO configurations share (final DEF `66fe523c`): its repairs no longer
+buffer nets into and over the shards for sharper edges, which no limit asks
+for; hold repair takes the kit's delay cells; its tree is built to a 15 ps
+skew bound; and hold is repaired from global routing on (specification,
+Power and area of the top and Clocking; run record
+runs/r24_top_recovery.rst). Run r25, `make signoff SIGNOFF_FLAGS=--record`
+in a clean clone of `08c5cfe` with an empty build folder, built every layout
+byte for byte as the working copy has them and ran the sign-off command on
+all four configurations with `--record`, and the project's own checks:
+
+| Configuration | Verdict (r25, `--record`) | Open |
 |---|---|---|
-| `flow_shard_eco1`, `--release` | **SIGNOFF PASS**, 30 checks pass | none |
-| `bianca_disp_eco1`, `--release` | SIGNOFF FAIL, 29 checks pass | frozen and its five goals, on `tool:` rows (below), which the release bars do not take |
-| `flow_shard` (frozen) | SIGNOFF OPEN, 25 checks pass | E1's rows: bench, coverage, mutants, gatesim |
-| `bianca_disp` (frozen) | SIGNOFF OPEN, 25 checks pass | E1's rows (bench, coverage, mutants, gatesim, levels) |
+| `flow_shard_eco1` | **SIGNOFF PASS**, 29 checks pass (record written) | none; with `--release` after the run: **SIGNOFF PASS**, 30 checks, record passes |
+| `bianca_disp_eco1` | SIGNOFF OPEN, 28 checks pass (record written) | frozen and its five goals, on `tool:` rows (below); the top's three new goals pass; with `--release` after the run: SIGNOFF FAIL on these rows alone, 29 checks pass, record passes, as in release 1.0 |
+| `flow_shard` (frozen) | SIGNOFF OPEN, 24 checks pass (record written) | E1's rows: bench, coverage, mutants, gatesim |
+| `bianca_disp` (frozen) | SIGNOFF OPEN, 24 checks pass (record written) | E1's rows (bench, coverage, mutants, gatesim, levels); goals 7 of 7 pass; a plain run after it: OPEN, 25 checks pass, record passes |
 
-The ECO'd top's whole run with `--record` (r22) passed 28 checks with only
-the `tool:` rows open: the sign-off's frozen check refuses a top that ECO 1
-leaves byte for byte as it was, and the five goals come from that check;
-`make eco-top-same` stands in. Flat timing across the ECO'd hierarchy
-passes, and `make handoff` builds both sets of views (12 of 12 read-backs
-each, r22). This README is release 1.0; its figures come from commit
-`fd99a51` (run r23) unless the table names another run, and no design,
-flow or constraint file has changed since. Run
-records runs/r22_rebuild_release_bars.rst and runs/r23_release.rst, with
-the ECO's layout in runs/r21_eco1.rst.
+Every check that passed in release 1.0 passes again; `record`, which a run
+with `--record` writes instead of comparing, was run afterwards (above),
+except at the frozen shard, whose rows in `runs/signoff.csv` r25 left as
+release 1.0's run r23 compared them.
+Flat timing across both hierarchies, the netlist checks, the floorplan and
+cell checks pass in the same run, and `make handoff` builds both sets of
+views (29 each, 12 of 12 read-backs each, r24). Run records
+runs/r24_top_recovery.rst and runs/r25_release.rst (excerpts
+runs/r25_signoff.txt and runs/r25_after.txt); release 1.0's are runs/r22_rebuild_release_bars.rst
+and runs/r23_release.rst.
 
-| Target | Limit | ECO 1 (r23) | Frozen (r23) |
+| The top | Limit or goal | Release 1.0 (r23) | Release 1.1 (r25) |
 |---|---|---|---|
-| Sign-off verdict, shard / top | SIGNOFF PASS | SIGNOFF PASS with `--release` / FAIL with `--release` on the `tool:` rows alone (OPEN in r22's plain run) | OPEN on E1's rows / OPEN on E1's rows |
+| Routed cells | `cells = 32000` in the locked limits, read on the routed netlist | 43,146 | **30,605** |
+| of them `load_slew` / hold / repeaters / port buffers / ties | | 11,668 / 6,640 / 4,369 / 1,482 / 839 | 543 / 4,158 / 5,327 / 1,666 / 839 |
+| Cell area | goal at most 4,690 um2 | 5,591.4 um2 | **4,478.6 um2** |
+| Power on the workload, frozen / ECO 1 | | 204.42 / 205.64 mW | 201.84 / 203.07 mW |
+| The top's own share (less the four shards' runs) | goal at most 36.0 mW | 37.14 mW | **34.57 mW** |
+| Wire length | | 604,224 um | 595,711 um |
+
+| Target | Limit | ECO 1 (r25) | Frozen (r25) |
+|---|---|---|---|
+| Sign-off verdict, shard / top | SIGNOFF PASS | SIGNOFF PASS / OPEN on the `tool:` rows alone | OPEN on E1's rows / OPEN on E1's rows |
 | Outline, shard / top | 24,001 / 136,505 um2 | 24,000.6 / 136,504.8 um2, unchanged | 24,000.6 / 136,504.8 um2 |
 | ECO changes at the shard | goals of the ECO section | 1,512 cells added, 0 removed, 80 resized, 48 moved, 9,010 nets rerouted (sign-off's count) | |
-| Setup slack, shard / top, sign-off at every corner | 0 at 1.176 ns, SS with 5% OCV | +25.7 ps / +69.2 ps | +41.3 ps / +70.7 ps |
-| Hold slack, shard / top | 0, 8 ps uncertainty | +11.4 ps / +11.3 ps | +11.4 ps / +11.3 ps |
-| Flat timing across both levels, func SS setup / FF hold | 0 | +8.3 / +7.4 ps | +46.5 / +5.8 ps |
-| Insertion delay, pin to any flop or SRAM | at most 590 ps | 437.1 ps SS, 285.6 ps FF | 430.8 ps SS, 285.6 ps FF |
-| Clock skew, both levels flat | at most 100 ps | 84.4 ps SS, 46.9 ps FF | 78.2 ps SS, 47.6 ps FF |
-| Static IR drop, shard / top | 0.75% / 2.25% | 0.57% / 1.43% | 0.56% / 1.43% |
+| Setup slack, shard / top, sign-off at every corner | 0 at 1.176 ns, SS with 5% OCV | +25.7 ps / +58.8 ps | +41.3 ps / +58.8 ps |
+| Hold slack, shard / top | 0, 8 ps uncertainty | +11.4 ps / +18.4 ps | +11.4 ps / +18.4 ps |
+| Flat timing across both levels, func SS setup / FF hold | 0 | +8.3 / +12.3 ps | +50.6 / +10.5 ps |
+| Insertion delay, pin to any flop or SRAM | at most 590 ps | 431.5 ps SS, 291.5 ps FF | 425.2 ps SS, 291.5 ps FF |
+| Clock skew, both levels flat | at most 100 ps | 76.6 ps SS, 45.8 ps FF | 70.3 ps SS, 46.6 ps FF |
+| Static IR drop, shard / top | 0.75% / 2.25% | 0.57% / 1.37% | 0.56% / 1.37% |
 | DRC and LVS, both levels | no marker beyond a stock block's | pass, pass | pass, pass |
 | Equivalence of the routed netlists | proved | shard equal to the patched RTL (eqcheck and sign-off) | both levels equal to the RTL |
 | Erratum E1 (`+test=e1`) | | **passes** (bench and gate level) | fails, as known |
 | Lookups a cycle (`+test=workload`, seed 1) | at least 2.0 | 2.000000 (20,000 descriptors in 10,000 cycles, 0 stalls) | 2.000000; seed 6 of 8 gives 1.999900 (r15) |
 | Descriptor to dispatch / tail-call to re-dispatch | at most 12 / 5 cycles | 9 / 2 | 9 / 2 |
 | Cells, synthesized: shard / top / total | about 23,000 / 16,000 / 108,000 | 36,899 / 17,783 / 165,379 | 36,408 / 17,783 / 163,415 (specification, Size) |
-| Cells, routed: shard / top | `cells = 46000` for the shard in the locked limits (twice its estimate) | 46,326 / 43,146 | 44,814 / 43,146 |
+| Cells, routed: shard / top | `cells = 46000` / `cells = 32000` in the locked limits (twice the estimates) | 46,326 / 30,605 | 44,814 / 30,605 |
 | Scan chains | 36, none over 1,500 flops | 8 a shard, 4 at the top, at most 1,390; every chain shifts | the same |
 | No control output unknown after reset (netlists) | none | none, at both levels | none |
-| SLVT share, shard / top | at most 32% | 2.9% / 6.6% | 2.6% / 6.6% |
+| SLVT share, shard / top | at most 32% | 2.9% / 3.5% | 2.6% / 3.5% |
 | Coverage (lines / branches) | at least 90% | shard 98.8% / 98.8%, top 99.4% / 99.0%, with e1 | top 99.4% / 99.0%, shard 98.8% / 98.7% without e1 (r17) |
 | Mutants caught (all / control) | 85% / 70% | shard 96.7% / 95%, survivors 31 and 107 as before; top 93.3% / 100%; with e1 | top 93.3% / 100%, shard 96.7% / 95% without e1 (r17) |
 
 The routed shard after ECO 1 holds 46,326 cells, 326 over the 46,000 that the
 locked limits give as the shard's ceiling (twice its estimate of 23,000).
-The sign-off judges that figure on the synthesized netlist (36,899 cells,
-`size` passes); against the routed count it is a miss, listed below.
+The routed top holds 30,605 cells, 1,395 under its ceiling of 32,000 (43,146
+in release 1.0). The sign-off judges both figures on the synthesized
+netlists (36,899 and 17,783 cells, `size` passes); against the routed count
+the shard's is a miss, listed below.
 
 MID_CHAIN, the number of chain entries a shard, is 32: 24 and 28 left the
 workload short of 2.0 lookups a cycle (doc/specification.rst, section Size).
@@ -93,14 +114,14 @@ step calls them are described in [tools/README.rst](tools/README.rst).
 | `make ci` | the test command: lock, testbench at both levels (frozen and ECO 1), shard flow to placement with equivalence, early sign-off of both levels, floorplan and cell checks |
 | `make bench` | every testbench run in Verilator (`TEST=workload` for one) |
 | `make all` | both levels from synthesis to detailed placement |
-| `make signoff` | every level from a clean checkout to GDS and ECO 1 on the routed shard, the sign-off command on the four configurations (the ECO's with `--release`) and the project's own scripts on both hierarchies (flat timing and clock, scan chains and shift, netlist reset, floorplan, cells and SLVT) |
+| `make signoff` | every level from a clean checkout to GDS and ECO 1 on the routed shard, the sign-off command on the four configurations (the ECO's with `--release`, unless `SIGNOFF_FLAGS=--record`) and the project's own scripts on both hierarchies (flat timing and clock, scan chains and shift, netlist reset, floorplan, cells and SLVT) |
 | `make eco` | ECO 1 on the routed frozen shard, one script a step, to GDS, views and equivalence under build/eco1 (eco/README.rst); `make eco-top` the top over it |
 | `make eco-flat`, `make eco-netsim`, `make eco-s1-paths`, `make eco-picture` | the flat timing, netlist checks, S1 paths and unit picture of the ECO'd hierarchy |
 | `make netsim` | the scan chain report, the scan shift and the reset from an unknown state on both routed netlists |
 | `make flat` | flat clock insertion and skew, and flat timing of both levels, at SS and FF |
 | `make handoff` | the hand-off views of the frozen design and of ECO 1 under build/handoff/ |
 | `make bench-depth` | the occupancy run on RTL copies with one queue register or buffer entry fewer, which must fail |
-| `make cell-growth`, `make s1-paths`, `make unit-pictures` | where the layout's cells come from, the S1 and merge paths of the routed shard, and the coloured unit pictures |
+| `make cell-growth`, `make s1-paths`, `make unit-pictures`, `make pin-paths` | where the layout's cells come from, the S1 and merge paths of the routed shard, the coloured unit pictures, and the top's paths and edge rates at the shard pins at global route |
 | `make model` | the Murphi models of the chain protocol (outside CI) |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the
@@ -128,7 +149,7 @@ mutants and gate-level runs, which need every run to pass, and the top's
 `levels`, which needs the shard's run to pass. The ECO configurations have no
 row of E1.
 
-Open in release 1.0:
+Open in release 1.1:
 
 * `bianca_disp_eco1:frozen` and the five goals that only that check
   measures (`tool:` rows): the sign-off's frozen check refuses a start whose
@@ -136,13 +157,18 @@ Open in release 1.0:
   itself'), and ECO 1 leaves the top's DEF, netlist and parasitics byte for
   byte as the frozen top's; the database form of the start is one the
   sign-off's OpenROAD cannot read. It was tried again with signoff 1.6d
-  (r22, r23), with the same result. `make eco-top-same` stands in (it
+  (r22, r23, and in release 1.1's run r25), with the same result. `make eco-top-same` stands in (it
   compares the three files, and fails on another start). A copy of the start
   with one comment line passed all seven kept kinds with no change, in a run
   kept out of the record. While these rows stand, the ECO'd top gives
-  SIGNOFF OPEN in a plain run (r22: 28 checks pass) and SIGNOFF FAIL with
-  `--release` (r23: 29 checks pass), whose bars take no open item; so
-  `make signoff` ends with a non-zero status after every step has run.
+  SIGNOFF OPEN in a plain run (r22, and r25 with `--record`: 28 checks
+  pass) and SIGNOFF FAIL with `--release` (r23: 29 checks pass), whose bars
+  take no open item; so a plain `make signoff` ends with a non-zero status
+  after every step has run (r23), and one with `SIGNOFF_FLAGS=--record`,
+  which runs the ECO configurations without the release bars, with 0 (r25).
+* Shard mutant survivors 31 and 107 (below) need changes to the testbench,
+  which is locked at its release 1.0 content for release 1.1; they stay
+  listed until a later functional release.
 
 Weaknesses found and not changed:
 
@@ -165,13 +191,24 @@ Weaknesses found and not changed:
   clock-gate enable inverted) need better tests; the bench's occupancy
   assertions, which would see an overfilled buffer, run only in `make bench`
   and not in the sign-off runs.
-* The flat SS clock skew is 84.4 ps after the ECO (r21, r22; 78.2 ps frozen) against
-  100 ps.
-* The top's hold buffers from input ports and its `load_slew` buffers stay
-  (run record r16): the port registers sit behind clock gates whose subtrees
-  make them late against the mean arrival that the budgets count from, and
-  the router-stage repair sharpens edges into the shards that no limit asks
-  for. Two tries at either were not kept.
+* The flat SS clock skew is 76.6 ps after the ECO (r25; 70.3 ps frozen)
+  against 100 ps; release 1.0 had 84.4 and 78.2 ps.
+* The top keeps 3,021 hold buffers from input ports, 2.73 a path (5,220 and
+  4.55 in release 1.0). A port's data starts at the early arrival of the
+  register nearest the mean and is checked at the late arrival of the
+  capture register, and the 5% derates on the two trees, counted without
+  their common part, take about 29 ps at FF whatever the tree does; only
+  capture registers clocked that much before the mean would need none, which
+  run r16 showed to cost as many buffers behind them. This was the third
+  attempt (run record r24), after the two of run r16.
+* The edges into the shards are slower without the edge-sharpening buffers:
+  median 82.2 ps and largest 173.8 ps at SS on global-route estimates,
+  against 38.7 and 74.2 ps in release 1.0, under the pins' 320 ps limit
+  (run record r24). The chip's own crosstalk analysis, which the sign-off
+  does not make, would have to accept them.
+* At global route two delay cells that hold repair put at the head of long
+  wires read 329 and 332 ps of slew against 320 ps on estimates; the routed
+  top meets every limit (sign-off `electrical`).
 * The r17 top was built without pinned threads and did not repeat; r19
   rebuilt it pinned, and its figures replace r17's (run record r19).
 * The workload goal of 2.0 holds on seed 1, which sign-off runs, and on seven
@@ -181,5 +218,6 @@ Weaknesses found and not changed:
   late.
 * The top holds 5,559 flops against the specification's bound of 6,000.
 
-`make ci` passed on a clean clone of commit `fd99a51` with an empty HOME in
-about 20 minutes (15 steps, 0 failed), the ECO's two bench runs included.
+`make ci` passed on a clean clone of commit `3608919` (the layouts of
+`08c5cfe`) with an empty HOME in about 30 minutes on seven pinned cores
+(15 steps, 0 failed), the ECO's two bench runs included.
