@@ -47,3 +47,6 @@ define run_equivalence
 	$(PIN_CPUS) tools/equiv.sh $(1) $(2) $(3) $(4) $(5) > $(4).log 2>&1 || { tail -20 $(4).log; exit 1; }
 	tail -1 $(4).log
 endef
+
+# Mutant proofs: the equivalence tool's run on each mutated copy
+PROOF_TOOLS = SS_LIB_FILES='$(SS_LIB_FILES)' FLOW_THREADS=$(FLOW_THREADS) SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE)
