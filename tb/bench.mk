@@ -31,7 +31,7 @@ VERILATOR ?= verilator
 VERILATOR_FLAGS = --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
                   --top-module tb -j $(BENCH_JOBS) --build-jobs $(BENCH_JOBS) $(BENCH_DEFINES)
 
-.PHONY: bench bench-fourstate bench-depth
+.PHONY: bench bench-fourstate bench-depth bench-mutants
 $(BENCH_DIR)/obj/Vtb: $(BENCH_BUILD_SOURCES) tb/bench.mk
 	@mkdir -p $(BENCH_DIR)
 	$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $(BENCH_DIR)/obj -o Vtb $(BENCH_BUILD_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
@@ -118,5 +118,63 @@ bench-depth: $(BENCH_DIR)/obj/Vtb $(DEPTH_DIR)/queue/obj/Vtb $(DEPTH_DIR)/buffer
 	  esac; \
 	  if [ $$ok = 0 ]; then result=pass; else result=FAIL; status=1; fi; \
 	  printf '%-7s %-5s expected %s; peaks %s and %s, %s\n' $$copy $$result "$$expect" "$${queue:-none}" "$${buffer:-none}" "$$verdict"; \
+	  [ -n "$$first" ] && echo "        $$first"; \
+	done; exit $$status
+
+# Mutants that the sign-off's mutation analysis once left alive, each killed
+# by a directed run: a copy of the RTL with one line rewritten by sed, run on
+# its test. The copies and the unchanged RTL are built without the probes, as
+# the sign-off builds the bench, so a kill must come from the ports. A new
+# mutant needs a name in MUTANTS and the five variables below, its error
+# being one word that the first error of its run must contain.
+MUTANT_DIR = $(BENCH_DIR)/mutants
+MUTANTS = m31
+
+# Bit 0 of bank 1's next count inverted in the write-back room rule
+MUTANT_FILE_m31 = rtl/shard/flow_shard.v
+MUTANT_FROM_m31 = buffer_count_next\[b\*3 +: 3\] + accepted
+MUTANT_TO_m31 = (buffer_count_next[b*3 +: 3] ^ {2'd0, b == 1}) + accepted
+MUTANT_TEST_m31 = occupancy
+MUTANT_ERROR_m31 = context
+
+MUTANT_FLAGS = $(filter-out $(BENCH_DEFINES),$(VERILATOR_FLAGS)) $(DEPTH_BUILD_FLAGS)
+mutant_sources = $(call bench_root,$(filter sim/%,$(BENCH_SOURCES))) \
+                 $(patsubst rtl/%,$(1)/rtl/%,$(filter-out sim/%,$(BENCH_SOURCES)))
+
+$(MUTANT_DIR)/rtl/obj/Vtb: $(BENCH_BUILD_SOURCES) tb/bench.mk
+	@mkdir -p $(MUTANT_DIR)/rtl
+	$(VERILATOR) $(MUTANT_FLAGS) -Mdir $(MUTANT_DIR)/rtl/obj -o Vtb $(BENCH_BUILD_SOURCES) \
+	  > $(MUTANT_DIR)/rtl/build.log 2>&1 || { tail -30 $(MUTANT_DIR)/rtl/build.log; exit 1; }
+
+$(MUTANT_DIR)/%/obj/Vtb: $(BENCH_BUILD_SOURCES) tb/bench.mk
+	@rm -rf $(MUTANT_DIR)/$* && mkdir -p $(MUTANT_DIR)/$*
+	@cp -r $(BENCH_RTL_ROOT)/rtl $(MUTANT_DIR)/$*/rtl
+	@sed -i "s/$(MUTANT_FROM_$*)/$(MUTANT_TO_$*)/" $(MUTANT_DIR)/$*/$(MUTANT_FILE_$*)
+	@test "$$(diff $(BENCH_RTL_ROOT)/$(MUTANT_FILE_$*) $(MUTANT_DIR)/$*/$(MUTANT_FILE_$*) | grep -c '^>')" = 1 \
+	  || { echo "bench-mutants: the pattern of $* does not match exactly one line of $(MUTANT_FILE_$*)"; exit 1; }
+	$(VERILATOR) $(MUTANT_FLAGS) -Mdir $(MUTANT_DIR)/$*/obj -o Vtb $(call mutant_sources,$(MUTANT_DIR)/$*) \
+	  > $(MUTANT_DIR)/$*/build.log 2>&1 || { tail -30 $(MUTANT_DIR)/$*/build.log; exit 1; }
+
+# Each mutant must fail with its error from the ports first, and the
+# unchanged RTL must pass every test that the mutants use
+bench-mutants: $(MUTANT_DIR)/rtl/obj/Vtb $(foreach mutant,$(MUTANTS),$(MUTANT_DIR)/$(mutant)/obj/Vtb)
+	@status=0; \
+	for run in $(foreach mutant,$(MUTANTS),$(mutant):$(MUTANT_TEST_$(mutant)):$(MUTANT_ERROR_$(mutant))) \
+	           $(addprefix rtl:,$(sort $(foreach mutant,$(MUTANTS),$(MUTANT_TEST_$(mutant))))); do \
+	  copy=$${run%%:*}; rest=$${run#*:}; test=$${rest%%:*}; error=$${rest#*:}; \
+	  log=$(MUTANT_DIR)/$$copy-$$test.log; \
+	  $(MUTANT_DIR)/$$copy/obj/Vtb +test=$$test +seed=$(SEED) +period_ns=$(BENCH_PERIOD)$(BENCH_PLUSARGS) > $$log 2>&1; \
+	  verdict=$$(grep -v '^- \|^FIGURE' $$log | tail -1); \
+	  first=$$(grep -m1 '^ERROR' $$log); \
+	  if [ $$copy = rtl ]; then \
+	    expect="BENCH PASS"; \
+	    [ "$$verdict" = "BENCH PASS" ]; ok=$$?; \
+	  else \
+	    expect="BENCH FAIL, first a port error with '$$error'"; \
+	    case "$$first" in *"): bench: "*) ok=1 ;; *"$$error"*) ok=0 ;; *) ok=1 ;; esac; \
+	    case "$$verdict" in "BENCH FAIL"*) ;; *) ok=1 ;; esac; \
+	  fi; \
+	  if [ $$ok = 0 ]; then result=pass; else result=FAIL; status=1; fi; \
+	  printf '%-7s %-5s %-10s expected %s; %s\n' $$copy $$result $$test "$$expect" "$$verdict"; \
 	  [ -n "$$first" ] && echo "        $$first"; \
 	done; exit $$status

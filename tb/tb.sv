@@ -29,6 +29,10 @@ module tb;
     localparam int REOFFER_GAP  = 28;
     localparam int LOOKUP_DEPTH = 16;
 
+    // Lookups of one bank that hold its write buffer's single entry while
+    // write-backs of that bank arrive
+    localparam int ROOM_STREAM = 10;
+
     // Shard tallies behind the shard counters
     localparam int T_ACC       = 0;
     localparam int T_DISP      = 1;
@@ -2015,6 +2019,105 @@ module tb;
         drain(3000);
     endtask
 
+    // One write-back of a bank and then two pairs on both lanes, taken at
+    // three edges running, while a stream of lookups of that bank keeps the
+    // buffer's single entry from draining. The first pair pushes onto that
+    // entry, so the shard must refuse write-backs at the next edge or the
+    // second pair would overfill the buffer. A packet of each of the five
+    // flows follows once every merge is done and must carry its merge.
+    task automatic writeback_room(input int shard, input int bank, input int single_lane, input int lead);
+        logic [319:0]   keys   [0:4];
+        int             flows  [0:4];
+        int             first  [0:4];
+        int             second [0:4];
+        writeback_job_t jobs   [0:4];
+        logic [319:0]   key;
+        int             stream [$];
+        int             reference;
+        int             base;
+        int             found;
+`ifdef BENCH_PROBES
+        int             met;
+`endif
+        for (int index = 0; index < 5; index++) begin
+            keys[index] = find_key(shard, bank, -1);
+            flows[index] = int'(flow_of(keys[index]));
+            reserve_flow(keys[index], 1'b0, 999);
+            fl_hold[flows[index]] = 1'b1;
+            fl_note[flows[index]] = $sformatf("write-back room, shard %0d bank %0d, write-back %0d of 5", shard, bank,
+                                              index + 1);
+            queue_packet_word(index % 2, keys[index], cycle, first[index]);
+        end
+        step(30);
+        for (int index = 0; index < 5; index++)
+            if (!packet_sent(first[index]))
+                fail($sformatf("write-back room: packet %h not dispatched in time", 24'(first[index])));
+
+        // Write-backs in the order of the pattern, none of them evicting
+        found = 0;
+        for (int index = 0; index < 5; index++) begin
+            for (int job = 0; job < wb_jobs.size(); job++) begin
+                if (int'(wb_jobs[job].word[139:128]) == flows[index]) begin
+                    jobs[index] = wb_jobs[job];
+                    wb_jobs.delete(job);
+                    found++;
+                    break;
+                end
+            end
+        end
+        if (found != 5) begin
+            fail("bench: write-back room, a write-back to time is missing");
+            return;
+        end
+
+        // Lookups of the same bank on both lanes around the pattern
+        base = cycle + 12;
+        for (int index = 0; index < ROOM_STREAM; index++) begin
+            key = find_key(shard, bank, -1);
+            reserve_flow(key, 1'b0, 999);
+            stream.push_back(int'(flow_of(key)));
+            fl_hold[stream[index]] = 1'b1;
+            queue_packet_word(index % 2, key, base + lead, reference);
+        end
+
+        for (int index = 0; index < 5; index++) begin
+            jobs[index].word = make_writeback(jobs[index].word[127:0], 12'(flows[index]),
+                                              {jobs[index].word[143:141], 1'b0});
+            jobs[index].due = 32'(base + (index + 1) / 2);
+            jobs[index].lane = index == 0 ? 2'(single_lane) : 2'((index + 1) % 2);
+            jobs[index].forced = 1'b0;
+            wb_jobs.push_back(jobs[index]);
+            fl_hold[flows[index]] = 1'b0;
+        end
+`ifdef BENCH_PROBES
+        met = room_met(shard, bank);
+`endif
+        while (cycle <= base + 3 && !finished)
+            step(1);
+        for (int index = 0; index < 5; index++)
+            if (fl_wb_cycle[flows[index]] != base + 1 + (index + 1) / 2)
+                fail($sformatf("bench: write-back room, write-back %0d of flow %h taken at %0d, not at %0d",
+                               index + 1, 12'(flows[index]), fl_wb_cycle[flows[index]], base + 1 + (index + 1) / 2));
+`ifdef BENCH_PROBES
+        // The first pair pushes two edges after the ports took it
+        step(3);
+        if (room_met(shard, bank) == met)
+            fail($sformatf("write-back room: the write buffer of shard %0d bank %0d did not keep its single entry while both lanes pushed",
+                           shard, bank));
+`endif
+
+        // Every merge is done within MERGE_WINDOW cycles of its handshake
+        while (cycle < base + 3 + MERGE_WINDOW && !finished)
+            step(1);
+        for (int index = 0; index < 5; index++)
+            queue_packet_word(index % 2, keys[index], cycle, second[index]);
+        for (int index = 0; index < ROOM_STREAM; index++)
+            fl_hold[stream[index]] = 1'b0;
+        for (int index = 0; index < 5; index++)
+            wait_dispatch(second[index], 200, "write-back room, second packet");
+        drain(2000);
+    endtask
+
     // -----------------------------------------------------------------
     // Directed cases of ECO 1
 
@@ -2207,7 +2310,7 @@ module tb;
     endtask
 
     // The park write queue and every write buffer of each shard filled to
-    // their bounds from the ports
+    // their bounds from the ports, then the write-back room of every bank
     task automatic test_occupancy();
         start(10);
         default_traffic();
@@ -2219,6 +2322,18 @@ module tb;
         for (int shard = 0; shard < 4; shard++)
             for (int bank = 0; bank < 4; bank++)
                 writeback_pairs(shard, bank);
+
+        // Write-back room, at several lookup timings in bank 1 of shard 0
+        for (int lead = -10; lead <= -4; lead += 3)
+            for (int lane = 0; lane < 2; lane++)
+                writeback_room(0, 1, lane, lead);
+        for (int shard = 1; shard < 4; shard++)
+            for (int lane = 0; lane < 2; lane++)
+                writeback_room(shard, 1, lane, -7);
+        for (int shard = 0; shard < 4; shard++)
+            for (int bank = 0; bank < 4; bank++)
+                if (bank != 1)
+                    writeback_room(shard, bank, (shard + bank) % 2, -7);
         finish(1'b1);
 `ifdef BENCH_PROBES
         check_bounds_reached();
@@ -2879,6 +2994,10 @@ module tb;
     int   probe_buffer_limit [0:3][0:3];
     int   probe_buffer_peak  [0:3][0:3];
 
+    // Cycles in which a bank's write buffer kept its single entry while both
+    // write-back lanes pushed, the state that must close the write-backs
+    int   probe_room_met     [0:3][0:3];
+
     // S0 of one shard, for the stall report
     typedef struct packed {
         logic [1:0] head_valid;
@@ -2911,7 +3030,10 @@ module tb;
                             - int'(dut.u_shard``S.g_bank[B].u_sched.drain) \
                             + int'(dut.u_shard``S.g_bank[B].u_sched.push0) \
                             + int'(dut.u_shard``S.g_bank[B].u_sched.push1); \
-    probe_buffer_limit[S][B] = dut.u_shard``S.g_bank[B].u_sched.DEPTH;
+    probe_buffer_limit[S][B] = dut.u_shard``S.g_bank[B].u_sched.DEPTH; \
+    if (dut.u_shard``S.g_bank[B].u_sched.count == 1 && dut.u_shard``S.g_bank[B].u_sched.push0 \
+        && dut.u_shard``S.g_bank[B].u_sched.push1 && !dut.u_shard``S.g_bank[B].u_sched.drain) \
+        probe_room_met[S][B]++;
 
 `define PROBE_SHARD(S) \
     probe_running[S] = dut.u_shard``S.reset_n; \
@@ -2986,6 +3108,10 @@ module tb;
             probe_meetings[slot][0]++;
         else if (match[1])
             probe_meetings[slot][1]++;
+    endfunction
+
+    function automatic int room_met(input int shard, input int bank);
+        return probe_room_met[shard][bank];
     endfunction
 
     function automatic void probe_mark(input int flow);
@@ -3117,8 +3243,10 @@ module tb;
     initial begin
         for (int shard = 0; shard < 4; shard++) begin
             probe_queue_peak[shard] = 0;
-            for (int bank = 0; bank < 4; bank++)
+            for (int bank = 0; bank < 4; bank++) begin
                 probe_buffer_peak[shard][bank] = 0;
+                probe_room_met[shard][bank] = 0;
+            end
         end
     end
 
