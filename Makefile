@@ -197,6 +197,18 @@ signoff:
 	$(MAKE) check-floorplan count-cells || status=1; \
 	exit $$status
 
+# Mutants that no traffic at the ports can show, proved equal to the design
+# from reset on the frozen RTL and on ECO 1's copy, beside one that must differ
+PROOF_DIR = build/proofs
+.PHONY: mutant-proofs
+mutant-proofs: eco-rtl
+	@status=0; \
+	$(PROOF_TOOLS) $(PIN_CPUS) python3 scripts/mutant_proofs.py --out $(PROOF_DIR)/frozen --root . \
+	  --seq-lib $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib --macro-dir $(LIB_DIR) || status=1; \
+	$(PROOF_TOOLS) $(PIN_CPUS) python3 scripts/mutant_proofs.py --out $(PROOF_DIR)/eco1 --root $(ECO_DIR)/rtl \
+	  --seq-lib $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib --macro-dir $(LIB_DIR) shard_m107 || status=1; \
+	exit $$status
+
 # CI: the shard through global placement, its gate, and its equivalence
 .PHONY: ci-flow
 ci-flow:
