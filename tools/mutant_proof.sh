@@ -1,6 +1,6 @@
 #!/bin/bash
-# Mutant against design: tools/mutant_proof.sh WORK TOP CLOCK RESET MUTANT_GATES DESIGN_FILES...
-# RESET - compares from the first cycle, for a unit without a reset.
+# Mutant against design from reset: tools/mutant_proof.sh WORK TOP CLOCK RESET MUTANT_GATES DESIGN_FILES...
+# With PROOF_COUPLED=1 both designs power up alike in their paired registers.
 # Exit 0 when the two are equivalent at TOP's ports, 1 when they differ, 2 or
 # more for no answer or a refused input.
 set -uo pipefail
@@ -27,14 +27,8 @@ ${SYNTH_EXE:-gatesyn} ref --top "$top" "${lib_options[@]}" \
 quoted_libs=$(printf "'%s', " "${libs[@]}")
 # An unknown of the design, such as a macro's output after a cycle without a
 # read, must leave the ports alike whatever its value
-if [ "$reset" = - ]; then
-    start="mode: strict
-registers: free"
-else
-    start="mode: reset
-reset: {$reset: 0}
-reset_cycles: ${PROOF_RESET_CYCLES:-4}"
-fi
+power_up=""
+[ "${PROOF_COUPLED:-0}" = 1 ] && power_up="unset_registers: coupled"
 constants="constants: {scan_en: 0}"
 grep -q 'input .*\bscan_en\b' "$inputs/design.v" || constants=""
 cat > "$work/job.yaml" <<JOB
@@ -44,7 +38,11 @@ input_paths:
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${quoted_libs%, }]
-$start
+mode: reset
+registers: free
+reset: {$reset: 0}
+reset_cycles: ${PROOF_RESET_CYCLES:-4}
+$power_up
 golden_x: free
 coarse_cells: true
 fine_cells: both
