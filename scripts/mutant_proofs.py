@@ -51,8 +51,22 @@ PROOFS = {
         "find": ".enable     (write_bank[bank] | (read & selected)),",
         "replace": ".enable     (write_bank[bank] | (((bank == 1) ? 1'b1 : read) & selected)),",
         "clock": "clk",
-        "reset": "",
+        "reset": "rst_n",
         "expect": "equivalent",
+        "coupled": True,
+    },
+    "top_m8_table_unread": {
+        "mutant": "bianca_disp 8, table side, with bank 1 never read, which must show",
+        "top": "table_view",
+        "files": ["tests/proofs/table_view.v", "rtl/top/prog_table.v", "rtl/common/table_bank.v",
+                  "sim/fakeram_256x64.v"],
+        "file": "rtl/top/prog_table.v",
+        "find": ".enable     (write_bank[bank] | (read & selected)),",
+        "replace": ".enable     (write_bank[bank] | (((bank == 1) ? 1'b0 : read) & selected)),",
+        "clock": "clk",
+        "reset": "rst_n",
+        "expect": "different",
+        "coupled": True,
     },
     "top_m19": {
         "mutant": "bianca_disp 19: u_dispatch_lane1.u_dispatch_gate.enable stuck at 1",
@@ -87,6 +101,7 @@ PROOFS = {
         "reset": "rst_n",
         "expect": "equivalent",
         "boxes": ["fakeram_256x128", "fakeregfile_64x64"],
+        "coupled": True,
     },
 }
 
@@ -96,10 +111,11 @@ read_verilog -sv {files}
 hierarchy -top {top}
 proc
 flatten
-memory -nomap
+memory_collect
+setundef -zero
+memory_nordff
 memory_map
 techmap
-setundef -zero
 opt_clean -purge
 write_verilog -noattr -noexpr {output}
 """
@@ -143,7 +159,8 @@ def main():
         design_files = [os.path.join(arguments.root, path) if path.split("/")[0] in ("rtl", "sim") else path
                         for path in proof["files"]]
 
-        # Mutant as generic gates, with its unknowns taken as zero
+        # Mutant as generic gates, its unknowns taken as zero before any
+        # optimization can read them as free
         gates = os.path.join(work, "mutant_gates.v")
         boxes = [os.path.join(arguments.macro_dir, f"{box}.lib") for box in proof.get("boxes", [])]
         script = LOWER.format(cells=arguments.seq_lib,
@@ -159,9 +176,10 @@ def main():
             continue
 
         # Macros without a model in the files stand as boxes, compared at their pins
-        environment = dict(os.environ, MACRO_LIBS=" ".join(boxes))
+        environment = dict(os.environ, MACRO_LIBS=" ".join(boxes),
+                           PROOF_COUPLED="1" if proof.get("coupled") else "0")
         result = subprocess.run(["tools/mutant_proof.sh", os.path.join(work, "check"), proof["top"],
-                                 proof["clock"], proof["reset"] or "-", gates] + design_files,
+                                 proof["clock"], proof["reset"], gates] + design_files,
                                 capture_output=True, text=True, env=environment)
         verdict = result.stdout.strip().split("\n")[-1] if result.stdout.strip() else "no verdict"
         seen = {0: "equivalent", 1: "different"}.get(result.returncode, "no answer")

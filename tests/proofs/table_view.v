@@ -1,6 +1,8 @@
 // Lane 1's program table with its entry shown only where defined, for the
-// proofs of scripts/mutant_proofs.py
+// proofs of scripts/mutant_proofs.py. The table has no reset, and rst_n is
+// there only for the proof's start from a reset.
 module table_view (
+    input  wire        rst_n,
     input  wire        clk,
     input  wire        read,
     input  wire [8:0]  read_index,
