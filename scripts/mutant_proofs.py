@@ -116,6 +116,7 @@ setundef -zero
 memory_nordff
 memory_map
 techmap
+setundef -zero
 opt_clean -purge
 write_verilog -noattr -noexpr {output}
 """
