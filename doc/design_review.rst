@@ -275,3 +275,52 @@ Known erratum
      - None in the frozen design. ECO 1 adds the write-back register to the forwarding compare beside the banks.
      - bench ``test=e1``, pipeline model
      - fails as known
+
+Surviving mutants
+-----------------
+
+The sign-off's mutation analysis left four mutants of its draw alive in
+release 1.1: two at the shard (in ``flow_shard_no_e1`` and
+``flow_shard_eco1``) and two at the top (in ``bianca_disp_no_e1`` and
+``bianca_disp_eco1``). Each was worked through from the interface document
+before a test was written, to find what it changes at the ports and the
+traffic that shows it. A mutant that no traffic can show is answered by a
+proof, ``make mutant-proofs``: the equivalence checker compares a copy with the mutant's line
+rewritten against the design at the ports of a unit, from reset, with every
+register free and every unknown of the design free. Each proof stands beside
+a copy with a change that must show, and that copy must be found different.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 14 24 27 22 8
+
+   * - Id
+     - Place
+     - Mutation
+     - Effect at the ports
+     - Test or proof
+     - Result
+   * - M31
+     - ``flow_shard``, ``rtl/shard/flow_shard.v`` line 303 (``room``)
+     - bit 0 of bank 1's next write-buffer count inverted in the write-back room sum (``buffer_count_next[3]``)
+     - A bank whose buffer keeps one entry (a lookup of the bank in S0 holds it) and takes a pair on both lanes still shows room, so a second pair is taken at the next edge. The buffer would hold four of its three entries, the 2-bit count wraps, and the merges in it never reach the bank: the next packet of those flows is dispatched with the context from before its write-back. The other inverted values only lower the ready for a cycle.
+     - bench ``test=occupancy``, write-back room case in every bank; ``make bench-mutants``
+     - caught: first error on the context of a flow whose merge was lost, frozen and with ECO 1
+   * - M107
+     - ``flow_shard``, ``rtl/shard/chain_table.v`` line 259 (``u_chain.g_entry[14].u_list_gate``)
+     - ``~reset_n`` inverted in the list clock-gate enable of chain entry 14
+     - The gate is open whenever the shard is out of reset and closed during reset, so entry 14's head and tail keep their values through a reset. Both are read only while the entry has parked records, and the first park after a reset writes both, so the stale values never reach a port.
+     - ``make mutant-proofs`` (``shard_m107``), the whole shard with its macros as boxes
+     - not proved: the equivalence check gives no answer (no relation between the registers found in runs of 900 and 1,500 s, with the two designs powering up alike or not); listed as open
+   * - M8
+     - ``bianca_disp``, ``rtl/top/prog_table.v`` line 24 (``u_prog_table1.banks[1].u_bank.enable``)
+     - ``read`` stuck at 1 in ``read & selected``
+     - Bank 1 of lane 1's table is read in every cycle in which the read index names it, whether or not a read was asked for. The macro then gives a word in cycles after which no read was asked for, and the lane uses a table word only in the cycle after its own read, so no port changes. This is the sign-off's class of reads that no output uses, which its analysis did not finish at the top.
+     - ``make mutant-proofs``, lane side and table side
+     - proved: the lane gives the same ports when every table word outside the cycle after a read of it is replaced by zero (``top_m8_lane``), and the mutated table gives the design's entry in every cycle after a read of it, so the two parts together leave every port as it is, with the macro's own model and both designs powering up alike (``top_m8_table``); a copy whose bank 1 is never read differs (``top_m8_table_unread``)
+   * - M19
+     - ``bianca_disp``, ``rtl/top/dispatch_lane.v`` line 159 (``u_dispatch_lane1.u_dispatch_gate``)
+     - clock-gate enable of the dispatch register stuck at 1
+     - The dispatch register loads every cycle instead of only on a dispatch, so ``dsp1_data`` changes while ``dsp1_valid`` is low, where the interface leaves it undefined. The word of every dispatch is the same.
+     - ``make mutant-proofs`` (``top_m19``), dispatch lane 1 with ``dsp_data`` compared while ``dsp_valid`` is high
+     - proved equivalent; with ``dsp_data`` compared in every cycle the same run finds the difference (``top_m19_raw``)

@@ -38,3 +38,7 @@ r25,flow_shard,make signoff --record (clean clone),0.041,0.00,0.011,,0,13405,448
 r25,bianca_disp,make signoff --record (clean clone),0.059,0.00,0.018,,0,103490,30605,3.5,release 1.1 run; SIGNOFF OPEN on E1's rows; goals pass (cells 30605; area 4478.6; own power 34.57 mW); IR 1.37%; flat skew 70.3 ps
 r25,flow_shard_eco1,make signoff --record (clean clone),0.026,0.00,0.011,,0,13405,46326,2.9,release 1.1 run; SIGNOFF PASS (29 checks; record written)
 r25,bianca_disp_eco1,make signoff --record (clean clone),0.059,0.00,0.018,,0,103490,30605,3.5,release 1.1 run; SIGNOFF OPEN on the tool rows alone (frozen; goals); 28 checks pass; flat skew 76.6 ps
+r26,flow_shard,make signoff --record (clean clone; r25 layouts),0.041,0.00,0.011,,0,13405,44814,2.6,release 1.2 run; layouts byte for byte release 1.1's; SIGNOFF OPEN on E1's rows; without e1 mutants 30/30 and 19/20 (31 caught; 107 survives)
+r26,bianca_disp,make signoff --record (clean clone; r25 layouts),0.059,0.00,0.018,,0,103490,30605,3.5,release 1.2 run; SIGNOFF OPEN on E1's rows; goals pass; without e1 mutants 28/30 and 20/20 (8 and 19 survive; proved by make mutant-proofs)
+r26,flow_shard_eco1,make signoff --record (clean clone; r25 layouts),0.026,0.00,0.011,,0,13405,46326,2.9,release 1.2 run; SIGNOFF PASS (29 checks); mutants 30/30 and 19/20
+r26,bianca_disp_eco1,make signoff --record (clean clone; r25 layouts),0.059,0.00,0.018,,0,103490,30605,3.5,release 1.2 run; SIGNOFF OPEN on the tool rows alone (frozen; goals); 28 checks pass; mutants 28/30 and 20/20
