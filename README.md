@@ -11,46 +11,62 @@ four instances of one hardened partition, `flow_shard`, with 28 SRAM macros.
 
 ![Routed top level](runs/bianca_disp_small.png)
 
-**Release 1.1: power and area recovery at the top. The top's routed cells
-fall from 43,146 to 30,605, within its ceiling of 32,000, and every check
-that passed in release 1.0 passes again. The ECO'd shard signs off; the ECO'd
-top is open on a sign-off tool row, so the release is not signed off as a
-whole.** Release 1.1 is commit `08c5cfe`, whose files build every layout; the
-commits after it change only documents and run records.
-Release 1.0 is commit `f0daabf` (run r23) and can still be built from it.
+**Release 1.2: functional test release. Of the four mutants that the
+sign-off's draw left alive, the write-back room mutant is now caught by a
+test at the ports, and two at the top are proved to change nothing that the
+interface defines; the chain entry's list-gate reset mutant is neither
+caught nor proved, so the release does not meet its goal in full. The
+layouts are release 1.1's, byte for byte.** Release 1.2 is commit
+`795a3e2`, whose files build every result; its testbench, RTL, flows and
+layouts are those of commit `206090b`, from which the release run r26 ran,
+and the commits between change only the mutant proofs (`make
+mutant-proofs`). Later commits add only documents, run records and log
+excerpts. Release 1.1 is commit `08c5cfe` (run r25) and release 1.0
+commit `f0daabf` (run r23); each can still be built from its commit.
 
 The RTL is frozen at commit `e6d95ba` and ECO 1 (`eco/e1.patch`,
 specification section ECO 1) removes erratum E1 from the routed shard in all
-four instances; the testbench is that of release 1.0. The shard, frozen and
-after ECO 1, is byte for byte release 1.0's (final DEFs `2e53718e` and
-`f11147af`). Release 1.1 changes only the top's layout, which the frozen and
-the ECO configurations share (final DEF `66fe523c`): its repairs no longer
-buffer nets into and over the shards for sharper edges, which no limit asks
-for; hold repair takes the kit's delay cells; its tree is built to a 15 ps
-skew bound; and hold is repaired from global routing on (specification,
-Power and area of the top and Clocking; run record
-runs/r24_top_recovery.rst). Run r25, `make signoff SIGNOFF_FLAGS=--record`
-in a clean clone of `08c5cfe` with an empty build folder, built every layout
-byte for byte as the working copy has them and ran the sign-off command on
-all four configurations with `--record`, and the project's own checks:
+four instances. Release 1.2 changes the testbench only: the `occupancy` run
+ends with the write-back room case in every bank, and `make bench-mutants`
+and `make mutant-proofs` show each survivor's answer (doc/design_review.rst,
+section Surviving mutants). The final DEFs are release 1.1's: `2e53718e`
+(frozen shard), `f11147af` (ECO'd shard), `66fe523c` (top, frozen and after
+ECO 1). Run r26, `make signoff SIGNOFF_FLAGS=--record` in a clean clone of
+`206090b`, found every layout stage up to date in a build folder seeded
+with run r25's layouts (whose inputs' content is unchanged) and ran the
+sign-off command on all four configurations with `--record`, and the
+project's own checks:
 
-| Configuration | Verdict (r25, `--record`) | Open |
+| Configuration | Verdict (r26, `--record`) | Open |
 |---|---|---|
-| `flow_shard_eco1` | **SIGNOFF PASS**, 29 checks pass (record written) | none; with `--release` after the run: **SIGNOFF PASS**, 30 checks, record passes |
-| `bianca_disp_eco1` | SIGNOFF OPEN, 28 checks pass (record written) | frozen and its five goals, on `tool:` rows (below); the top's three new goals pass; with `--release` after the run: SIGNOFF FAIL on these rows alone, 29 checks pass, record passes, as in release 1.0 |
-| `flow_shard` (frozen) | SIGNOFF OPEN, 24 checks pass (record written) | E1's rows: bench, coverage, mutants, gatesim |
-| `bianca_disp` (frozen) | SIGNOFF OPEN, 24 checks pass (record written) | E1's rows (bench, coverage, mutants, gatesim, levels); goals 7 of 7 pass; a plain run after it: OPEN, 25 checks pass, record passes |
+| `flow_shard_eco1` | **SIGNOFF PASS**, 29 checks pass (record written) | none; mutants 30 of 30 and 19 of 20 in control (107 survives); with `--release` after the run: **SIGNOFF PASS**, 30 checks, record passes |
+| `bianca_disp_eco1` | SIGNOFF OPEN, 28 checks pass (record written) | frozen and its five goals, on `tool:` rows (below); with `--release` after the run: SIGNOFF FAIL on these rows alone, 29 checks pass, record passes, as in releases 1.0 and 1.1 |
+| `flow_shard` (frozen) | SIGNOFF OPEN, 24 checks pass (record written) | E1's rows: bench, coverage, mutants, gatesim; without e1 (`flow_shard_no_e1`, r26): mutants 30 of 30 and 19 of 20, coverage 98.8% / 98.7% |
+| `bianca_disp` (frozen) | SIGNOFF OPEN, 24 checks pass (record written) | E1's rows (bench, coverage, mutants, gatesim, levels); goals 7 of 7 pass; without e1 (`bianca_disp_no_e1`, r26): mutants 28 of 30 (8 and 19 survive) and 20 of 20, coverage 99.4% / 99.0% |
 
-Every check that passed in release 1.0 passes again; `record`, which a run
-with `--record` writes instead of comparing, was run afterwards (above),
-except at the frozen shard, whose rows in `runs/signoff.csv` r25 left as
-release 1.0's run r23 compared them.
-Flat timing across both hierarchies, the netlist checks, the floorplan and
-cell checks pass in the same run, and `make handoff` builds both sets of
-views (29 each, 12 of 12 read-backs each, r24). Run records
-runs/r24_top_recovery.rst and runs/r25_release.rst (excerpts
-runs/r25_signoff.txt and runs/r25_after.txt); release 1.0's are runs/r22_rebuild_release_bars.rst
-and runs/r23_release.rst.
+| Survivor (release 1.1) | Place | Answer in release 1.2 | Result |
+|---|---|---|---|
+| shard 31 | `rtl/shard/flow_shard.v:303`, bit 0 of bank 1's count in the write-back room sum | `occupancy` run, write-back room case | caught by the sign-off's draw at both shard configurations (r26); `make bench-mutants` fails on the mutant, frozen and with ECO 1 |
+| shard 107 | `rtl/shard/chain_table.v:259`, reset term of entry 14's list clock-gate enable inverted | none: no traffic at the ports can show it (head and tail are read only while the entry holds parked records, and the first park after a reset writes both) | **open**: the equivalence proof of the whole shard gives no answer |
+| top 8 | `rtl/top/prog_table.v:24`, lane 1's table bank 1 read whenever the read index names it | proof in two parts: the lane uses no table word outside the cycle after its read, and the extra reads change no word read then | proved (`top_m8_lane`, `top_m8_table`) |
+| top 19 | `rtl/top/dispatch_lane.v:159`, lane 1's dispatch register gate always on | proof: `dsp1_data` changes only while `dsp1_valid` is low, where the interface leaves it undefined | proved (`top_m19`); the same unit compared in every cycle differs (`top_m19_raw`) |
+
+The ECO configurations ran with the release bars after the recorded run,
+in the same clone on its recorded `runs/signoff.csv`: `flow_shard_eco1`
+gave **SIGNOFF PASS** with 30 checks, record passing, and `bianca_disp_eco1` SIGNOFF FAIL with 29 checks passing, failed only on the
+`tool:` rows (frozen and the goals it measures) and with record passing. Every check
+that passed in release 1.1 passes again. `make mutant-proofs` (scripts of
+commit `795a3e2`, excerpt tools/logs/mutant_proofs.txt) proved the top's two
+survivors and found every copy that must differ different, and gave no
+answer on the shard's; `make bench-mutants` fails on mutant 31 and passes on
+the RTL, frozen and with ECO 1, and `make bench-depth` still fires on both
+of its copies. Run record runs/r26_release.rst (excerpts
+runs/r26_signoff.txt and runs/r26_after.txt); release 1.1's are
+runs/r24_top_recovery.rst and runs/r25_release.rst, and release 1.0's
+runs/r22_rebuild_release_bars.rst and runs/r23_release.rst.
+
+The layout figures below are release 1.1's (runs r24 and r25); run r26
+measured the same layouts again and recorded the same figures.
 
 | The top | Limit or goal | Release 1.0 (r23) | Release 1.1 (r25) |
 |---|---|---|---|
@@ -61,7 +77,7 @@ and runs/r23_release.rst.
 | The top's own share (less the four shards' runs) | goal at most 36.0 mW | 37.14 mW | **34.57 mW** |
 | Wire length | | 604,224 um | 595,711 um |
 
-| Target | Limit | ECO 1 (r25) | Frozen (r25) |
+| Target | Limit | ECO 1 (r26) | Frozen (r26) |
 |---|---|---|---|
 | Sign-off verdict, shard / top | SIGNOFF PASS | SIGNOFF PASS / OPEN on the `tool:` rows alone | OPEN on E1's rows / OPEN on E1's rows |
 | Outline, shard / top | 24,001 / 136,505 um2 | 24,000.6 / 136,504.8 um2, unchanged | 24,000.6 / 136,504.8 um2 |
@@ -73,7 +89,7 @@ and runs/r23_release.rst.
 | Clock skew, both levels flat | at most 100 ps | 76.6 ps SS, 45.8 ps FF | 70.3 ps SS, 46.6 ps FF |
 | Static IR drop, shard / top | 0.75% / 2.25% | 0.57% / 1.37% | 0.56% / 1.37% |
 | DRC and LVS, both levels | no marker beyond a stock block's | pass, pass | pass, pass |
-| Equivalence of the routed netlists | proved | shard equal to the patched RTL (eqcheck and sign-off) | both levels equal to the RTL |
+| Equivalence of the routed netlists | proved | shard equal to the patched RTL (equivalence check and sign-off) | both levels equal to the RTL |
 | Erratum E1 (`+test=e1`) | | **passes** (bench and gate level) | fails, as known |
 | Lookups a cycle (`+test=workload`, seed 1) | at least 2.0 | 2.000000 (20,000 descriptors in 10,000 cycles, 0 stalls) | 2.000000; seed 6 of 8 gives 1.999900 (r15) |
 | Descriptor to dispatch / tail-call to re-dispatch | at most 12 / 5 cycles | 9 / 2 | 9 / 2 |
@@ -82,8 +98,8 @@ and runs/r23_release.rst.
 | Scan chains | 36, none over 1,500 flops | 8 a shard, 4 at the top, at most 1,390; every chain shifts | the same |
 | No control output unknown after reset (netlists) | none | none, at both levels | none |
 | SLVT share, shard / top | at most 32% | 2.9% / 3.5% | 2.6% / 3.5% |
-| Coverage (lines / branches) | at least 90% | shard 98.8% / 98.8%, top 99.4% / 99.0%, with e1 | top 99.4% / 99.0%, shard 98.8% / 98.7% without e1 (r17) |
-| Mutants caught (all / control) | 85% / 70% | shard 96.7% / 95%, survivors 31 and 107 as before; top 93.3% / 100%; with e1 | top 93.3% / 100%, shard 96.7% / 95% without e1 (r17) |
+| Coverage (lines / branches) | at least 90% | shard 98.8% / 98.8%, top 99.4% / 99.0%, with e1 | shard 98.8% / 98.7%, top 99.4% / 99.0%, without e1 |
+| Mutants caught (all / control) | 85% / 70% | shard 100% / 95% (107 survives), top 93.3% / 100% (8 and 19 survive, proved to change no defined port), with e1 | the same, without e1 |
 
 The routed shard after ECO 1 holds 46,326 cells, 326 over the 46,000 that the
 locked limits give as the shard's ceiling (twice its estimate of 23,000).
@@ -121,6 +137,8 @@ step calls them are described in [tools/README.rst](tools/README.rst).
 | `make flat` | flat clock insertion and skew, and flat timing of both levels, at SS and FF |
 | `make handoff` | the hand-off views of the frozen design and of ECO 1 under build/handoff/ |
 | `make bench-depth` | the occupancy run on RTL copies with one queue register or buffer entry fewer, which must fail |
+| `make bench-mutants` | the runs that kill mutants which the sign-off's draw left alive, on RTL copies with the mutant's line rewritten and without the probes, which must fail at the ports, and on the RTL, which must pass (`BENCH_RTL_ROOT=build/eco1/rtl BENCH_ECO=1` for ECO 1) |
+| `make mutant-proofs` | equivalence from reset of mutated copies with the design at a unit's ports, for the mutants that no traffic at the ports can show, each beside a copy that must differ; the shard's on the frozen RTL and on ECO 1's copy (doc/design_review.rst, section Surviving mutants) |
 | `make cell-growth`, `make s1-paths`, `make unit-pictures`, `make pin-paths` | where the layout's cells come from, the S1 and merge paths of the routed shard, the coloured unit pictures, and the top's paths and edge rates at the shard pins at global route |
 | `make model` | the Murphi models of the chain protocol (outside CI) |
 
@@ -149,7 +167,7 @@ mutants and gate-level runs, which need every run to pass, and the top's
 `levels`, which needs the shard's run to pass. The ECO configurations have no
 row of E1.
 
-Open in release 1.1:
+Open in release 1.2:
 
 * `bianca_disp_eco1:frozen` and the five goals that only that check
   measures (`tool:` rows): the sign-off's frozen check refuses a start whose
@@ -157,18 +175,29 @@ Open in release 1.1:
   itself'), and ECO 1 leaves the top's DEF, netlist and parasitics byte for
   byte as the frozen top's; the database form of the start is one the
   sign-off's OpenROAD cannot read. It was tried again with signoff 1.6d
-  (r22, r23, and in release 1.1's run r25), with the same result. `make eco-top-same` stands in (it
+  (r22, r23, release 1.1's run r25 and release 1.2's run r26), with the same result. `make eco-top-same` stands in (it
   compares the three files, and fails on another start). A copy of the start
   with one comment line passed all seven kept kinds with no change, in a run
   kept out of the record. While these rows stand, the ECO'd top gives
-  SIGNOFF OPEN in a plain run (r22, and r25 with `--record`: 28 checks
-  pass) and SIGNOFF FAIL with `--release` (r23: 29 checks pass), whose bars
+  SIGNOFF OPEN in a plain run (r22, and r25 and r26 with `--record`: 28
+  checks pass) and SIGNOFF FAIL with `--release` (r23: 29 checks pass), whose bars
   take no open item; so a plain `make signoff` ends with a non-zero status
   after every step has run (r23), and one with `SIGNOFF_FLAGS=--record`,
   which runs the ECO configurations without the release bars, with 0 (r25).
-* Shard mutant survivors 31 and 107 (below) need changes to the testbench,
-  which is locked at its release 1.0 content for release 1.1; they stay
-  listed until a later functional release.
+* Shard mutant 107 (the reset term of chain entry 14's list clock-gate
+  enable inverted) survives the sign-off's draw at both shard
+  configurations (`flow_shard:mutants`, control 19 of 20) and is not proved
+  equivalent: `make mutant-proofs` compares the mutated shard with the design
+  from reset with the macros as boxes, and the equivalence check gives no
+  answer (no relation between the registers found within 900 s, and within
+  1,500 s in a run of its own, with both designs powering up alike or not).
+  By reading, its head and tail are read only while the entry holds parked
+  records, and the first park after a reset writes both, so no port can show
+  it; that reading is not a proof. `make mutant-proofs` therefore ends with a
+  non-zero status.
+* The top's mutants 8 and 19 are proved to change no port that the interface
+  defines, but the sign-off does not know the proofs, so its figure at the
+  top stays 28 of 30 (93.3%, above the 85% bar).
 
 Weaknesses found and not changed:
 
@@ -186,12 +215,7 @@ Weaknesses found and not changed:
 * The ECO added 1,512 cells where the first estimate was 350 to 600, because
   the frozen netlist has no net for the merged data; the routed shard holds
   46,326 cells against the locked 46,000.
-* Shard mutant survivors 31 (bit 0 of bank 1's next count inverted in the
-  write-back room rule) and 107 (the reset term of one chain entry's list
-  clock-gate enable inverted) need better tests; the bench's occupancy
-  assertions, which would see an overfilled buffer, run only in `make bench`
-  and not in the sign-off runs.
-* The flat SS clock skew is 76.6 ps after the ECO (r25; 70.3 ps frozen)
+* The flat SS clock skew is 76.6 ps after the ECO (r25 and r26; 70.3 ps frozen)
   against 100 ps; release 1.0 had 84.4 and 78.2 ps.
 * The top keeps 3,021 hold buffers from input ports, 2.73 a path (5,220 and
   4.55 in release 1.0). A port's data starts at the early arrival of the
@@ -218,6 +242,7 @@ Weaknesses found and not changed:
   late.
 * The top holds 5,559 flops against the specification's bound of 6,000.
 
-`make ci` passed on a clean clone of commit `3608919` (the layouts of
-`08c5cfe`) with an empty HOME in about 30 minutes on seven pinned cores
-(15 steps, 0 failed), the ECO's two bench runs included.
+`make ci` passed on a clean clone of commit `795a3e2` (release 1.2's
+testbench and proofs) with an empty HOME in 29 minutes on five pinned cores
+(15 steps, 0 failed), the ECO's two bench runs and both levels' mutant runs
+without e1 included.
