@@ -17,6 +17,23 @@ SHARD_FILES = [
 # Each mutant is one line of one file rewritten, exactly as the sign-off's
 # mutants report gives it. Files under rtl/ and sim/ come from the source
 # root, so that the ECO's patched copy can stand in for the frozen RTL.
+# Probe ports of the chain table's copies in the proofs: each entry's flow
+# index and valid flag, for the views that keep the slots to what S2 gives
+CHAIN_PROBES = [
+    ("rtl/shard/chain_table.v",
+     "    output reg  [5:0]            cand_record\n",
+     "    output reg  [5:0]            cand_record,\n"
+     "    output wire [MID_CHAIN*10-1:0] probe_indexes,\n"
+     "    output wire [MID_CHAIN-1:0]  probe_valid\n"),
+    ("rtl/shard/chain_table.v",
+     "            assign copies[k*100 +: 100]  = copy;\n",
+     "            assign copies[k*100 +: 100]  = copy;\n"
+     "            assign probe_indexes[k*10 +: 10] = index;\n"),
+    ("rtl/shard/chain_table.v",
+     "    assign entry_ge1 = ",
+     "    assign probe_valid = valid;\n    assign entry_ge1 = "),
+]
+
 PROOFS = {
     "top_m8_lane": {
         "mutant": "bianca_disp 8, lane side: lane 1 reads no table word outside the cycle after its read",
@@ -90,6 +107,75 @@ PROOFS = {
         "reset": "rst_n",
         "expect": "different",
     },
+    "shard_m107_chain": {
+        "mutant": "flow_shard 107, chain side with free slots, each tail as the park store reads it, "
+                  "which must show: two entries can then hold one flow index",
+        "top": "chain_view",
+        "files": ["tests/proofs/chain_view.v", "rtl/shard/chain_table.v", "rtl/common/clock_gate.v"],
+        "file": "rtl/shard/chain_table.v",
+        "find": ".enable      (park_now[k] | popped | ~reset_n),",
+        "replace": ".enable      (park_now[k] | popped | ((k == 14) ? reset_n : ~reset_n)),",
+        "clock": "clk",
+        "reset": "reset_n",
+        "expect": "different",
+        "coupled": True,
+    },
+    "shard_m107_kept": {
+        "mutant": "flow_shard 107, chain side with the slots the shard gives: the chain table's ports, each tail as the park store reads it",
+        "top": "chain_kept",
+        "named": True,
+        "files": ["tests/proofs/chain_kept.v", "rtl/shard/chain_table.v", "rtl/common/clock_gate.v"],
+        "probes": CHAIN_PROBES,
+        "file": "rtl/shard/chain_table.v",
+        "find": ".enable      (park_now[k] | popped | ~reset_n),",
+        "replace": ".enable      (park_now[k] | popped | ((k == 14) ? reset_n : ~reset_n)),",
+        "clock": "clk",
+        "reset": "reset_n",
+        "expect": "equivalent",
+        "coupled": True,
+    },
+    "shard_m107_kept_raw": {
+        "mutant": "flow_shard 107, chain side with the slots the shard gives, with the tails compared in every cycle, which must show",
+        "top": "chain_kept_raw",
+        "named": True,
+        "files": ["tests/proofs/chain_kept.v", "rtl/shard/chain_table.v", "rtl/common/clock_gate.v"],
+        "probes": CHAIN_PROBES,
+        "file": "rtl/shard/chain_table.v",
+        "find": ".enable      (park_now[k] | popped | ~reset_n),",
+        "replace": ".enable      (park_now[k] | popped | ((k == 14) ? reset_n : ~reset_n)),",
+        "clock": "clk",
+        "reset": "reset_n",
+        "expect": "different",
+        "coupled": True,
+    },
+    "shard_m107_park": {
+        "mutant": "flow_shard 107, park side: the park store reads no tail outside a park that appends",
+        "top": "park_view",
+        "files": ["tests/proofs/park_view.v", "rtl/shard/park_store.v", "rtl/common/park_bank.v",
+                  "rtl/common/clock_gate.v"],
+        "file": "tests/proofs/park_view.v",
+        "find": "parameter MASKED = 0",
+        "replace": "parameter MASKED = 1",
+        "clock": "clk",
+        "reset": "reset_n",
+        "expect": "equivalent",
+        "boxes": ["fakeregfile_64x64"],
+        "coupled": True,
+    },
+    "shard_m107_park_zero": {
+        "mutant": "flow_shard 107, park side, with both tails zero in every cycle, which must show",
+        "top": "park_view",
+        "files": ["tests/proofs/park_view.v", "rtl/shard/park_store.v", "rtl/common/park_bank.v",
+                  "rtl/common/clock_gate.v"],
+        "file": "tests/proofs/park_view.v",
+        "find": "assign read = (MASKED == 0) ? 2'b11 : (park & append);",
+        "replace": "assign read = 2'b00;",
+        "clock": "clk",
+        "reset": "reset_n",
+        "expect": "different",
+        "boxes": ["fakeregfile_64x64"],
+        "coupled": True,
+    },
     "shard_m107": {
         "mutant": "flow_shard 107: '~reset_n' inverted in the list clock-gate enable of u_chain.g_entry[14]",
         "top": "flow_shard",
@@ -122,8 +208,10 @@ write_verilog -noattr -noexpr {output}
 """
 
 
-def mutate(proof, root, folder):
-    """Copies the proof's files and rewrites the mutant's line in the copy."""
+def mutate(proof, root, folder, mutant=True):
+    """Copies the proof's files, adds the proof's probe ports (output ports
+    that show registers and change nothing else) and rewrites the mutant's
+    line in the copy."""
     paths = []
     for path in proof["files"]:
         source = os.path.join(root, path) if path.split("/")[0] in ("rtl", "sim") else path
@@ -131,6 +219,14 @@ def mutate(proof, root, folder):
         os.makedirs(os.path.dirname(target), exist_ok=True)
         shutil.copyfile(source, target)
         paths.append(target)
+    for path, find, replace in proof.get("probes", []):
+        target = os.path.join(folder, path)
+        text = open(target).read()
+        if text.count(find) != 1:
+            sys.exit(f"mutant_proofs: probe '{find}' found {text.count(find)} times in {target}, not once")
+        open(target, "w").write(text.replace(find, replace))
+    if not mutant:
+        return paths, 0
     target = os.path.join(folder, proof["file"])
     lines = open(target).read().split("\n")
     hits = [index for index, line in enumerate(lines) if proof["find"] in line]
@@ -138,7 +234,11 @@ def mutate(proof, root, folder):
         sys.exit(f"mutant_proofs: '{proof['find']}' found {len(hits)} times in {target}, not once")
     lines[hits[0]] = lines[hits[0]].replace(proof["find"], proof["replace"])
     open(target, "w").write("\n".join(lines))
-    return paths, hits[0] + 1
+    # The line as the unprobed file numbers it
+    path = proof["file"]
+    source = os.path.join(root, path) if path.split("/")[0] in ("rtl", "sim") else path
+    original = [index for index, line in enumerate(open(source).read().split("\n")) if proof["find"] in line]
+    return paths, original[0] + 1
 
 
 def main():
@@ -151,7 +251,7 @@ def main():
     arguments = parser.parse_args()
 
     failed = 0
-    for name in arguments.names or list(PROOFS):
+    for name in arguments.names or [name for name in PROOFS if not PROOFS[name].get("named")]:
         proof = PROOFS[name]
         work = os.path.join(arguments.out, name)
         shutil.rmtree(work, ignore_errors=True)
@@ -159,6 +259,9 @@ def main():
         mutant_files, line = mutate(proof, arguments.root, os.path.join(work, "mutant"))
         design_files = [os.path.join(arguments.root, path) if path.split("/")[0] in ("rtl", "sim") else path
                         for path in proof["files"]]
+        if proof.get("probes"):
+            design_files, _ = mutate(proof, arguments.root, os.path.join(work, "design"), mutant=False)
+            design_files = [os.path.realpath(path) for path in design_files]
 
         # Mutant as generic gates, its unknowns taken as zero before any
         # optimization can read them as free
