@@ -209,6 +209,16 @@ mutant-proofs: eco-rtl
 	  --seq-lib $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib --macro-dir $(LIB_DIR) shard_m107 || status=1; \
 	exit $$status
 
+# Mutant 107 proved at the chain table's ports in two parts with open formal
+# tools, with the copies that must fail (doc/design_review.rst, section
+# Mutant 107). ECO 1 leaves the chain table and its clock gate as they are,
+# which the comparison shows, so the proof stands for both.
+.PHONY: m107-proof
+m107-proof: eco-rtl
+	cmp rtl/shard/chain_table.v $(ECO_DIR)/rtl/rtl/shard/chain_table.v
+	cmp rtl/common/clock_gate.v $(ECO_DIR)/rtl/rtl/common/clock_gate.v
+	$(PIN_CPUS) python3 scripts/m107_proof.py --out $(PROOF_DIR)/m107
+
 # CI: the shard through global placement, its gate, and its equivalence
 .PHONY: ci-flow
 ci-flow:
