@@ -178,3 +178,67 @@ bench-mutants: $(MUTANT_DIR)/rtl/obj/Vtb $(foreach mutant,$(MUTANTS),$(MUTANT_DI
 	  printf '%-7s %-5s %-10s expected %s; %s\n' $$copy $$result $$test "$$expect" "$$verdict"; \
 	  [ -n "$$first" ] && echo "        $$first"; \
 	done; exit $$status
+
+# The conditions on the chain table's slots under which mutant 107 is proved
+# (tests/proofs/m107): every run of the bench under the monitor of
+# tests/proofs/m107/chain_monitor.sv, then copies of the RTL that break one
+# condition each, which must fail it first. The unchanged RTL must meet every
+# condition in every run, and the runs together must meet the two slot
+# conditions often.
+CHAIN_DIR = $(BENCH_DIR)/chain
+CHAIN_MONITOR = tests/proofs/m107/chain_monitor.sv
+CHAIN_FLAGS = $(filter-out --top-module tb,$(VERILATOR_FLAGS)) --top-module chain_monitor
+CHAIN_COPIES = release two_slots
+CHAIN_TEST = chains
+
+# A released record issued with the entry next to its own
+CHAIN_FILE_release = rtl/shard/issue_ctrl.v
+CHAIN_FROM_release = s0_entry    <= release_entry;
+CHAIN_TO_release = s0_entry    <= release_entry ^ 5'd1;
+# Lane 1 issued in the bank of lane 0
+CHAIN_FILE_two_slots = rtl/shard/issue_ctrl.v
+CHAIN_FROM_two_slots = \& ~(go0 \& (bank1 == bank0))
+CHAIN_TO_two_slots = \& 1'b1
+
+$(CHAIN_DIR)/rtl/obj/Vtb: $(BENCH_BUILD_SOURCES) $(CHAIN_MONITOR) tb/bench.mk
+	@mkdir -p $(CHAIN_DIR)/rtl
+	$(VERILATOR) $(CHAIN_FLAGS) -Mdir $(CHAIN_DIR)/rtl/obj -o Vtb $(BENCH_BUILD_SOURCES) $(CHAIN_MONITOR) \
+	  > $(CHAIN_DIR)/rtl/build.log 2>&1 || { tail -30 $(CHAIN_DIR)/rtl/build.log; exit 1; }
+
+$(CHAIN_DIR)/%/obj/Vtb: $(BENCH_BUILD_SOURCES) $(CHAIN_MONITOR) tb/bench.mk
+	@rm -rf $(CHAIN_DIR)/$* && mkdir -p $(CHAIN_DIR)/$*
+	@cp -r $(BENCH_RTL_ROOT)/rtl $(CHAIN_DIR)/$*/rtl
+	@sed -i "s/$(CHAIN_FROM_$*)/$(CHAIN_TO_$*)/" $(CHAIN_DIR)/$*/$(CHAIN_FILE_$*)
+	@test "$$(diff $(BENCH_RTL_ROOT)/$(CHAIN_FILE_$*) $(CHAIN_DIR)/$*/$(CHAIN_FILE_$*) | grep -c '^>')" = 1 \
+	  || { echo "bench-chain: the pattern of $* does not match exactly one line of $(CHAIN_FILE_$*)"; exit 1; }
+	$(VERILATOR) $(CHAIN_FLAGS) $(DEPTH_BUILD_FLAGS) -Mdir $(CHAIN_DIR)/$*/obj -o Vtb \
+	  $(call mutant_sources,$(CHAIN_DIR)/$*) $(CHAIN_MONITOR) \
+	  > $(CHAIN_DIR)/$*/build.log 2>&1 || { tail -30 $(CHAIN_DIR)/$*/build.log; exit 1; }
+
+.PHONY: bench-chain
+bench-chain: $(CHAIN_DIR)/rtl/obj/Vtb $(foreach copy,$(CHAIN_COPIES),$(CHAIN_DIR)/$(copy)/obj/Vtb)
+	@status=0; two=0; releases=0; \
+	for test in $(BENCH_TESTS); do \
+	  log=$(CHAIN_DIR)/rtl-$$test.log; \
+	  $(CHAIN_DIR)/rtl/obj/Vtb +test=$$test +seed=$(SEED) +period_ns=$(BENCH_PERIOD)$(BENCH_PLUSARGS) > $$log 2>&1; \
+	  verdict=$$(grep -v '^- \|^FIGURE' $$log | tail -1); \
+	  errors=$$(sed -n 's/^FIGURE chain_condition_errors //p' $$log); \
+	  run_two=$$(sed -n 's/^FIGURE chain_two_slots_shard[0-3] //p' $$log | paste -sd+ | bc); \
+	  run_releases=$$(sed -n 's/^FIGURE chain_releases_shard[0-3] //p' $$log | paste -sd+ | bc); \
+	  two=$$((two + $${run_two:-0})); releases=$$((releases + $${run_releases:-0})); \
+	  if [ "$$errors" = 0 ] && { [ "$$verdict" = "BENCH PASS" ] || grep -q "^bianca_disp:bench:run/test=$$test " $(BENCH_PENDING); }; then \
+	    result=pass; else result=FAIL; status=1; fi; \
+	  printf 'rtl       %-5s %-12s condition errors %s, two slots %s, releases %s; %s\n' \
+	    $$result $$test "$${errors:-none}" "$${run_two:-none}" "$${run_releases:-none}" "$$verdict"; \
+	done; \
+	if [ $$two -gt 0 ] && [ $$releases -gt 0 ]; then result=pass; else result=FAIL; status=1; fi; \
+	printf 'rtl       %-5s all runs: two slots met %s times, releases %s times\n' $$result $$two $$releases; \
+	for copy in $(CHAIN_COPIES); do \
+	  log=$(CHAIN_DIR)/$$copy-$(CHAIN_TEST).log; \
+	  $(CHAIN_DIR)/$$copy/obj/Vtb +test=$(CHAIN_TEST) +seed=$(SEED) +period_ns=$(BENCH_PERIOD)$(BENCH_PLUSARGS) > $$log 2>&1; \
+	  first=$$(grep -m1 '^ERROR' $$log); \
+	  want=$$(echo $$copy | tr _ ' '); \
+	  case "$$first" in *"chain condition $$want:"*) result=pass ;; *) result=FAIL; status=1 ;; esac; \
+	  printf '%-9s %-5s %-12s expected the condition %s to fail first\n' $$copy $$result $(CHAIN_TEST) "$$want"; \
+	  [ -n "$$first" ] && echo "        $$first"; \
+	done; exit $$status
