@@ -210,14 +210,19 @@ mutant-proofs: eco-rtl
 	exit $$status
 
 # Mutant 107 proved at the chain table's ports in two parts with open formal
-# tools, with the copies that must fail (doc/design_review.rst, section
-# Mutant 107). ECO 1 leaves the chain table and its clock gate as they are,
-# which the comparison shows, so the proof stands for both.
+# tools, and the first of its two slot conditions at the shard, with the
+# copies that must fail (doc/design_review.rst, section Mutant 107). ECO 1
+# leaves the chain table and its clock gate as they are, which the
+# comparison shows, so the table's proof stands for both; the shard's runs
+# again on ECO 1's copy.
 .PHONY: m107-proof
 m107-proof: eco-rtl
 	cmp rtl/shard/chain_table.v $(ECO_DIR)/rtl/rtl/shard/chain_table.v
 	cmp rtl/common/clock_gate.v $(ECO_DIR)/rtl/rtl/common/clock_gate.v
-	$(PIN_CPUS) python3 scripts/m107_proof.py --out $(PROOF_DIR)/m107
+	@status=0; \
+	$(PIN_CPUS) python3 scripts/m107_proof.py --out $(PROOF_DIR)/m107 || status=1; \
+	$(PIN_CPUS) python3 scripts/m107_proof.py --out $(PROOF_DIR)/m107_eco1 --root $(ECO_DIR)/rtl slots slots_bad || status=1; \
+	exit $$status
 
 # CI: the shard through global placement, its gate, and its equivalence
 .PHONY: ci-flow

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Formal proof of the flow shard's mutant 107 at the chain table's ports
-(tests/proofs/m107/chain_m107.sv), in two parts, and the copies that must
-fail. Runs open formal tools on copies in --out: Yosys with its
+(tests/proofs/m107/chain_m107.sv), in two parts, the first of its two slot
+conditions at the shard (tests/proofs/m107/slots_shard.sv), and the copies
+that must fail. Runs open formal tools on copies in --out: Yosys with its
 SystemVerilog frontend builds the netlist, this script turns each clock gate
 into the enables of its flip-flops, SymbiYosys runs the solvers (z3 for
 k-induction, yices for bounded runs), and ABC proves part 2 by signal
@@ -66,18 +67,44 @@ RUNS = {
     },
 }
 
+# The first slot condition at the shard, on the frozen RTL and with ECO 1
+SHARD_RUNS = {
+    "slots": {
+        "what": "condition 1 at the shard: the two slots of S0 and of S1 never both valid in one bank",
+        "mode": "prove",
+        "depth": 1,
+        "engine": "smtbmc z3",
+        "expect": "PASS",
+    },
+    "slots_bad": {
+        "what": "condition 1 on a copy whose reset sets both S1 slots valid, with their words unknown",
+        "design_edit": ("rtl/shard/flow_shard.v", "s1_valid <= 2'b00;", "s1_valid <= 2'b11;"),
+        "mode": "bmc",
+        "depth": 12,
+        "engine": "smtbmc yices",
+        "expect": "FAIL",
+    },
+}
+
+SHARD_FILES = ["rtl/shard/flow_shard.v", "rtl/shard/bank_sched.v", "rtl/shard/chain_table.v",
+               "rtl/shard/ctx_update.v", "rtl/shard/fwd_select.v", "rtl/shard/issue_ctrl.v", "rtl/shard/lk_in.v",
+               "rtl/shard/park_store.v", "rtl/shard/rs_out.v", "rtl/shard/shard_scrub.v", "rtl/shard/shard_stats.v",
+               "rtl/shard/wb_merge.v", "rtl/common/clock_gate.v", "rtl/common/ctx_bank.v",
+               "rtl/common/park_bank.v"]
+MACROS = ["sim/fakeram_256x128.v", "sim/fakeram_256x64.v", "sim/fakeregfile_64x64.v"]
+
 FILES = ["tests/proofs/m107/chain_m107.sv", "tests/proofs/m107/icg_box.v",
          "rtl/shard/chain_table.v", "rtl/common/clock_gate.v"]
 
 
-def gates_to_enables(source, target):
+def gates_to_enables(source, target, top_name="chain_m107", cut=()):
     """Turns every clock gate of the flattened netlist into the enable of the
     flip-flops that it clocks: a flip-flop on GCLK becomes one on the gate's
     CLK that loads only when ENA | SE. The gate's latch is open while CLK is
     low, and every enable here comes from flip-flops of CLK, so the gated
     flip-flop loads at a rising edge exactly when ENA | SE is high there."""
     design = json.load(open(source))
-    module = design["modules"]["chain_m107"]
+    module = design["modules"][top_name]
     cells = module["cells"]
     top = max(bit for net in module["netnames"].values() for bit in net["bits"] if isinstance(bit, int))
     gates = {}
@@ -88,6 +115,13 @@ def gates_to_enables(source, target):
             del cells[name]
     if not gates:
         sys.exit("m107_proof: no clock gate found in the netlist")
+    # Macros cut out: their outputs are left undriven, which the solver takes
+    # as free in every step
+    for name, cell in list(cells.items()):
+        if any(cell["type"].startswith(prefix) for prefix in cut):
+            del cells[name]
+    design["modules"] = {name: body for name, body in design["modules"].items()
+                         if name != "ICGx1_ASAP7_75t_R" and not any(name.startswith(prefix) for prefix in cut)}
     others = sorted({cell["type"] for cell in cells.values()
                      if cell["type"].startswith("$") and ("dff" in cell["type"] or "dlatch" in cell["type"])
                      and cell["type"] != "$dff"})
@@ -176,6 +210,58 @@ enables.json
     return f"{gates} clock gates, {turned} flip-flops turned into enables"
 
 
+def prepare_shard(name, run, root, work):
+    """The shard with every input free and its macros cut out, for the
+    first slot condition"""
+    shutil.rmtree(work, ignore_errors=True)
+    os.makedirs(work)
+    local = []
+    for path in SHARD_FILES + MACROS + ["tests/proofs/m107/slots_shard.sv", "tests/proofs/m107/icg_box.v"]:
+        source = os.path.join(root, path) if path.split("/")[0] in ("rtl", "sim") else path
+        target = os.path.join(work, path.replace("/", "_"))
+        shutil.copyfile(source, target)
+        local.append(os.path.basename(target))
+    if "design_edit" in run:
+        path, find, replace = run["design_edit"]
+        target = os.path.join(work, path.replace("/", "_"))
+        text = open(target).read()
+        if text.count(find) != 1:
+            sys.exit(f"m107_proof: '{find}' found {text.count(find)} times in {path}, not once")
+        open(target, "w").write(text.replace(find, replace))
+    rtl = " ".join(local[:len(SHARD_FILES)])
+    macros = " ".join(local[len(SHARD_FILES):len(SHARD_FILES) + len(MACROS)])
+    open(os.path.join(work, "netlist.ys"), "w").write(f"""read_verilog -lib tests_proofs_m107_icg_box.v
+read_verilog -lib {macros}
+read_slang tests_proofs_m107_slots_shard.sv {rtl} --top slots_shard
+hierarchy -top slots_shard
+proc
+flatten
+opt_clean
+write_json gated.json
+""")
+    lowered = subprocess.run(["yosys", "-q", "-l", "netlist.log", "-s", "netlist.ys"], cwd=work,
+                             stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)
+    if lowered.returncode != 0:
+        sys.exit(f"m107_proof: the netlist of {name} did not build (see {work}/netlist.log)")
+    gates, turned = gates_to_enables(os.path.join(work, "gated.json"), os.path.join(work, "enables.json"),
+                                     "slots_shard", ("fakeram", "fakeregfile"))
+    open(os.path.join(work, "run.sby"), "w").write(f"""[options]
+mode {run['mode']}
+depth {run['depth']}
+
+[engines]
+{run['engine']}
+
+[script]
+read_json enables.json
+prep -top slots_shard
+
+[files]
+enables.json
+""")
+    return f"{gates} clock gates, {turned} flip-flops turned into enables, macros cut"
+
+
 def correspond(work, seconds):
     """Proves the model's assertions by signal correspondence in ABC: the
     assumptions folded into the property, the mutant table's power-up values
@@ -228,10 +314,14 @@ def main():
     arguments = parser.parse_args()
 
     failed = 0
-    for name in arguments.names or list(RUNS):
-        run = RUNS[name]
+    every = dict(RUNS, **SHARD_RUNS)
+    for name in arguments.names or list(every):
+        run = every[name]
         work = os.path.abspath(os.path.join(arguments.out, name))
-        notes = [prepare(name, run, arguments.root, work)]
+        if name in SHARD_RUNS:
+            notes = [prepare_shard(name, run, arguments.root, work)]
+        else:
+            notes = [prepare(name, run, arguments.root, work)]
         try:
             result = subprocess.run(["sby", "-f", "run.sby"], cwd=work, capture_output=True, text=True,
                                     timeout=arguments.timeout)
