@@ -310,8 +310,8 @@ a copy with a change that must show, and that copy must be found different.
      - ``flow_shard``, ``rtl/shard/chain_table.v`` line 259 (``u_chain.g_entry[14].u_list_gate``)
      - ``~reset_n`` inverted in the list clock-gate enable of chain entry 14
      - The gate is open whenever the shard is out of reset and closed during reset, so entry 14's head and tail keep their values through a reset. Both are read only while the entry has parked records, and the first park after a reset writes both, so the stale values never reach a port.
-     - ``make mutant-proofs`` (``shard_m107``), the whole shard with its macros as boxes
-     - not proved: the equivalence check gives no answer (no relation between the registers found in runs of 900 and 1,500 s, with the two designs powering up alike or not); listed as open
+     - ``make m107-proof``, a formal proof in two parts at the chain table's ports, with two conditions on its slots, the first proved at the shard; ``make bench-chain`` checks both in every bench run; ``make mutant-proofs`` (``shard_m107``), the whole shard
+     - proved at the chain table's ports under the two slot conditions, and the park store reads no tail outside a park that appends (``shard_m107_park``); the first condition is proved at the shard, the second checked by simulation only; the whole shard's equivalence check gives no answer. Listed as open (section Mutant 107)
    * - M8
      - ``bianca_disp``, ``rtl/top/prog_table.v`` line 24 (``u_prog_table1.banks[1].u_bank.enable``)
      - ``read`` stuck at 1 in ``read & selected``
@@ -324,3 +324,79 @@ a copy with a change that must show, and that copy must be found different.
      - The dispatch register loads every cycle instead of only on a dispatch, so ``dsp1_data`` changes while ``dsp1_valid`` is low, where the interface leaves it undefined. The word of every dispatch is the same.
      - ``make mutant-proofs`` (``top_m19``), dispatch lane 1 with ``dsp_data`` compared while ``dsp_valid`` is high
      - proved equivalent; with ``dsp_data`` compared in every cycle the same run finds the difference (``top_m19_raw``)
+
+Mutant 107
+~~~~~~~~~~
+
+The equivalence checker gives no answer on the whole shard (no relation
+between the registers within 900 s in ``make mutant-proofs``, 1,500 s in runs
+of its own). The answer was then sought at the two units that the mutant's
+values pass through, the chain table, whose slot tails are the only outputs
+that read entry 14's tail, and the park store, the only reader of those
+tails (``rtl/shard/flow_shard.v``, ``u_chain`` and ``u_park``).
+
+* Park store (``make mutant-proofs``, ``shard_m107_park``): the equivalence
+  checker finds the park store with each slot's tail replaced by zero outside
+  a park that appends to a list (``tests/proofs/park_view.v``) equivalent
+  from reset to the park store as it is; with both tails zero in every cycle
+  it finds them different (``shard_m107_park_zero``).
+* Chain table with free slots (``shard_m107_chain``): with every input free,
+  the mutant differs from the design at the tails as the park store reads
+  them. Free slots can give two valid entries one flow index (a slot's
+  release naming any entry with any index, or both slots of one cycle with
+  one index); a search of that index then hits a parked entry and entry 14,
+  and the tail is the OR of both. The shard does not give such slots, so
+  the proof keeps them out.
+* Chain table with the slots that S2 gives (``make m107-proof``,
+  ``tests/proofs/m107/chain_m107.sv``): the design's table and the mutant's
+  take the same inputs from flip-flops, power up alike and start from a
+  reset of four cycles, after which the reset may come again at any cycle.
+  Two conditions keep the slots to what the shard gives: the two slots of
+  one cycle carry different flow indexes (S0 issues at most one operation a
+  bank, the bank being the index's low two bits), and a released record
+  re-enters its own chain entry, which is valid and holds the record's flow
+  index. The equivalence checker gives no answer on this view either
+  (``shard_m107_kept``, 1,630 s, run only when named), so the proof uses
+  open formal tools. Part 1 proves by 1-induction (SymbiYosys with z3)
+  that no two valid entries of the design's table hold one flow index, for
+  a free constant index. Part 2 takes that for the two slots' indexes (at
+  most one hit per slot) and proves the ports alike, each tail compared as
+  the park store reads it, by signal correspondence in ABC, with the lemmas
+  that every register of the two tables is alike except entry 14's head and
+  tail, and that those are alike or entry 14 holds no parked record and no
+  pending release. The clock gates are turned into the enables of their
+  flip-flops before the proof, by the script, which is exact here because
+  every gate's enable comes from flip-flops of the one clock.
+* Copies that must fail, each seen to fail: part 1 on a table whose slot 1
+  allocates without searching (``unique_bad``, a bounded run finds two
+  entries with one index at step 7); part 2 with the mutation in entry 0 and
+  the tails compared in every cycle (``ports_raw``), and with entry 0's list
+  gate open only in reset (``ports_stuck``).
+* The first condition at the shard (``make m107-proof``, ``slots``,
+  ``tests/proofs/m107/slots_shard.sv``): with every input of the shard free,
+  scan and test mode off and the macros cut out, so that their outputs are
+  free too, 1-induction proves that from the first clock edge with the
+  shard's reset register low the two slots of S0 and of S1 are never both
+  valid in one bank, on the frozen RTL and on ECO 1's copy. A copy whose
+  reset sets both S1 slots valid fails at step 1 (``slots_bad``).
+* Both conditions in the bench (``make bench-chain``): every bench run,
+  frozen and with ECO 1, runs with a monitor at each shard's S2
+  (``tests/proofs/m107/chain_monitor.sv``) that checks the two slots are in
+  different banks, that a release names a valid entry holding its index,
+  and that no two valid entries hold one index. Copies of the RTL that
+  break each condition fail it first (a release issued with the entry next
+  to its own; lane 1 issued in the bank of lane 0).
+
+What stays open. The second condition is checked by simulation, in the
+bench's traffic, not proved at the shard. It rests on the park store
+returning the record that was parked into the entry, whose flow index the
+record carries in the park macros, which the shard's proof cuts out, and on
+a write-back coming only for a flow with a packet on an engine, as the
+interface specification requires. By
+reasoning, a second write-back of one flow, which the interface forbids, can
+free an entry whose release is still in flight, so that its release later
+re-validates the entry beside a new entry of the same index; with free
+inputs at the shard's ports the mutant may then differ, and an equivalence
+from reset with free inputs, as ``shard_m107`` asks, may not hold at all.
+This was not tried as a counterexample. Mutant 107 therefore stays listed
+as open.

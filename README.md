@@ -20,9 +20,17 @@ layouts are release 1.1's, byte for byte.** Release 1.2 is commit
 `795a3e2`, whose files build every result; its testbench, RTL, flows and
 layouts are those of commit `206090b`, from which the release run r26 ran,
 and the commits between change only the mutant proofs (`make
-mutant-proofs`). Later commits add only documents, run records and log
-excerpts. Release 1.1 is commit `08c5cfe` (run r25) and release 1.0
-commit `f0daabf` (run r23); each can still be built from its commit.
+mutant-proofs`). Release 1.1 is commit `08c5cfe` (run r25) and release
+1.0 commit `f0daabf` (run r23); each can still be built from its commit.
+
+After release 1.2, commits `3be27f1` to `1ca5ba6` add the answer to shard
+mutant 107 that the release lacked, without a change to the RTL, the
+testbench's runs, the flows or the layouts: a formal proof at the chain
+table's ports (`make m107-proof`), the first of its two slot conditions
+proved at the shard, and a monitor of both conditions in every bench run
+(`make bench-chain`). The second condition is checked by simulation only,
+so mutant 107 stays open (Open items; run record runs/r27_m107.rst). Later
+commits add documents, run records and log excerpts.
 
 The RTL is frozen at commit `e6d95ba` and ECO 1 (`eco/e1.patch`,
 specification section ECO 1) removes erratum E1 from the routed shard in all
@@ -47,7 +55,7 @@ project's own checks:
 | Survivor (release 1.1) | Place | Answer in release 1.2 | Result |
 |---|---|---|---|
 | shard 31 | `rtl/shard/flow_shard.v:303`, bit 0 of bank 1's count in the write-back room sum | `occupancy` run, write-back room case | caught by the sign-off's draw at both shard configurations (r26); `make bench-mutants` fails on the mutant, frozen and with ECO 1 |
-| shard 107 | `rtl/shard/chain_table.v:259`, reset term of entry 14's list clock-gate enable inverted | none: no traffic at the ports can show it (head and tail are read only while the entry holds parked records, and the first park after a reset writes both) | **open**: the equivalence proof of the whole shard gives no answer |
+| shard 107 | `rtl/shard/chain_table.v:259`, reset term of entry 14's list clock-gate enable inverted | none: no traffic at the ports can show it (head and tail are read only while the entry holds parked records, and the first park after a reset writes both) | **open**: the equivalence proof of the whole shard gives no answer; after release 1.2, proved at the chain table's ports under two slot conditions, the first proved at the shard and the second checked by simulation (`make m107-proof`, `make bench-chain`) |
 | top 8 | `rtl/top/prog_table.v:24`, lane 1's table bank 1 read whenever the read index names it | proof in two parts: the lane uses no table word outside the cycle after its read, and the extra reads change no word read then | proved (`top_m8_lane`, `top_m8_table`) |
 | top 19 | `rtl/top/dispatch_lane.v:159`, lane 1's dispatch register gate always on | proof: `dsp1_data` changes only while `dsp1_valid` is low, where the interface leaves it undefined | proved (`top_m19`); the same unit compared in every cycle differs (`top_m19_raw`) |
 
@@ -127,7 +135,7 @@ step calls them are described in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, testbench at both levels (frozen and ECO 1), shard flow to placement with equivalence, early sign-off of both levels, floorplan and cell checks |
+| `make ci` | the test command: lock, testbench at both levels (frozen and ECO 1), shard flow to placement with equivalence, early sign-off of both levels, floorplan and cell checks, the proof of mutant 107 and the bench under its condition monitor |
 | `make bench` | every testbench run in Verilator (`TEST=workload` for one) |
 | `make all` | both levels from synthesis to detailed placement |
 | `make signoff` | every level from a clean checkout to GDS and ECO 1 on the routed shard, the sign-off command on the four configurations (the ECO's with `--release`, unless `SIGNOFF_FLAGS=--record`) and the project's own scripts on both hierarchies (flat timing and clock, scan chains and shift, netlist reset, floorplan, cells and SLVT) |
@@ -139,6 +147,8 @@ step calls them are described in [tools/README.rst](tools/README.rst).
 | `make bench-depth` | the occupancy run on RTL copies with one queue register or buffer entry fewer, which must fail |
 | `make bench-mutants` | the runs that kill mutants which the sign-off's draw left alive, on RTL copies with the mutant's line rewritten and without the probes, which must fail at the ports, and on the RTL, which must pass (`BENCH_RTL_ROOT=build/eco1/rtl BENCH_ECO=1` for ECO 1) |
 | `make mutant-proofs` | equivalence from reset of mutated copies with the design at a unit's ports, for the mutants that no traffic at the ports can show, each beside a copy that must differ; the shard's on the frozen RTL and on ECO 1's copy (doc/design_review.rst, section Surviving mutants) |
+| `make m107-proof` | shard mutant 107 proved at the chain table's ports in two parts with open formal tools (SymbiYosys, z3, yices, ABC), and the first of its two slot conditions at the shard (frozen and ECO 1), each beside a copy that must fail (doc/design_review.rst, section Mutant 107) |
+| `make bench-chain` | every bench run under a monitor of the two slot conditions of that proof, and RTL copies that break each condition, which must fail it first (`BENCH_RTL_ROOT=build/eco1/rtl BENCH_ECO=1 BENCH_DIR=build/tb_eco1` for ECO 1) |
 | `make cell-growth`, `make s1-paths`, `make unit-pictures`, `make pin-paths` | where the layout's cells come from, the S1 and merge paths of the routed shard, the coloured unit pictures, and the top's paths and edge rates at the shard pins at global route |
 | `make model` | the Murphi models of the chain protocol (outside CI) |
 
@@ -186,15 +196,26 @@ Open in release 1.2:
   which runs the ECO configurations without the release bars, with 0 (r25).
 * Shard mutant 107 (the reset term of chain entry 14's list clock-gate
   enable inverted) survives the sign-off's draw at both shard
-  configurations (`flow_shard:mutants`, control 19 of 20) and is not proved
-  equivalent: `make mutant-proofs` compares the mutated shard with the design
-  from reset with the macros as boxes, and the equivalence check gives no
-  answer (no relation between the registers found within 900 s, and within
-  1,500 s in a run of its own, with both designs powering up alike or not).
-  By reading, its head and tail are read only while the entry holds parked
-  records, and the first park after a reset writes both, so no port can show
-  it; that reading is not a proof. `make mutant-proofs` therefore ends with a
-  non-zero status.
+  configurations (`flow_shard:mutants`, control 19 of 20). After release
+  1.2 it is proved at the chain table's ports, not at the shard's:
+  `make m107-proof` proves with open formal tools, in two parts, that the
+  mutant's table gives the design's ports, each tail compared as the park
+  store reads it, for every input sequence whose slots keep two conditions
+  that the shard gives (the two slots of one cycle carry different flow
+  indexes; a release names its own valid entry with its index), and
+  `make mutant-proofs` finds that the park store reads no tail outside a
+  park that appends (`shard_m107_park`). The first condition is proved at
+  the shard with every input free (`make m107-proof`, `slots`, frozen and
+  with ECO 1); the second is checked by simulation only, in every bench run
+  at the frozen RTL and with ECO 1 (`make bench-chain`). The equivalence check of
+  the whole shard from reset still gives no answer (`shard_m107`, within
+  900 s, and 1,500 s in a run of its own), nor of the chain table with the
+  two conditions (`shard_m107_kept`, 1,630 s), so `make mutant-proofs` ends
+  with a non-zero status. By reasoning, with free inputs at the shard's
+  ports a second write-back of one flow, which the interface forbids, could
+  break the second condition, so that shard-level equivalence with free
+  inputs may not hold at all; this was not tried as a counterexample
+  (doc/design_review.rst, section Mutant 107).
 * The top's mutants 8 and 19 are proved to change no port that the interface
   defines, but the sign-off does not know the proofs, so its figure at the
   top stays 28 of 30 (93.3%, above the 85% bar).
