@@ -64,7 +64,7 @@ in the same clone on its recorded `runs/signoff.csv`: `flow_shard_eco1`
 gave **SIGNOFF PASS** with 30 checks, record passing, and `bianca_disp_eco1` SIGNOFF FAIL with 29 checks passing, failed only on the
 `tool:` rows (frozen and the goals it measures) and with record passing. Every check
 that passed in release 1.1 passes again. `make mutant-proofs` (scripts of
-commit `795a3e2`, excerpt tools/logs/mutant_proofs.txt) proved the top's two
+commit `795a3e2`; the excerpt tools/logs/mutant_proofs.txt is now of the run at `3be27f1`, run r27) proved the top's two
 survivors and found every copy that must differ different, and gave no
 answer on the shard's; `make bench-mutants` fails on mutant 31 and passes on
 the RTL, frozen and with ECO 1, and `make bench-depth` still fires on both
@@ -185,7 +185,7 @@ Open in release 1.2:
   itself'), and ECO 1 leaves the top's DEF, netlist and parasitics byte for
   byte as the frozen top's; the database form of the start is one the
   sign-off's OpenROAD cannot read. It was tried again with signoff 1.6d
-  (r22, r23, release 1.1's run r25 and release 1.2's run r26), with the same result. `make eco-top-same` stands in (it
+  (r22, r23, release 1.1's run r25, release 1.2's run r26, and a run of the frozen check alone in r27), with the same result. `make eco-top-same` stands in (it
   compares the three files, and fails on another start). A copy of the start
   with one comment line passed all seven kept kinds with no change, in a run
   kept out of the record. While these rows stand, the ECO'd top gives
