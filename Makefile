@@ -211,10 +211,11 @@ mutant-proofs: eco-rtl
 
 # Mutant 107 proved at the chain table's ports in two parts with open formal
 # tools, and the first of its two slot conditions at the shard, with the
-# copies that must fail (doc/design_review.rst, section Mutant 107). ECO 1
-# leaves the chain table and its clock gate as they are, which the
-# comparison shows, so the table's proof stands for both; the shard's runs
-# again on ECO 1's copy.
+# copies that must fail; at the shard, the second condition broken without
+# the interface's write-back rule and a release reached with it, in bounded
+# runs (doc/design_review.rst, section Mutant 107). ECO 1 leaves the chain
+# table and its clock gate as they are, which the comparison shows, so the
+# table's proof stands for both; the shard's runs again on ECO 1's copy.
 .PHONY: m107-proof
 m107-proof: eco-rtl
 	cmp rtl/shard/chain_table.v $(ECO_DIR)/rtl/rtl/shard/chain_table.v
@@ -222,6 +223,19 @@ m107-proof: eco-rtl
 	@status=0; \
 	$(PIN_CPUS) python3 scripts/m107_proof.py --out $(PROOF_DIR)/m107 || status=1; \
 	$(PIN_CPUS) python3 scripts/m107_proof.py --out $(PROOF_DIR)/m107_eco1 --root $(ECO_DIR)/rtl slots slots_bad || status=1; \
+	exit $$status
+
+# The inductions at the shard under the write-back rule, outside CI: the
+# second slot condition, and mutant 107 beside the design at the shard's
+# ports, each split into one solver run a source line of assertions, and the
+# bounded run of the port comparison on a copy that must differ. In run r28
+# some lines gave no answer within 100 minutes each (run record r28).
+M107_JOBS ?= 12
+.PHONY: m107-induction
+m107-induction:
+	@status=0; \
+	$(PIN_CPUS) python3 scripts/m107_proof.py --out $(PROOF_DIR)/m107_induction --jobs $(M107_JOBS) \
+	  --timeout 6000 release shard_rule shard_rule_stuck || status=1; \
 	exit $$status
 
 # CI: the shard through global placement, its gate, and its equivalence
