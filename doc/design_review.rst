@@ -310,8 +310,8 @@ a copy with a change that must show, and that copy must be found different.
      - ``flow_shard``, ``rtl/shard/chain_table.v`` line 259 (``u_chain.g_entry[14].u_list_gate``)
      - ``~reset_n`` inverted in the list clock-gate enable of chain entry 14
      - The gate is open whenever the shard is out of reset and closed during reset, so entry 14's head and tail keep their values through a reset. Both are read only while the entry has parked records, and the first park after a reset writes both, so the stale values never reach a port.
-     - ``make m107-proof``, a formal proof in two parts at the chain table's ports, with two conditions on its slots, the first proved at the shard; ``make bench-chain`` checks both in every bench run; ``make mutant-proofs`` (``shard_m107``), the whole shard
-     - proved at the chain table's ports under the two slot conditions, and the park store reads no tail outside a park that appends (``shard_m107_park``); the first condition is proved at the shard, the second checked by simulation only; the whole shard's equivalence check gives no answer. Listed as open (section Mutant 107)
+     - ``make m107-proof``, a formal proof in two parts at the chain table's ports, with two conditions on its slots, the first proved at the shard, the second broken without the write-back rule; ``make m107-induction``, the second condition and the mutant at the shard's ports under the rule; ``make bench-chain`` checks both conditions in every bench run; ``make mutant-proofs`` (``shard_m107``), the whole shard
+     - proved at the chain table's ports under the two slot conditions, and the park store reads no tail outside a park that appends (``shard_m107_park``); the first condition is proved at the shard; the second is checked by simulation, fails without the interface's write-back rule (``release_bad``), and follows from a lemma set that is not yet proved inductive (12 of 40 lines without an answer); the whole shard's equivalence check gives no answer. Listed as open (section Mutant 107)
    * - M8
      - ``bianca_disp``, ``rtl/top/prog_table.v`` line 24 (``u_prog_table1.banks[1].u_bank.enable``)
      - ``read`` stuck at 1 in ``read & selected``
@@ -387,16 +387,65 @@ tails (``rtl/shard/flow_shard.v``, ``u_chain`` and ``u_park``).
   break each condition fail it first (a release issued with the entry next
   to its own; lane 1 issued in the bank of lane 0).
 
-What stays open. The second condition is checked by simulation, in the
-bench's traffic, not proved at the shard. It rests on the park store
-returning the record that was parked into the entry, whose flow index the
-record carries in the park macros, which the shard's proof cuts out, and on
-a write-back coming only for a flow with a packet on an engine, as the
-interface specification requires. By
-reasoning, a second write-back of one flow, which the interface forbids, can
-free an entry whose release is still in flight, so that its release later
-re-validates the entry beside a new entry of the same index; with free
-inputs at the shard's ports the mutant may then differ, and an equivalence
-from reset with free inputs, as ``shard_m107`` asks, may not hold at all.
-This was not tried as a counterexample. Mutant 107 therefore stays listed
-as open.
+* The second condition at the shard (``tests/proofs/m107/release_shard.sv``):
+  every input of the shard free except that write-backs keep the rule of the
+  interface specification (section Packet descriptors: exactly one
+  write-back for each dispatched packet, and the engine pool reset with the
+  block), scan and test mode off and the macros cut out, the park store's
+  record macro modelled by the flow index that each record was written
+  with. The rule is kept by a ghost bit a chain entry, set when a packet
+  result of the entry's flow index leaves ``rs_data`` and cleared when its
+  write-back is accepted: a write-back is accepted only for an index whose
+  entry has the bit, and the two lanes of one cycle never carry one index.
+  The assertion ``ghost_flow`` ties this to the port rule itself, for a free
+  flow index that stays constant (packet results of that index out of the
+  shard since its reset, less its write-backs accepted, equal the entries of
+  that index with the bit). The 1-induction has 3,027 assertions on 40
+  source lines: the condition, the first condition, one valid entry at most
+  for an index, the reservation counters against the operations in flight,
+  the result FIFO's pointers and credits, the release stages, for each valid
+  entry exactly one holder (its ghost bit, one packet result in the FIFO,
+  one accepted write-back, or one release in flight), and the park store's
+  lists (each allocated record owned by a parked entry, with a rank in its
+  list, the next pointers, the write queue). It is split into one solver
+  run a source line, each asserting its line and assuming, through a
+  register, every assertion one cycle earlier (``make m107-induction``,
+  ``release``). In run r28, 28 of the 40 lines were proved, the condition
+  itself among them, so the condition follows in one cycle from the lemmas;
+  12 lines gave no answer within 100 minutes each (the entry and record
+  counters, the one-holder count, the lists' ownership, ranks and next
+  pointers, the held indexes and the write queue). The lemma set is
+  therefore not shown inductive, and the condition is not proved.
+* Without the rule (``make m107-proof``, ``release_bad``, on a copy whose
+  scrub ends after six rows so that a bounded run reaches traffic), the
+  condition fails at step 18: two write-backs of one flow index for one
+  dispatched packet free the entry while its release is in flight, and the
+  release then enters the freed entry. Equivalence at the shard's ports
+  with free inputs, as ``shard_m107`` asks, therefore rests on traffic that
+  the interface forbids, and may not hold; no counterexample at the ports
+  was sought. With the rule, a bounded run reaches a release in S2 at step
+  20 (``release_cover``), so the rule leaves the condition something to
+  check.
+* Mutant 107 against the design at the shard's ports under the same rule
+  (``make m107-induction``, ``shard_rule``): the two shards take the same
+  inputs, the mutant's macro outputs are tied to the design's, and the two
+  power up alike. Beside the 40 lines above, the goal (every port alike from
+  the first reset, ``rs_data`` while ``rs_valid`` is high), the lemma that
+  entry 14's list is alike or the entry neither parked nor pending after the
+  first reset, and 51 lemmas that the registers of each unit are alike in
+  both shards in every cycle, entry 14's head and tail only before the
+  first reset. Run r28 ran these 53 lines (the 40 shared ones are those of
+  ``release``): 46 were proved from all lines one cycle earlier, among them
+  the register lemmas of the park store, the result FIFO, the lookup
+  queues, the S0 to S2 registers and the counters; the goal, the entry 14
+  lemma and the register lemmas of the chain table and of the four bank
+  schedulers gave no answer within 30 minutes. The bounded run that must
+  find a port difference, on a copy whose entry 0 list gate opens only in
+  reset (``shard_rule_stuck``), gave no answer within 2,400 s.
+
+What stays open. The second condition is checked by simulation in the
+bench's traffic and follows from the lemma set above, but that set is not
+proved inductive: 12 of its 40 lines gave no answer, and 7 of the 53 lines
+of the comparison at the shard's ports, the goal among them. The
+shard-level equivalence with free inputs rests on the forbidden double
+write-back and may not hold. Mutant 107 therefore stays listed as open.

@@ -28,9 +28,13 @@ mutant 107 that the release lacked, without a change to the RTL, the
 testbench's runs, the flows or the layouts: a formal proof at the chain
 table's ports (`make m107-proof`), the first of its two slot conditions
 proved at the shard, and a monitor of both conditions in every bench run
-(`make bench-chain`). The second condition is checked by simulation only,
-so mutant 107 stays open (Open items; run record runs/r27_m107.rst). Later
-commits add documents, run records and log excerpts.
+(`make bench-chain`) (run record runs/r27_m107.rst). Later commits take the
+second condition to the shard (run record runs/r28_m107.rst): a bounded run
+shows that it fails without the interface's write-back rule, and an
+induction under the rule, split into one solver run a source line, proves
+28 of its 40 lines and gives no answer on 12 (`make m107-induction`, outside
+CI). Mutant 107 stays open (Open items). Other later commits add documents,
+run records and log excerpts.
 
 The RTL is frozen at commit `e6d95ba` and ECO 1 (`eco/e1.patch`,
 specification section ECO 1) removes erratum E1 from the routed shard in all
@@ -55,7 +59,7 @@ project's own checks:
 | Survivor (release 1.1) | Place | Answer in release 1.2 | Result |
 |---|---|---|---|
 | shard 31 | `rtl/shard/flow_shard.v:303`, bit 0 of bank 1's count in the write-back room sum | `occupancy` run, write-back room case | caught by the sign-off's draw at both shard configurations (r26); `make bench-mutants` fails on the mutant, frozen and with ECO 1 |
-| shard 107 | `rtl/shard/chain_table.v:259`, reset term of entry 14's list clock-gate enable inverted | none: no traffic at the ports can show it (head and tail are read only while the entry holds parked records, and the first park after a reset writes both) | **open**: the equivalence proof of the whole shard gives no answer; after release 1.2, proved at the chain table's ports under two slot conditions, the first proved at the shard and the second checked by simulation (`make m107-proof`, `make bench-chain`) |
+| shard 107 | `rtl/shard/chain_table.v:259`, reset term of entry 14's list clock-gate enable inverted | none: no traffic that the interface allows can show it (head and tail are read only while the entry holds parked records, and the first park after a reset writes both) | **open**: the equivalence proof of the whole shard gives no answer; after release 1.2, proved at the chain table's ports under two slot conditions, the first proved at the shard, the second checked by simulation, broken without the write-back rule and not yet proved under it (`make m107-proof`, `make m107-induction`, `make bench-chain`) |
 | top 8 | `rtl/top/prog_table.v:24`, lane 1's table bank 1 read whenever the read index names it | proof in two parts: the lane uses no table word outside the cycle after its read, and the extra reads change no word read then | proved (`top_m8_lane`, `top_m8_table`) |
 | top 19 | `rtl/top/dispatch_lane.v:159`, lane 1's dispatch register gate always on | proof: `dsp1_data` changes only while `dsp1_valid` is low, where the interface leaves it undefined | proved (`top_m19`); the same unit compared in every cycle differs (`top_m19_raw`) |
 
@@ -147,7 +151,8 @@ step calls them are described in [tools/README.rst](tools/README.rst).
 | `make bench-depth` | the occupancy run on RTL copies with one queue register or buffer entry fewer, which must fail |
 | `make bench-mutants` | the runs that kill mutants which the sign-off's draw left alive, on RTL copies with the mutant's line rewritten and without the probes, which must fail at the ports, and on the RTL, which must pass (`BENCH_RTL_ROOT=build/eco1/rtl BENCH_ECO=1` for ECO 1) |
 | `make mutant-proofs` | equivalence from reset of mutated copies with the design at a unit's ports, for the mutants that no traffic at the ports can show, each beside a copy that must differ; the shard's on the frozen RTL and on ECO 1's copy (doc/design_review.rst, section Surviving mutants) |
-| `make m107-proof` | shard mutant 107 proved at the chain table's ports in two parts with open formal tools (SymbiYosys, z3, yices, ABC), and the first of its two slot conditions at the shard (frozen and ECO 1), each beside a copy that must fail (doc/design_review.rst, section Mutant 107) |
+| `make m107-proof` | shard mutant 107 proved at the chain table's ports in two parts with open formal tools (SymbiYosys, z3, yices, ABC), and the first of its two slot conditions at the shard (frozen and ECO 1), each beside a copy that must fail; bounded runs at the shard of the second condition without the write-back rule, which must fail, and of a release reached under it (doc/design_review.rst, section Mutant 107) |
+| `make m107-induction` | outside CI: the induction of the second slot condition at the shard under the write-back rule, and of mutant 107 beside the design at the shard's ports, each split into one solver run a source line (`M107_JOBS` side by side), and the bounded port comparison on a copy that must differ |
 | `make bench-chain` | every bench run under a monitor of the two slot conditions of that proof, and RTL copies that break each condition, which must fail it first (`BENCH_RTL_ROOT=build/eco1/rtl BENCH_ECO=1 BENCH_DIR=build/tb_eco1` for ECO 1) |
 | `make cell-growth`, `make s1-paths`, `make unit-pictures`, `make pin-paths` | where the layout's cells come from, the S1 and merge paths of the routed shard, the coloured unit pictures, and the top's paths and edge rates at the shard pins at global route |
 | `make model` | the Murphi models of the chain protocol (outside CI) |
@@ -207,15 +212,25 @@ Open in release 1.2:
   park that appends (`shard_m107_park`). The first condition is proved at
   the shard with every input free (`make m107-proof`, `slots`, frozen and
   with ECO 1); the second is checked by simulation only, in every bench run
-  at the frozen RTL and with ECO 1 (`make bench-chain`). The equivalence check of
-  the whole shard from reset still gives no answer (`shard_m107`, within
-  900 s, and 1,500 s in a run of its own), nor of the chain table with the
-  two conditions (`shard_m107_kept`, 1,630 s), so `make mutant-proofs` ends
-  with a non-zero status. By reasoning, with free inputs at the shard's
-  ports a second write-back of one flow, which the interface forbids, could
-  break the second condition, so that shard-level equivalence with free
-  inputs may not hold at all; this was not tried as a counterexample
-  (doc/design_review.rst, section Mutant 107).
+  at the frozen RTL and with ECO 1 (`make bench-chain`). At the shard, a
+  bounded run without the interface's write-back rule breaks the second
+  condition at step 18 (two write-backs of one flow for one dispatched
+  packet free the entry while its release is in flight; `release_bad`), so
+  the shard-level equivalence with free inputs that `shard_m107` asks rests
+  on forbidden traffic and may not hold; no counterexample at the ports was
+  sought. Under the rule, a 1-induction of the condition with its lemmas
+  (`make m107-induction`, `release`, run r28) proved 28 of its 40 source
+  lines, the condition among them, and gave no answer on 12 within 100
+  minutes each, so the condition is not proved. The induction of the
+  mutant beside the design at the shard's ports (`shard_rule`) proved 46 of
+  its own 53 lines from the whole set; the goal, entry 14's list lemma and
+  the register lemmas of the chain table and the bank schedulers gave no
+  answer within 30 minutes, and its must-differ copy (`shard_rule_stuck`)
+  none within 2,400 s (run record runs/r28_m107.rst). The equivalence check of the
+  whole shard from reset still gives no answer (`shard_m107`, within 900 s,
+  and 1,500 s in a run of its own), nor of the chain table with the two
+  conditions (`shard_m107_kept`, 1,630 s), so `make mutant-proofs` ends with
+  a non-zero status (doc/design_review.rst, section Mutant 107).
 * The top's mutants 8 and 19 are proved to change no port that the interface
   defines, but the sign-off does not know the proofs, so its figure at the
   top stays 28 of 30 (93.3%, above the 85% bar).
