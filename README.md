@@ -278,7 +278,8 @@ Weaknesses found and not changed:
   late.
 * The top holds 5,559 flops against the specification's bound of 6,000.
 
-`make ci` passed on a clean clone of commit `795a3e2` (release 1.2's
-testbench and proofs) with an empty HOME in 29 minutes on five pinned cores
-(15 steps, 0 failed), the ECO's two bench runs and both levels' mutant runs
-without e1 included.
+`make ci` passed on a clean clone of commit `11f28fa` with an empty HOME
+in 53 minutes (17 steps, 0 failed; `make m107-proof` 1,222 s, `make
+bench-chain` 828 s), the ECO's two bench runs and both levels' mutant runs
+without e1 included (run record r28). `make m107-induction` is not part of
+it.
