@@ -434,7 +434,7 @@ tails (``rtl/shard/flow_shard.v``, ``u_chain`` and ``u_park``).
   entry 14's list is alike or the entry neither parked nor pending after the
   first reset, and 51 lemmas that the registers of each unit are alike in
   both shards in every cycle, entry 14's head and tail only before the
-  first reset. Run r28 ran these 53 lines (the 40 shared ones are those of
+  first reset. Run r28 ran these 53 lines (the 40 in common are those of
   ``release``): 46 were proved from all lines one cycle earlier, among them
   the register lemmas of the park store, the result FIFO, the lookup
   queues, the S0 to S2 registers and the counters; the goal, the entry 14

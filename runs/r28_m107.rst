@@ -107,11 +107,11 @@ alone and need the other lines; 439 and 444 were stopped unfinished. Lines
 ``make m107-proof`` in a clean clone of ``278b932`` with an empty HOME
 passed, every run as expected (the earlier runs of r27, ``release_cover``
 and ``release_bad``, and the first condition on ECO 1's copy), in 22 min 50 s
-while other proof runs shared the machine. ``.ci/run`` in a clean clone of
+while other proof runs used the machine. ``.ci/run`` in a clean clone of
 ``11f28fa`` with an empty HOME: 17 steps passed, 0 failed, in 3,162 s
 (``make m107-proof`` 1,222 s, ``make bench-chain`` 828 s).
 
-``shard_rule``, the lines of its own (the 40 shared lines are those of
+``shard_rule``, the lines of its own (the 40 lines in common are those of
 ``release`` and were not run again), each proved from all 93 lines one
 cycle earlier, twelve runs side by side:
 
