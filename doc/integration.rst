@@ -65,7 +65,11 @@ Mean arrival     SS (ps)  TT (ps)  FF (ps)
 ===============  =======  =======  =======
 
 The shard has one port group at each mode. Every shard port is registered
-inside the shard, and in ``func`` 765 ps (65% of the period) lie outside it.
+inside the shard except ``rs_ready``, which passes a few cells to the result
+FIFO's head clock-gate enable and control registers. In ``func`` 765 ps (65% of
+the period) lie outside the shard. That leaves 411 ps inside for a port
+register's setup or clock-to-output and its wire, and for the cells behind
+``rs_ready``.
 
 =====  ==================  ==========  ==========  ========  ==========  ========
 Mode   Ports               Delay       SS max      SS min    FF max      FF min

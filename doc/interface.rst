@@ -197,7 +197,9 @@ last chose, an engine that the entry's mask allows and that has a credit. Lane
 0 chooses first in a cycle, and lane 1 may choose the same engine only if it has
 a second credit. A word that finds no such engine waits at the head of its lane.
 Configuration responses also spend a credit of their engine, which the pool
-returns as for a packet.
+returns as for a packet. A response counts as lane 0's last choice like any
+other dispatch, so the next word on lane 0 starts its search after the
+response's engine.
 
 The engine pool must return a credit when the engine finishes the word, without
 waiting for a tail-call or write-back of that packet to be accepted. Tail-calls
@@ -209,8 +211,10 @@ tail-calls that would free it.
 Dispatch lanes
 --------------
 
-Each dispatch lane serves, in order of priority: a tail-call from its own
-tail-call link, a configuration response (lane 0 only), and packet results. A
+Each dispatch lane chooses its next word by priority: a tail-call from its own
+tail-call link, then a configuration response (lane 0 only), then packet
+results. A word at the head of the lane that waits for a credit
+holds the lane, so a tail-call that arrives meanwhile waits behind it. A
 result can go to either lane. Results from the four shards wait in a queue for
 each shard, two results can be taken from one queue in a cycle, and the lanes
 are filled from the longest queues first, round-robin among queues of the same
@@ -231,10 +235,22 @@ Ordering
 Latency
 -------
 
-Counting from the edge at which a descriptor is accepted on ``ing{L}`` as edge
-0, and with no contention, ``dsp{L}_valid`` rises at edge 9 and is high in the
-cycle after it. A tail-call accepted at edge 0 is dispatched at edge 2. The
-bounds are 12 and 5.
+Counting from the edge at which a word is accepted as edge 0, and with no
+contention, ``dsp{L}_valid`` rises at the edge that the table gives and is high
+in the cycle after it. For a configuration descriptor the word dispatched is its
+response.
+
+=====  =====  ================================================================
+Edge   Bound  Word accepted
+=====  =====  ================================================================
+9      12     packet descriptor on ``ing{L}``
+4      12     configuration descriptor for a table read, a read of a top
+              counter, a refused table write, or an unknown command or counter
+5      12     configuration descriptor for a table write
+10     12     configuration descriptor for a context read or a read of a shard
+              counter
+2      5      tail-call on ``tc{L}``
+=====  =====  ================================================================
 
 Configuration
 -------------
@@ -291,7 +307,12 @@ since the shard writes a context to its bank only when a write-back is merged.
 With ECO 1 a read also sees a write-back that the shard merges in the cycle in
 which the read reaches the bank. Without contention that is a write-back taken
 at ``sw{L}`` up to one edge after the read was taken at ``lk{L}``, where the
-frozen design included only those taken up to that edge.
+frozen design included only those taken up to that edge. The read reaches
+``lk0`` four edges after ``ing0`` and a write-back reaches ``sw{L}`` one edge
+after ``wb{L}``, so at the block's ports a context read taken on ``ing0`` at
+edge 0 returns the context merged from a write-back taken on ``wb{L}`` up to
+edge 4 (edge 3 in the frozen design), and the context from before it for a
+write-back taken later.
 
 Counters are 32 bits wide, wrap, and are cleared only by reset. A counter read
 returns the counter's value at some cycle between the acceptance of the command
@@ -332,8 +353,8 @@ domain, so no part of the block is reset alone.
 While reset is asserted, and during the scrub that follows it, every ``ready``
 output is low, ``dsp{L}_valid`` is low and credit pulses are ignored. The
 scrub writes every context to zero (so invalid) and every program entry to its
-reset value,
-code address 0 with all 16 engines allowed. It takes 256 cycles. The readies
+reset value, 0x0000001FFFE00000, which is code address 0 with all 16 engines
+allowed and bits 63:37 zero. It takes 256 cycles. The readies
 rise within 280 cycles of the release of ``rst_n``, and a transfer is accepted
 in the first cycle that each ready is high.
 
@@ -359,14 +380,18 @@ it in the read stage, nothing parked           is updated from the merged contex
                                                dispatched.
 A context read and a write-back of one flow    With ECO 1 the read returns the merged
 id, the write-back one edge later at the       context. The frozen design returns the
-shard ports                                    context from before the write-back.
+shard ports (edge 4 on ``wb{L}`` for a read    context from before the write-back.
+taken on ``ing0`` at edge 0)
 A release and a new lookup of one flow id      The released packet goes first. The new
                                                one is parked behind it.
 A table write and dispatches that read the     Described under Configuration.
 entry
 A counter read and an update of the counter    Described under Configuration.
-A tail-call and a result for one lane          The tail-call goes first.
-A configuration response and results           The response goes first, after tail-calls.
+A tail-call and a result for one lane          The tail-call goes first, unless the
+                                               result is already at the head of the lane.
+A configuration response and results           The response goes first, after tail-calls,
+                                               unless a result is already at the head of
+                                               the lane.
 Two lanes choose engines with one credit left  Lane 0 takes it.
 Reset in mid-traffic                           Everything in flight is discarded.
 =============================================  ==========================================
@@ -395,7 +420,9 @@ Flow shard ports
 ----------------
 
 The shard is a hardened partition, instantiated four times as ``u_shard0`` to
-``u_shard3``. Every shard port is registered inside the shard.
+``u_shard3``. Every shard port is registered inside the shard except
+``rs_ready``, which passes a few cells to the result FIFO's head clock-gate
+enable and to the next state of the FIFO's control registers.
 
 ==================  =====  ======  ================================================
 Port                Dir    Width   Use

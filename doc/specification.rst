@@ -68,9 +68,9 @@ Edge   Place         Register
 9      east strip    entry read, engine choice, dispatch register
 =====  ============  ========================================================
 
-A descriptor is dispatched 9 cycles after it is accepted, against a bound of 12.
-The other three cycles are kept for register stages on the long wires, should
-placement show them to be needed. A tail-call is registered at edge 0, wins its
+A packet descriptor is dispatched 9 cycles after it is accepted, against a bound
+of 12. The other three cycles are kept for register stages on the long wires,
+should placement show them to be needed. A tail-call is registered at edge 0, wins its
 lane and addresses the table at edge 1, and is dispatched at edge 2, against a
 bound of 5.
 
@@ -228,8 +228,10 @@ in slot 0. One release is in flight at a time.
 The shard's counters take their events through a register, so a count is one
 cycle late, which the interface's window allows. Lookups count packet lookups
 at S2, parked or issued, and not released records. Misses include installs by
-released records. Counters 6 and 7 read as zero, operation 3 is taken as a
-context read, and a counter read uses a bank read slot like any lookup.
+released records. The shard's own counter numbers 6 and 7 (lookup bits 14:12)
+read as zero, but the top never asks for them, since it answers counters
+16+8s+6 and 16+8s+7 itself with status 2. Operation 3 is taken as a context
+read, and a counter read uses a bank read slot like any lookup.
 
 Memories
 --------
@@ -508,13 +510,16 @@ The top's port budgets are the specification's limits: in ``func`` the
 mean clock arrival at that level's registers at each corner (signoff's
 at_mean_arrival), so insertion delay is not spent from the budget.
 
-Every shard port is registered inside the shard. A path across the boundary
-gives 65% of the period to the top and 35% to the shard, so the shard's input
-and output delays in ``func`` are 0.765 ns, which leaves 0.411 ns inside the
-shard for a port register's setup or clock-to-output and its wire. Flat timing
-of both levels on extracted parasitics is the project's own run, and it closes
-every boundary path. The project's own script also holds SLVT cells to at most
-32% at each level.
+Every shard port is registered inside the shard except ``rs_ready`` (section
+Shard pipeline). A path across the boundary gives 65% of the period to the top
+and 35% to the shard, so the shard's input and output delays in ``func`` are
+0.765 ns, which leaves 0.411 ns inside the shard for a port register's setup or
+clock-to-output and its wire. For ``rs_ready`` it must also cover the few cells
+to the result FIFO's head clock-gate enable and to the next state of its count,
+head valid, read pointer and free-slot registers. Flat timing of both levels
+on extracted parasitics is the project's own run, and it closes every boundary
+path. The project's own script also holds SLVT cells to at most 32% at each
+level.
 
 The only timing exceptions are multicycle paths of eight cycles setup and seven
 hold from the test ports. In synthesis and layout ``scan_en`` and
