@@ -29,14 +29,17 @@ model_threads_pipeline_frozen := 1
 model_src_pipeline_eco := shard_pipeline
 model_set_pipeline_eco := ECO_FORWARD=true
 model_expect_pipeline_eco := No error found
+model_timeout_pipeline_eco := 1200
 
 model_src_pipeline_eco_one_bank := shard_pipeline
 model_set_pipeline_eco_one_bank := ECO_FORWARD=true BANK_OF_Y=0
 model_expect_pipeline_eco_one_bank := No error found
+model_timeout_pipeline_eco_one_bank := 1200
 
 model_src_pipeline_eco_three_entries := shard_pipeline
 model_set_pipeline_eco_three_entries := ECO_FORWARD=true CHAIN_ENTRIES=3
 model_expect_pipeline_eco_three_entries := No error found
+model_timeout_pipeline_eco_three_entries := 1200
 
 model_src_pipeline_s2_forward := shard_pipeline
 model_set_pipeline_s2_forward := ECO_FORWARD=true S2_FORWARD=true
@@ -70,10 +73,10 @@ model_set_pipeline_queue_one_register := ECO_FORWARD=true QUEUE_REGISTERS=1
 model_expect_pipeline_queue_one_register := invariant "park write queue within its registers" failed
 model_threads_pipeline_queue_one_register := 1
 
-model_src_pipeline_buffer_two_entries := shard_pipeline
-model_set_pipeline_buffer_two_entries := ECO_FORWARD=true BANK_OF_Y=0 BUFFER_ENTRIES=2
-model_expect_pipeline_buffer_two_entries := invariant "write buffer within its entries" failed
-model_threads_pipeline_buffer_two_entries := 1
+model_src_pipeline_buffer_three_entries := shard_pipeline
+model_set_pipeline_buffer_three_entries := ECO_FORWARD=true BANK_OF_Y=0 BUFFER_ENTRIES=3
+model_expect_pipeline_buffer_three_entries := invariant "write buffer within its entries" failed
+model_threads_pipeline_buffer_three_entries := 1
 
 model_src_pipeline_rtl_queue_two_registers := shard_pipeline
 model_set_pipeline_rtl_queue_two_registers := ECO_FORWARD=true CHAIN_ENTRIES=6 PARK_RECORDS=4 \
@@ -93,7 +96,7 @@ MODEL_RUNS := messages messages_credit_after_tailcall messages_release_searches 
   pipeline_frozen pipeline_eco pipeline_eco_one_bank pipeline_eco_three_entries \
   pipeline_s2_forward pipeline_merge_ignores_park pipeline_direct_park_write \
   pipeline_reads_first pipeline_reads_first_one_buffer \
-  pipeline_queue_one_register pipeline_buffer_two_entries \
+  pipeline_queue_one_register pipeline_buffer_three_entries \
   pipeline_rtl_queue_two_registers pipeline_no_room
 
 .PRECIOUS: $(MODEL_DIR)/%.m $(MODEL_DIR)/%.c $(MODEL_DIR)/%.verifier $(MODEL_DIR)/%.log

@@ -5,8 +5,8 @@ const
   PARK_RECORDS: 2;
   QUEUE_PLACES: 2;
   QUEUE_REGISTERS: 2;
-  BUFFER_ROOM: 2;
-  BUFFER_ENTRIES: 3;
+  BUFFER_ROOM: 3;
+  BUFFER_ENTRIES: 4;
   RESULT_SLOTS: 2;
   BANK_OF_Y: 1;
 
@@ -76,6 +76,7 @@ type
   state_t: record
     -- lk_in heads
     head: array [lane_t] of head_t;
+    turn: lane_t;
     outstanding: array [lane_t] of array [index_t] of ahead_t;
 
     -- S1 and S2, one slot a bank
@@ -313,6 +314,7 @@ begin
   for r: record_t do
     clear_record(s.park[r]);
   end;
+  s.turn := 0;
   s.queue.count := 0;
   undefine s.queue.entry;
   s.results.count := 0;
@@ -336,6 +338,7 @@ var sent_lane: array [0..1] of lane_t;
 var sent_index: array [0..1] of index_t;
 var sent_count: 0..2;
 var busy: array [bank_t] of boolean;
+var went: array [lane_t] of boolean;
 var wanted: boolean;
 var op: op_t;
 var i: index_t;
@@ -444,24 +447,34 @@ begin
     end;
   end;
 
-  for l: lane_t do
-    if o.head[l].valid then
-      i := o.head[l].index;
+  -- the lane with the turn goes first, and the turn passes when it went
+  -- while the other lane's head was held
+  for t: lane_t do
+    went[t] := false;
+  end;
+  for t: lane_t do
+    if t = 0 then lane := o.turn; else lane := 1 - o.turn; end;
+    if o.head[lane].valid then
+      i := o.head[lane].index;
       b := bank_of(i);
       if !busy[b] & taken < results_free & taken_lookups < lookups_free then
         busy[b] := true;
         taken := taken + 1;
         taken_lookups := taken_lookups + 1;
+        went[lane] := true;
         n.read[b].kind := LOOKUP;
         n.read[b].index := i;
-        n.read[b].lane := l;
-        n.read[b].ahead := o.head[l].ahead;
+        n.read[b].lane := lane;
+        n.read[b].ahead := o.head[lane].ahead;
         n.read[b].data := older(o.bank[i], moved[i]);
-        n.head[l].valid := false;
-        undefine n.head[l].index;
-        undefine n.head[l].ahead;
+        n.head[lane].valid := false;
+        undefine n.head[lane].index;
+        undefine n.head[lane].ahead;
       end;
     end;
+  end;
+  if went[o.turn] & o.head[1 - o.turn].valid & !went[1 - o.turn] then
+    n.turn := 1 - o.turn;
   end;
 
   -- A lone buffered write also waits while a lane head asks for its bank,

@@ -5,7 +5,7 @@
 // During S1 the buffer is searched with the row that was read, and the newest
 // matching entry is offered in place of the macro data.
 module bank_sched #(
-    parameter DEPTH = 3
+    parameter DEPTH = 4
 ) (
     input  wire           clk,
     input  wire           reset_n,
@@ -34,6 +34,7 @@ module bank_sched #(
     localparam COUNT_BITS = $clog2(DEPTH + 1);
 
     reg  [COUNT_BITS-1:0] count;
+    wire [2:0]        count_wide;
     reg  [7:0]        forward_row;
     wire [DEPTH*136-1:0] entries;
     wire              has_entry;
@@ -59,7 +60,8 @@ module bank_sched #(
     assign macro_data   = entries[135:8];
 
     // Pushes land behind the entries left after the drain
-    assign base       = {{(3-COUNT_BITS){1'b0}}, count} - {2'd0, drain};
+    assign count_wide = count;
+    assign base       = count_wide - {2'd0, drain};
     assign second     = base + {2'd0, push0};
     assign count_next = second + {2'd0, push1};
 

@@ -289,8 +289,8 @@ module flow_shard #(
         end
     endgenerate
 
-    // Write-back ready: every write buffer keeps room for the merges already
-    // accepted and two more, so a merge never waits for a bank
+    // Write-back ready: the next count of every write buffer plus the merges
+    // already accepted stays at three or less, so a merge never waits for a bank
     reg        sw_ready_q;
     wire [3:0] room;
 
@@ -300,7 +300,7 @@ module flow_shard #(
 
             assign accepted = {2'd0, sw0_valid & sw_ready_q & (sw0_data[129:128] == b)}
                             + {2'd0, sw1_valid & sw_ready_q & (sw1_data[129:128] == b)};
-            assign room[b]  = (buffer_count_next[b*3 +: 3] + accepted) < 3'd3;
+            assign room[b]  = (buffer_count_next[b*3 +: 3] + accepted) < 3'd4;
         end
     endgenerate
 

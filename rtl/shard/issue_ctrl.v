@@ -1,8 +1,12 @@
 // S0 issue: bank arbitration and reservations, and the S0 register.
-// Up to two operations go each cycle, one per bank, taken in the order
-// release, lane 0, lane 1. An operation goes only with a result slot reserved,
-// and a packet also with a chain entry, a park record and a write-queue place.
-// The release candidate reserves its result slot before its record is fetched.
+// Up to two operations go each cycle, one per bank. A released record goes
+// first, then the lane whose turn it is, then the other lane. An operation goes
+// only with a result slot reserved, and a packet also with a chain entry, a
+// park record and a write-queue place. The turn passes to the other lane in
+// the cycle after the lane with the turn went while the other lane's head was
+// held, so each lane's head waits only for a bank, a resource or a release,
+// never for the other lane alone. The release candidate reserves its result
+// slot before its record is fetched.
 module issue_ctrl #(
     parameter ENTRY_BITS = 5
 ) (
@@ -86,19 +90,49 @@ module issue_ctrl #(
     // Arbitration
     assign go_release = release_valid & readable[release_bank];
 
-    assign go0 = lane0_valid
-               & readable[bank0]
-               & ~(go_release & (bank0 == release_bank))
-               & one_slot
-               & (~packet0 | one_packet);
+    // Each lane's go, with lane 0 first (a) and with lane 1 first (b)
+    wire clear0 = lane0_valid & readable[bank0] & ~(go_release & (bank0 == release_bank));
+    wire clear1 = lane1_valid & readable[bank1] & ~(go_release & (bank1 == release_bank));
+    wire go0_a;
+    wire go1_a;
+    wire go0_b;
+    wire go1_b;
 
-    assign go1 = lane1_valid
-               & readable[bank1]
-               & ~(go_release & (bank1 == release_bank))
-               & ~(go0 & (bank1 == bank0))
-               & ~(go_release & go0)
-               & (go0 ? two_slots : one_slot)
-               & (~packet1 | ((go0 & packet0) ? two_packets : one_packet));
+    assign go0_a = clear0
+                 & one_slot
+                 & (~packet0 | one_packet);
+
+    assign go1_a = clear1
+                 & ~(go0_a & (bank1 == bank0))
+                 & ~(go_release & go0_a)
+                 & (go0_a ? two_slots : one_slot)
+                 & (~packet1 | ((go0_a & packet0) ? two_packets : one_packet));
+
+    assign go1_b = clear1
+                 & one_slot
+                 & (~packet1 | one_packet);
+
+    assign go0_b = clear0
+                 & ~(go1_b & (bank0 == bank1))
+                 & ~(go_release & go1_b)
+                 & (go1_b ? two_slots : one_slot)
+                 & (~packet0 | ((go1_b & packet1) ? two_packets : one_packet));
+
+    reg lane1_first;
+
+    assign go0 = lane1_first ? go0_b : go0_a;
+    assign go1 = lane1_first ? go1_b : go1_a;
+
+    // Turn: passes when the lane with it went and the other lane's head was held
+    wire pass_turn = lane1_first ? (go1 & lane0_valid & ~go0) : (go0 & lane1_valid & ~go1);
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            lane1_first <= 1'b0;
+        end else if (pass_turn) begin
+            lane1_first <= ~lane1_first;
+        end
+    end
 
     assign release_take = go_release;
     assign lane0_pop    = go0;
@@ -107,7 +141,8 @@ module issue_ctrl #(
     assign slot_reserve   = {1'b0, fetch} + {1'b0, go0} + {1'b0, go1};
     assign packet_reserve = {1'b0, go0 & packet0} + {1'b0, go1 & packet1};
 
-    // Slot 0 carries the release or lane 0, slot 1 lane 0 or lane 1
+    // Slot 0 carries the release or lane 0, slot 1 lane 0 or lane 1. With a
+    // release only one lane goes, in slot 1.
     assign slot0_go   = go_release | go0;
     assign slot1_go   = (go_release & go0) | go1;
     assign slot0_word = go_release ? release_word : lane0_data;

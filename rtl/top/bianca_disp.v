@@ -36,7 +36,8 @@ module bianca_disp (
     output wire [35:0]  scan_out
 );
 
-    // Reset: synchronizer, then one distribution register for the top and the shards
+    // Reset: synchronizer, then one distribution register for the top and the
+    // shards. The port readies take the synchronizer's output, one edge ahead.
     wire rst_sync_n;
     reg  top_rst_n;
 
@@ -99,6 +100,7 @@ module bianca_disp (
     ing_port #(.LANE(0)) u_ing_port0 (
         .clk                     (core_clk),
         .rst_n                   (top_rst_n),
+        .ready_rst_n             (rst_sync_n),
         .scan_en                 (scan_en),
         .scrubbing               (scrubbing),
         .ing_valid               (ing0_valid),
@@ -120,6 +122,7 @@ module bianca_disp (
     ing_port #(.LANE(1)) u_ing_port1 (
         .clk                     (core_clk),
         .rst_n                   (top_rst_n),
+        .ready_rst_n             (rst_sync_n),
         .scan_en                 (scan_en),
         .scrubbing               (scrubbing),
         .ing_valid               (ing1_valid),
@@ -473,6 +476,7 @@ module bianca_disp (
     dispatch_lane #(.LANE(0)) u_dispatch_lane0 (
         .clk                 (core_clk),
         .rst_n               (top_rst_n),
+        .ready_rst_n         (rst_sync_n),
         .scan_en             (scan_en),
         .scrubbing           (scrubbing),
         .tc_valid            (tc0_valid),
@@ -508,6 +512,7 @@ module bianca_disp (
     dispatch_lane #(.LANE(1)) u_dispatch_lane1 (
         .clk                 (core_clk),
         .rst_n               (top_rst_n),
+        .ready_rst_n         (rst_sync_n),
         .scan_en             (scan_en),
         .scrubbing           (scrubbing),
         .tc_valid            (tc1_valid),
@@ -544,31 +549,33 @@ module bianca_disp (
     wire [1:0] writeback_accepted;
 
     wb_route u_wb_route0 (
-        .clk       (core_clk),
-        .rst_n     (top_rst_n),
-        .scan_en   (scan_en),
-        .scrubbing (scrubbing),
-        .wb_valid  (wb0_valid),
-        .wb_ready  (wb0_ready),
-        .wb_data   (wb0_data),
-        .accepted  (writeback_accepted[0]),
-        .sw_valid  (sw0_valid),
-        .sw_ready  (sw0_ready),
-        .sw_data   (sw0_data)
+        .clk         (core_clk),
+        .rst_n       (top_rst_n),
+        .ready_rst_n (rst_sync_n),
+        .scan_en     (scan_en),
+        .scrubbing   (scrubbing),
+        .wb_valid    (wb0_valid),
+        .wb_ready    (wb0_ready),
+        .wb_data     (wb0_data),
+        .accepted    (writeback_accepted[0]),
+        .sw_valid    (sw0_valid),
+        .sw_ready    (sw0_ready),
+        .sw_data     (sw0_data)
     );
 
     wb_route u_wb_route1 (
-        .clk       (core_clk),
-        .rst_n     (top_rst_n),
-        .scan_en   (scan_en),
-        .scrubbing (scrubbing),
-        .wb_valid  (wb1_valid),
-        .wb_ready  (wb1_ready),
-        .wb_data   (wb1_data),
-        .accepted  (writeback_accepted[1]),
-        .sw_valid  (sw1_valid),
-        .sw_ready  (sw1_ready),
-        .sw_data   (sw1_data)
+        .clk         (core_clk),
+        .rst_n       (top_rst_n),
+        .ready_rst_n (rst_sync_n),
+        .scan_en     (scan_en),
+        .scrubbing   (scrubbing),
+        .wb_valid    (wb1_valid),
+        .wb_ready    (wb1_ready),
+        .wb_data     (wb1_data),
+        .accepted    (writeback_accepted[1]),
+        .sw_valid    (sw1_valid),
+        .sw_ready    (sw1_ready),
+        .sw_data     (sw1_data)
     );
 
     // Counters

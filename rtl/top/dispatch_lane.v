@@ -13,6 +13,7 @@ module dispatch_lane #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         ready_rst_n,
     input  wire         scan_en,
     input  wire         scrubbing,
 
@@ -98,16 +99,24 @@ module dispatch_lane #(
     always @(posedge clk) begin
         if (!rst_n) begin
             tail_valid <= 1'b0;
-            tc_ready <= 1'b0;
             lane_valid <= 1'b0;
             lane_read <= 1'b0;
             dsp_valid <= 1'b0;
         end else begin
             tail_valid <= tail_valid_next;
-            tc_ready <= !scrubbing & !(tail_valid_next & lane_valid_next);
             lane_valid <= lane_valid_next;
             lane_read <= !table_busy;
             dsp_valid <= go;
+        end
+    end
+
+    // The ready's reset comes one edge ahead of the block's, so the port takes
+    // nothing in the first cycle in which the logic behind it is held
+    always @(posedge clk) begin
+        if (!ready_rst_n) begin
+            tc_ready <= 1'b0;
+        end else begin
+            tc_ready <= !scrubbing & !(tail_valid_next & lane_valid_next);
         end
     end
 

@@ -4,8 +4,10 @@
 // dsp_crd gives one back, saturating at four. Each lane picks, round-robin from
 // the engine after the one it chose last, an engine that its mask allows and
 // that has a credit. Lane 0 picks first, and lane 1 may take the same engine
-// only when it has a second credit. Returned pulses are registered first and
-// dropped during the scrub, and the reset clears the register.
+// only when it has a second credit. When lane 1 is refused because lane 0 took
+// the last credit that its mask allows, lane 1 picks first from the next cycle
+// until it dispatches. Returned pulses are registered first and dropped during
+// the scrub, and the reset clears the register.
 module engine_credit (
     input  wire        clk,
     input  wire        rst_n,
@@ -87,20 +89,35 @@ module engine_credit (
         end
     endgenerate
 
-    // Lane 0 chooses first
-    wire [15:0] available0 = mask0 & has_one;
-    wire [15:0] pick0 = round_robin(available0, last0);
+    // Lane 0 first
+    wire [15:0] available0_first = mask0 & has_one;
+    wire [15:0] pick0_first = round_robin(available0_first, last0);
+    wire [15:0] spent0_first = pick0_first & {16{request0 & (|available0_first)}};
+    wire [15:0] available1_second = mask1 & (has_two | (has_one & ~spent0_first));
+    wire [15:0] pick1_second = round_robin(available1_second, last1);
+
+    // Lane 1 first
+    wire [15:0] available1_first = mask1 & has_one;
+    wire [15:0] pick1_first = round_robin(available1_first, last1);
+    wire [15:0] spent1_first = pick1_first & {16{request1 & (|available1_first)}};
+    wire [15:0] available0_second = mask0 & (has_two | (has_one & ~spent1_first));
+    wire [15:0] pick0_second = round_robin(available0_second, last0);
+
+    reg         lane1_first;
+    wire [15:0] available0 = lane1_first ? available0_second : available0_first;
+    wire [15:0] available1 = lane1_first ? available1_first : available1_second;
+    wire [15:0] pick0 = lane1_first ? pick0_second : pick0_first;
+    wire [15:0] pick1 = lane1_first ? pick1_first : pick1_second;
     wire [15:0] spent0 = pick0 & {16{found0}};
+    wire [15:0] spent1 = pick1 & {16{found1}};
 
     assign found0 = request0 & (|available0);
     assign engine0 = encode(pick0);
-
-    wire [15:0] available1 = mask1 & (has_two | (has_one & ~spent0));
-    wire [15:0] pick1 = round_robin(available1, last1);
-    wire [15:0] spent1 = pick1 & {16{found1}};
-
     assign found1 = request1 & (|available1);
     assign engine1 = encode(pick1);
+
+    // Lane 1 refused only for the credit that lane 0 took
+    wire refused1 = request1 & ~found1 & (|(mask1 & has_one));
 
     // Returned credits
     always @(posedge clk) begin
@@ -137,6 +154,7 @@ module engine_credit (
             credits <= {16{ENGINE_CREDITS}};
             last0 <= 4'd15;
             last1 <= 4'd15;
+            lane1_first <= 1'b0;
         end else begin
             credits <= credits_next;
             if (found0) begin
@@ -144,6 +162,11 @@ module engine_credit (
             end
             if (found1) begin
                 last1 <= engine1;
+            end
+            if (found1) begin
+                lane1_first <= 1'b0;
+            end else if (refused1) begin
+                lane1_first <= 1'b1;
             end
         end
     end

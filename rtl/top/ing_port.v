@@ -4,6 +4,7 @@ module ing_port #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         ready_rst_n,
     input  wire         scan_en,
     input  wire         scrubbing,
 
@@ -44,9 +45,17 @@ module ing_port #(
     always @(posedge clk) begin
         if (!rst_n) begin
             out_valid <= 1'b0;
-            ing_ready <= 1'b0;
         end else begin
             out_valid <= valid_next;
+        end
+    end
+
+    // The ready's reset comes one edge ahead of the block's, so the port takes
+    // nothing in the first cycle in which the logic behind it is held
+    always @(posedge clk) begin
+        if (!ready_rst_n) begin
+            ing_ready <= 1'b0;
+        end else begin
             ing_ready <= !scrubbing & !(valid_next & downstream_blocked_next);
         end
     end

@@ -8,6 +8,7 @@
 module wb_route (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         ready_rst_n,
     input  wire         scan_en,
     input  wire         scrubbing,
 
@@ -46,10 +47,18 @@ module wb_route (
         if (!rst_n) begin
             sw_valid <= 4'd0;
             spare_valid <= 1'b0;
-            wb_ready <= 1'b0;
         end else begin
             sw_valid <= valid_next;
             spare_valid <= spare_valid_next;
+        end
+    end
+
+    // The ready's reset comes one edge ahead of the block's, so the port takes
+    // nothing in the first cycle in which the logic behind it is held
+    always @(posedge clk) begin
+        if (!ready_rst_n) begin
+            wb_ready <= 1'b0;
+        end else begin
             wb_ready <= !scrubbing & !spare_valid_next;
         end
     end
