@@ -69,7 +69,11 @@
       "+test=backpressure",
       "+test=tailcall",
       "+test=occupancy",
-      "+test=e1"
+      "+test=e1",
+      "+test=lane_share",
+      "+test=engine_share",
+      "+test=throughput",
+      "+test=reset_edge"
     ]
   },
   "spec": "doc/interface.rst",

@@ -4,7 +4,8 @@
 include tools/sim.mk
 
 BENCH_DIR = build/tb
-BENCH_TESTS = workload latency chains race full reset_table reset_mid config backpressure tailcall occupancy e1
+BENCH_TESTS = workload latency chains race full reset_table reset_mid config backpressure tailcall occupancy e1 \
+              lane_share engine_share throughput reset_edge
 TEST ?= all
 SEED ?= 1
 BENCH_JOBS ?= 4
@@ -79,6 +80,8 @@ DEPTH_PARAMETER_buffer = DEPTH
 depth_default = $(shell sed -n 's/^ *parameter $(1) *= *\([0-9]*\).*/\1/p' rtl/shard/$(2))
 QUEUE_BOUND = $(call depth_default,QUEUE_DEPTH,park_store.v)
 BUFFER_BOUND = $(call depth_default,DEPTH,bank_sched.v)
+DEPTH_SHORT_queue = $(shell expr $(QUEUE_BOUND) - 1)
+DEPTH_SHORT_buffer = $(shell expr $(BUFFER_BOUND) - 1)
 
 # The copies run one short test, so their C++ is compiled without
 # optimization, in about a fifth of the time
@@ -87,10 +90,10 @@ DEPTH_BUILD_FLAGS = -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 $(DEPTH_DIR)/%/obj/Vtb: $(BENCH_SOURCES) tb/bench.mk
 	@rm -rf $(DEPTH_DIR)/$* && mkdir -p $(DEPTH_DIR)/$*
 	@cp -r rtl $(DEPTH_DIR)/$*/rtl
-	@sed -i 's/^\( *parameter $(DEPTH_PARAMETER_$*) *= *\)[0-9][0-9]*/\12/' $(DEPTH_DIR)/$*/rtl/shard/$(DEPTH_FILE_$*)
+	@sed -i 's/^\( *parameter $(DEPTH_PARAMETER_$*) *= *\)[0-9][0-9]*/\1$(DEPTH_SHORT_$*)/' $(DEPTH_DIR)/$*/rtl/shard/$(DEPTH_FILE_$*)
 	@test "$$(diff rtl/shard/$(DEPTH_FILE_$*) $(DEPTH_DIR)/$*/rtl/shard/$(DEPTH_FILE_$*) | grep -c '^>')" = 1 \
-	  && grep -q '^ *parameter $(DEPTH_PARAMETER_$*) *= *2\b' $(DEPTH_DIR)/$*/rtl/shard/$(DEPTH_FILE_$*) \
-	  || { echo "bench-depth: $(DEPTH_PARAMETER_$*) not set to 2 in the copy of $(DEPTH_FILE_$*)"; exit 1; }
+	  && grep -q '^ *parameter $(DEPTH_PARAMETER_$*) *= *$(DEPTH_SHORT_$*)\b' $(DEPTH_DIR)/$*/rtl/shard/$(DEPTH_FILE_$*) \
+	  || { echo "bench-depth: $(DEPTH_PARAMETER_$*) not set to $(DEPTH_SHORT_$*) in the copy of $(DEPTH_FILE_$*)"; exit 1; }
 	$(VERILATOR) $(VERILATOR_FLAGS) $(DEPTH_BUILD_FLAGS) -Mdir $(DEPTH_DIR)/$*/obj -o Vtb \
 	  $(patsubst rtl/%,$(DEPTH_DIR)/$*/rtl/%,$(BENCH_SOURCES)) > $(DEPTH_DIR)/$*/build.log 2>&1 \
 	  || { tail -30 $(DEPTH_DIR)/$*/build.log; exit 1; }

@@ -33,6 +33,33 @@ module tb;
     // write-backs of that bank arrive
     localparam int ROOM_STREAM = 10;
 
+    // Reset edges, counted from the rising edge before rst_n falls: readies
+    // low from READY_LOW_EDGE, dsp{L}_valid low from DISPATCH_LOW_EDGE, and
+    // both held low for SCRUB_CYCLES after the release
+    localparam int READY_LOW_EDGE    = 2;
+    localparam int DISPATCH_LOW_EDGE = 3;
+    localparam int SCRUB_CYCLES      = 256;
+
+    // Throughput windows
+    localparam int WINDOW_CYCLES      = 10000;
+    localparam int WINDOWS            = 16;
+    localparam int THROUGHPUT_SEEDS   = 6;
+    localparam int THROUGHPUT_WINDOWS = 3;
+
+    // Lane sharing: the shard and bank that ing0 keeps busy, and the limits
+    // on the lone ing1 packet's wait and on the smaller lane's share (percent)
+    localparam int SHARE_SHARD       = 2;
+    localparam int SHARE_BANK        = 1;
+    localparam int SHARE_CYCLES      = 3000;
+    localparam int LONE_WAIT_LIMIT   = 24;
+    localparam int LANE_SHARE_LOW    = 40;
+
+    // Engine sharing: the one engine of entry 0, and the limits on a result's
+    // wait and on a tail-call's wait on dispatch lane 1
+    localparam int SHARE_ENGINE       = 6;
+    localparam int RESULT_WAIT_LIMIT  = 600;
+    localparam int TAILCALL_WAIT_LIMIT = 16;
+
     // Shard tallies behind the shard counters
     localparam int T_ACC       = 0;
     localparam int T_DISP      = 1;
@@ -142,7 +169,16 @@ module tb;
     // Cycle count, reset state and verdict
     int   cycle;
     int   release_cycle;
+    int   reset_fall;
     int   judge_from;
+    int   dispatch_from;
+    logic reset_offer;
+    int   reset_offer_from;
+    int   ready_low_edge;
+    int   dispatch_low_edge;
+    int   ready_rise;
+    int   watchdog_limit;
+    int unsigned run_seed;
     logic in_reset;
     logic hold_drivers;
     logic ready_seen [0:5];
@@ -276,9 +312,12 @@ module tb;
     // Figures and statistics
     int   max_dispatch_latency;
     int   max_tailcall_latency;
+    int   lane_latency [0:1];
+    int   lane_tailcall_latency [0:1];
     int   window_low;
     int   window_high;
     int   window_accepted;
+    int   window_parts [0:WINDOWS-1];
     int   window_stalls;
     int   stall_ingress;
     int   stall_tailcall;
@@ -623,8 +662,10 @@ module tb;
             else
                 fl_head[lane][flow] = slot;
             fl_tail[lane][flow] = slot;
-            if (cycle - release_cycle >= window_low && cycle - release_cycle < window_high)
+            if (cycle - release_cycle >= window_low && cycle - release_cycle < window_high) begin
                 window_accepted++;
+                window_parts[(cycle - release_cycle - window_low) / WINDOW_CYCLES]++;
+            end
         end else if (kind == KIND_CONFIG && lane == 0) begin
             tally[2]++;
             command.opcode = word[5:2];
@@ -800,6 +841,8 @@ module tb;
         latency = cycle - 1 - pk_accept[slot];
         if (latency > max_dispatch_latency)
             max_dispatch_latency = latency;
+        if (latency > lane_latency[lane])
+            lane_latency[lane] = latency;
 
         // Parked or not, where the ports can tell
         tally[shard_tally(shard, T_DISP)]++;
@@ -848,6 +891,8 @@ module tb;
         latency = cycle - 1 - int'(expect_word.accept);
         if (latency > max_tailcall_latency)
             max_tailcall_latency = latency;
+        if (latency > lane_tailcall_latency[lane])
+            lane_tailcall_latency[lane] = latency;
         dispatched_calls++;
         if (expect_word.follow) begin
             slot = int'(expect_word.word[163:140]) % SLOTS;
@@ -1237,16 +1282,34 @@ module tb;
         // Reset and scrub: nothing may be accepted or dispatched
         if (cycle >= judge_from) begin
             for (int lane = 0; lane < 2; lane++) begin
-                if ($isunknown({ing_ready[lane], tc_ready[lane], wb_ready[lane], dsp_valid[lane]}))
-                    fail($sformatf("lane %0d: ready or dispatch valid unknown after reset", lane));
-                if (dispatch_quiet && dsp_valid[lane] === 1'b1)
-                    fail($sformatf("dsp%0d_valid high during reset or scrub", lane));
+                if ($isunknown({ing_ready[lane], tc_ready[lane], wb_ready[lane]}))
+                    fail($sformatf("lane %0d: a ready unknown at edge %0d after rst_n fell or later", lane,
+                                   READY_LOW_EDGE));
+                if (cycle >= dispatch_from) begin
+                    if ($isunknown(dsp_valid[lane]))
+                        fail($sformatf("dsp%0d_valid unknown at edge %0d after rst_n fell or later", lane,
+                                       DISPATCH_LOW_EDGE));
+                    if (dispatch_quiet && dsp_valid[lane] === 1'b1)
+                        fail($sformatf("dsp%0d_valid high during reset or scrub", lane));
+                end
+            end
+            if (in_reset || rel < SCRUB_CYCLES) begin
+                for (int lane = 0; lane < 2; lane++) begin
+                    check_ready_low($sformatf("ing%0d_ready", lane), ing_ready[lane], ing_valid[lane], rel);
+                    check_ready_low($sformatf("tc%0d_ready", lane), tc_ready[lane], tc_valid[lane], rel);
+                    check_ready_low($sformatf("wb%0d_ready", lane), wb_ready[lane], wb_valid[lane], rel);
+                end
             end
             if (in_reset) begin
-                for (int lane = 0; lane < 2; lane++)
-                    if (ing_ready[lane] === 1'b1 || tc_ready[lane] === 1'b1 || wb_ready[lane] === 1'b1)
-                        fail($sformatf("a ready of lane %0d is high while rst_n is low", lane));
+                if (ready_low_edge < 0 && {ing_ready[0], ing_ready[1], tc_ready[0], tc_ready[1], wb_ready[0],
+                                           wb_ready[1]} === 6'd0)
+                    ready_low_edge = cycle - reset_fall;
+                if (dispatch_low_edge < 0 && {dsp_valid[0], dsp_valid[1]} === 2'd0)
+                    dispatch_low_edge = cycle - reset_fall;
             end else begin
+                if (ready_rise < 0 && ({ing_ready[0], ing_ready[1], tc_ready[0], tc_ready[1], wb_ready[0],
+                                        wb_ready[1]} & 6'h3f) != 6'd0)
+                    ready_rise = rel;
                 for (int lane = 0; lane < 2; lane++) begin
                     if (ing_ready[lane] === 1'b1) ready_seen[lane] = 1'b1;
                     if (tc_ready[lane] === 1'b1) ready_seen[2 + lane] = 1'b1;
@@ -1308,9 +1371,12 @@ module tb;
         // Next inputs
         if (in_reset || hold_drivers) begin
             for (int lane = 0; lane < 2; lane++) begin
-                ing_next_valid[lane] = 1'b0;
-                tc_next_valid[lane] = 1'b0;
-                wb_next_valid[lane] = 1'b0;
+                ing_next_valid[lane] = in_reset && reset_offer;
+                tc_next_valid[lane] = in_reset && reset_offer;
+                wb_next_valid[lane] = in_reset && reset_offer;
+                ing_next_data[lane] = {random128(), random128(), random128(), 8'(random32())};
+                tc_next_data[lane] = 176'(random128());
+                wb_next_data[lane] = 144'(random128());
             end
             crd_next = (in_reset && spurious_permille > 0) ? 16'(random32()) : '0;
         end else begin
@@ -1321,6 +1387,20 @@ module tb;
         if (!finished && cycle - last_progress > 3000 && !quiet())
             fail("no progress for 3000 cycles with work outstanding");
     end
+
+    // A ready high while rst_n is low or during the scrub, and whether the
+    // transfer on its link was taken
+    function automatic void check_ready_low(input string name, input logic ready, input logic valid, input int rel);
+        string taken;
+        if (ready !== 1'b1)
+            return;
+        taken = valid ? ", and the transfer offered there was taken" : "";
+        if (in_reset)
+            fail($sformatf("reset: %s high at edge %0d after rst_n fell, but every ready must be low from edge %0d on%s",
+                           name, cycle - reset_fall, READY_LOW_EDGE, taken));
+        else
+            fail($sformatf("reset: %s high %0d cycles after rst_n rose, during the scrub%s", name, rel, taken));
+    endfunction
 
     always @(negedge clk) begin
         for (int lane = 0; lane < 2; lane++) begin
@@ -1360,19 +1440,31 @@ module tb;
 
     task automatic apply_reset(input int length);
         @(negedge clk);
+        assert_reset(length);
+    endtask
+
+    // rst_n falls in this cycle, after the rising edge that counts as edge 0.
+    // With reset_offer every link offers a transfer at every edge of the
+    // reset from edge reset_offer_from (1 or 2).
+    task automatic assert_reset(input int length);
         #(period_ns * 0.1);
         hold_drivers = 1'b1;
         for (int lane = 0; lane < 2; lane++) begin
-            ing_valid[lane] = 1'b0;
-            tc_valid[lane] = 1'b0;
-            wb_valid[lane] = 1'b0;
+            ing_valid[lane] = reset_offer && reset_offer_from == 1;
+            tc_valid[lane] = reset_offer && reset_offer_from == 1;
+            wb_valid[lane] = reset_offer && reset_offer_from == 1;
         end
         dsp_crd = '0;
         #(period_ns * 0.2);
         rst_n = 1'b0;
         in_reset = 1'b1;
         dispatch_quiet = 1'b1;
-        judge_from = cycle + 7;
+        reset_fall = cycle;
+        judge_from = cycle + READY_LOW_EDGE;
+        dispatch_from = cycle + DISPATCH_LOW_EDGE;
+        ready_low_edge = -1;
+        dispatch_low_edge = -1;
+        ready_rise = -1;
         clear_model();
         repeat (length) @(posedge clk);
         #(period_ns * 0.3);
@@ -2816,6 +2908,262 @@ module tb;
         finish(1'b1);
     endtask
 
+    // Ingress lane 0 offers a packet of one shard and bank every cycle. After
+    // 300 cycles a single packet of that bank comes on lane 1, and then lane 1
+    // offers that bank every cycle too, so the two lanes must share it.
+    task automatic test_lane_share();
+        logic [319:0] key;
+        int           reference;
+        int           slot;
+        int           offered;
+        int           lone_wait;
+        int           start_count [0:1];
+        int           taken  [0:1];
+        int           smaller;
+        start(10);
+        default_traffic();
+        credit_delay_low = 1;
+        credit_delay_high = 4;
+        wb_delay_low = 1;
+        wb_delay_high = 4;
+        set_pool_bank(SHARE_SHARD, SHARE_BANK, 400);
+        key = find_key(SHARE_SHARD, SHARE_BANK, 1);
+        reserve_flow(key, 1'b1, 999);
+        fl_note[int'(flow_of(key))] = "lane share, the lone packet on ing1";
+
+        // Lane 0 alone, then the lone packet on lane 1
+        gen_on[0] = 1'b1;
+        step(300);
+        queue_packet_word(1, key, cycle, reference);
+        slot = reference % SLOTS;
+        offered = cycle;
+        while (!(pk_ref[slot] === 24'(reference) && pk_sent[slot]) && cycle - offered <= SHARE_CYCLES && !finished)
+            step(1);
+        lone_wait = cycle - offered;
+        $display("FIGURE lone_packet_wait %0d", lone_wait);
+        if (lone_wait > LONE_WAIT_LIMIT)
+            fail($sformatf("lane share: packet %h offered on ing1 waited %0d cycles for dispatch (at most %0d) while ing0 offered shard %0d bank %0d every cycle",
+                           24'(reference), lone_wait, LONE_WAIT_LIMIT, SHARE_SHARD, SHARE_BANK));
+
+        // Both lanes on the bank
+        for (int lane = 0; lane < 2; lane++)
+            start_count[lane] = tally[lane];
+        gen_on[1] = 1'b1;
+        step(SHARE_CYCLES);
+        gen_on[0] = 1'b0;
+        gen_on[1] = 1'b0;
+        for (int lane = 0; lane < 2; lane++)
+            taken[lane] = tally[lane] - start_count[lane];
+        $display("FIGURE share_lane0_descriptors %0d", taken[0]);
+        $display("FIGURE share_lane1_descriptors %0d", taken[1]);
+        smaller = taken[0] < taken[1] ? 0 : 1;
+        if (taken[smaller] * 100 < (taken[0] + taken[1]) * LANE_SHARE_LOW)
+            fail($sformatf("lane share: ing%0d took %0d descriptors and ing%0d %0d in %0d cycles on shard %0d bank %0d, less than %0d%% for ing%0d",
+                           smaller, taken[smaller], 1 - smaller, taken[1 - smaller], SHARE_CYCLES, SHARE_SHARD,
+                           SHARE_BANK, LANE_SHARE_LOW, smaller));
+        finish(1'b1);
+    endtask
+
+    function automatic void queue_tailcall(input int lane, input int program_index);
+        tc_jobs[lane].push_back('{word: make_tailcall(random128(), 12'(random32()), 24'(24'he00000 + random_below(65536)),
+                                                      9'(program_index), 3'(random32())),
+                                  due: 32'(cycle)});
+    endfunction
+
+    // Entry 0 allows one engine, which finishes every word in 6 cycles. First
+    // results of both lanes that all need it, with a tail-call of another
+    // engine on tc1 every 50 cycles, then tail-calls of entry 0 on tc0 all
+    // the time and one on tc1 every 50 cycles.
+    task automatic test_engine_share();
+        logic [15:0] mask;
+        int          words_before [0:1];
+        int          result_wait;
+        int          other_wait;
+        int          shared_wait;
+        start(10);
+        default_traffic();
+        mask = 16'd1 << SHARE_ENGINE;
+        write_entry(0, 21'h000600, mask);
+        write_entry(1, 21'h000601, ~mask);
+        wait_commands();
+        credit_delay_low = 6;
+        credit_delay_high = 6;
+        wb_program_low = 0;
+        wb_program_high = 0;
+        gen_rate = 500;
+        set_pool(32'h00b00000, 4096);
+
+        // Results on both lanes
+        for (int lane = 0; lane < 2; lane++) begin
+            lane_latency[lane] = 0;
+            lane_tailcall_latency[lane] = 0;
+            words_before[lane] = tally[4 + lane];
+        end
+        gen_on[0] = 1'b1;
+        gen_on[1] = 1'b1;
+        for (int round = 0; round < SHARE_CYCLES / 50 && !finished; round++) begin
+            queue_tailcall(1, 1);
+            step(50);
+        end
+        drain(6000);
+        result_wait = lane_latency[0] > lane_latency[1] ? lane_latency[0] : lane_latency[1];
+        other_wait = lane_tailcall_latency[1];
+        $display("FIGURE engine_share_lane0_words %0d", tally[4] - words_before[0]);
+        $display("FIGURE engine_share_lane1_words %0d", tally[5] - words_before[1]);
+        $display("FIGURE longest_result_wait_lane0 %0d", lane_latency[0]);
+        $display("FIGURE longest_result_wait_lane1 %0d", lane_latency[1]);
+        $display("FIGURE tailcall_wait_other_engines %0d", other_wait);
+        for (int lane = 0; lane < 2; lane++)
+            if (lane_latency[lane] > RESULT_WAIT_LIMIT)
+                fail($sformatf("engine share: a packet dispatched on lane %0d waited %0d cycles after acceptance, more than the %0d that engine %0d's backlog allows",
+                               lane, lane_latency[lane], RESULT_WAIT_LIMIT, SHARE_ENGINE));
+        if (other_wait > TAILCALL_WAIT_LIMIT)
+            fail($sformatf("engine share: a tail-call of entry 1 on tc1 waited %0d cycles for dispatch, more than %0d, while results waited for engine %0d",
+                           other_wait, TAILCALL_WAIT_LIMIT, SHARE_ENGINE));
+
+        // Tail-calls of entry 0 on both lanes
+        lane_tailcall_latency[1] = 0;
+        for (int round = 0; round < 20 && !finished; round++) begin
+            for (int index = 0; index < 50; index++) begin
+                if (tc_jobs[0].size() < 2)
+                    queue_tailcall(0, 0);
+                step(1);
+            end
+            queue_tailcall(1, 0);
+        end
+        step(50);
+        drain(6000);
+        shared_wait = lane_tailcall_latency[1];
+        $display("FIGURE tailcall_wait_shared_engine %0d", shared_wait);
+        if (shared_wait > TAILCALL_WAIT_LIMIT)
+            fail($sformatf("engine share: a tail-call of entry 0 on tc1 waited %0d cycles for dispatch, more than %0d, while tc0 kept engine %0d busy",
+                           shared_wait, TAILCALL_WAIT_LIMIT, SHARE_ENGINE));
+        finish(1'b1);
+    endtask
+
+    // The workload of the specification without evictions, in windows of
+    // WINDOW_CYCLES after the first 2,000 cycles, on THROUGHPUT_SEEDS seeds
+    // from the run's own. Every window must take two descriptors a cycle.
+    task automatic test_throughput();
+        int  seed;
+        int  windows_met;
+        int  seeds_met;
+        int  stalls;
+        int  lowest;
+        logic seed_met;
+        windows_met = 0;
+        seeds_met = 0;
+        stalls = 0;
+        lowest = 2 * WINDOW_CYCLES;
+        for (int index = 0; index < THROUGHPUT_SEEDS && !finished; index++) begin
+            seed = int'(run_seed) + index;
+            random_state = 64'h9e3779b97f4a7c15 ^ (64'(seed) * 64'hbf58476d1ce4e5b9);
+            watchdog_limit = cycle + 2000 + THROUGHPUT_WINDOWS * WINDOW_CYCLES + 8000;
+            start(10);
+            default_traffic();
+            evict_permille = 0;
+            window_low = 2000;
+            window_high = window_low + THROUGHPUT_WINDOWS * WINDOW_CYCLES;
+            window_stalls = 0;
+            for (int part = 0; part < WINDOWS; part++)
+                window_parts[part] = 0;
+            gen_on[0] = 1'b1;
+            gen_on[1] = 1'b1;
+            while (cycle - release_cycle < window_high && !finished)
+                step(1);
+            gen_on[0] = 1'b0;
+            gen_on[1] = 1'b0;
+            drain(4000);
+            seed_met = 1'b1;
+            for (int part = 0; part < THROUGHPUT_WINDOWS; part++) begin
+                $display("INFO seed %0d, cycles %0d to %0d: %0d descriptors, %0.6f lookups a cycle", seed,
+                         window_low + part * WINDOW_CYCLES, window_low + (part + 1) * WINDOW_CYCLES,
+                         window_parts[part], real'(window_parts[part]) / real'(WINDOW_CYCLES));
+                if (window_parts[part] < lowest)
+                    lowest = window_parts[part];
+                if (window_parts[part] == 2 * WINDOW_CYCLES) begin
+                    windows_met++;
+                end else begin
+                    seed_met = 1'b0;
+                    fail($sformatf("throughput: seed %0d, cycles %0d to %0d after reset: %0d descriptors, %0.6f lookups a cycle, less than 2.0",
+                                   seed, window_low + part * WINDOW_CYCLES, window_low + (part + 1) * WINDOW_CYCLES,
+                                   window_parts[part], real'(window_parts[part]) / real'(WINDOW_CYCLES)));
+                end
+            end
+            if (seed_met)
+                seeds_met++;
+            stalls += window_stalls;
+        end
+        window_low = 1000000;
+        window_high = 1000000;
+        $display("FIGURE lowest_window_lookups_per_cycle %0.6f", real'(lowest) / real'(WINDOW_CYCLES));
+        $display("FIGURE windows_at_two %0d of %0d", windows_met, THROUGHPUT_SEEDS * THROUGHPUT_WINDOWS);
+        $display("FIGURE seeds_at_two %0d of %0d", seeds_met, THROUGHPUT_SEEDS);
+        $display("FIGURE ingress_stall_cycles %0d", stalls);
+        if (offer_misses > 0)
+            fail($sformatf("bench: %0d cycles without a descriptor to offer", offer_misses));
+    endtask
+
+    // Reset asserted in mid-traffic with every ready high, while every link
+    // offers a transfer at every edge of the reset
+    task automatic test_reset_edge();
+        logic all_high;
+        int   ready_edge;
+        int   dispatch_edge;
+        int   rise;
+        start(10);
+        default_traffic();
+        set_pool(32'h00c00000, 4096);
+        tc_permille = 300;
+        tc_max = 2;
+        tc_delay_low = 1;
+        tc_delay_high = 6;
+        wb_delay_low = 4;
+        wb_delay_high = 12;
+        ready_edge = 0;
+        dispatch_edge = 0;
+        rise = 0;
+        for (int round = 0; round < 3 && !finished; round++) begin
+            gen_on[0] = 1'b1;
+            gen_on[1] = 1'b1;
+            step(400 + 37 * round);
+
+            // Every ready high after this cycle's rising edge
+            all_high = 1'b0;
+            for (int wait_cycles = 0; wait_cycles < 2000 && !all_high && !finished; wait_cycles++) begin
+                step(1);
+                all_high = {ing_ready[0], ing_ready[1], tc_ready[0], tc_ready[1], wb_ready[0], wb_ready[1]} === 6'h3f;
+            end
+            if (!all_high) begin
+                fail("bench: reset edge, the readies were never all high together");
+                return;
+            end
+            // The first reset offers from edge 1, so a ready may fall for the
+            // transfer taken there, and the others from edge 2 only
+            reset_offer = 1'b1;
+            reset_offer_from = round == 0 ? 1 : 2;
+            assert_reset(8);
+            reset_offer = 1'b0;
+            gen_on[0] = 1'b0;
+            gen_on[1] = 1'b0;
+            wait_ready();
+            $display("INFO reset %0d: readies low from edge %0d, dispatch valids from edge %0d, readies up %0d cycles after the release",
+                     round + 1, ready_low_edge, dispatch_low_edge, ready_rise);
+            if (ready_low_edge > ready_edge)
+                ready_edge = ready_low_edge;
+            if (dispatch_low_edge > dispatch_edge)
+                dispatch_edge = dispatch_low_edge;
+            if (ready_rise > rise)
+                rise = ready_rise;
+            traffic(200);
+            drain(4000);
+        end
+        $display("FIGURE ready_low_edge %0d", ready_edge);
+        $display("FIGURE dispatch_low_edge %0d", dispatch_edge);
+        $display("FIGURE ready_rise_cycles %0d", rise);
+        finish(1'b1);
+    endtask
+
     // -----------------------------------------------------------------
     // Vectors from the reference model
 
@@ -2861,7 +3209,14 @@ module tb;
         dispatch_quiet = 1'b1;
         cycle = 0;
         release_cycle = 1000000;
-        judge_from = 7;
+        reset_fall = 0;
+        judge_from = READY_LOW_EDGE;
+        dispatch_from = DISPATCH_LOW_EDGE;
+        reset_offer = 1'b0;
+        reset_offer_from = 1;
+        ready_low_edge = -1;
+        dispatch_low_edge = -1;
+        ready_rise = -1;
         errors = 0;
         error_limit = 5;
         void'($value$plusargs("errors=%d", error_limit));
@@ -2912,12 +3267,18 @@ module tb;
         window_low = 1000000;
         window_high = 1000000;
         window_accepted = 0;
+        for (int index = 0; index < WINDOWS; index++)
+            window_parts[index] = 0;
         window_stalls = 0;
         stall_ingress = 0;
         stall_tailcall = 0;
         stall_writeback = 0;
         max_dispatch_latency = 0;
         max_tailcall_latency = 0;
+        for (int lane = 0; lane < 2; lane++) begin
+            lane_latency[lane] = 0;
+            lane_tailcall_latency[lane] = 0;
+        end
         guard_releases = 0;
         wb_late_total = 0;
         wb_late_max = 0;
@@ -2937,6 +3298,7 @@ module tb;
             $display("INFO expected outcomes of the frozen design");
         seed = 1;
         void'($value$plusargs("seed=%d", seed));
+        run_seed = seed;
         random_state = 64'h9e3779b97f4a7c15 ^ (64'(seed) * 64'hbf58476d1ce4e5b9);
         period_ns = 1.176;
         void'($value$plusargs("period_ns=%f", period_ns));
@@ -2959,20 +3321,23 @@ module tb;
             "tailcall":     test_tailcall();
             "occupancy":    test_occupancy();
             "e1":           test_e1();
+            "lane_share":   test_lane_share();
+            "engine_share": test_engine_share();
+            "throughput":   test_throughput();
+            "reset_edge":   test_reset_edge();
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
     end
 
-    // Watchdog
+    // Watchdog, which a run of several resets moves on at each one
     initial begin
-        int limit;
-        limit = 40000;
-        void'($value$plusargs("cycles=%d", limit));
+        watchdog_limit = 40000;
+        void'($value$plusargs("cycles=%d", watchdog_limit));
         #1;
-        while (cycle < limit)
+        while (cycle < watchdog_limit)
             @(posedge clk);
-        fail($sformatf("watchdog: run still going after %0d cycles", limit));
+        fail($sformatf("watchdog: run still going after %0d cycles", watchdog_limit));
         finish_run();
     end
 
@@ -3263,7 +3628,7 @@ module tb;
     localparam int HOLD_NONE         = 0;
     localparam int HOLD_BUFFER       = 1;
     localparam int HOLD_RELEASE_BANK = 2;
-    localparam int HOLD_LANE0_BANK   = 3;
+    localparam int HOLD_LANE_BANK    = 3;
     localparam int HOLD_SLOTS_TAKEN  = 4;
     localparam int HOLD_RESULT       = 5;
     localparam int HOLD_RESULT_FETCH = 6;
@@ -3295,25 +3660,30 @@ module tb;
             history_cycle[index] = -1;
     end
 
-    // The first condition of S0 that kept a lane's head from issuing
+    // The first condition of S0 that kept a lane's head from issuing. Either
+    // lane can go first, so a held lane whose other lane went was second.
     function automatic int hold_reason(input issue_view_t view, input int lane);
         logic [1:0] bank;
+        logic [1:0] other_bank;
         logic       pair;
+        int         other;
         if (!view.head_valid[lane] || view.go[lane])
             return HOLD_NONE;
+        other = 1 - lane;
         bank = (lane == 0) ? view.bank0 : view.bank1;
+        other_bank = (lane == 0) ? view.bank1 : view.bank0;
         if (!view.readable[bank])
             return HOLD_BUFFER;
         if (view.go_release && bank == view.release_bank)
             return HOLD_RELEASE_BANK;
-        if (lane == 1 && view.go[0] && bank == view.bank0)
-            return HOLD_LANE0_BANK;
-        if (lane == 1 && view.go_release && view.go[0])
+        if (view.go[other] && bank == other_bank)
+            return HOLD_LANE_BANK;
+        if (view.go_release && view.go[other])
             return HOLD_SLOTS_TAKEN;
-        pair = (lane == 1) && view.go[0];
+        pair = view.go[other];
         if (!(pair ? view.two_slots : view.one_slot))
             return view.fetch ? HOLD_RESULT_FETCH : HOLD_RESULT;
-        pair = (lane == 1) && view.go[0] && view.packet[0];
+        pair = view.go[other] && view.packet[other];
         if (view.packet[lane]) begin
             if (!view.entry_ge[pair])
                 return HOLD_ENTRY;
@@ -3325,12 +3695,12 @@ module tb;
         return HOLD_UNKNOWN;
     endfunction
 
-    function automatic string hold_name(input int reason, input logic [1:0] bank);
+    function automatic string hold_name(input int reason, input logic [1:0] bank, input int lane);
         case (reason)
             HOLD_BUFFER:       return $sformatf("bank %0d closed by its write buffer", bank);
             HOLD_RELEASE_BANK: return $sformatf("bank %0d taken by a release", bank);
-            HOLD_LANE0_BANK:   return $sformatf("bank %0d taken by lane 0", bank);
-            HOLD_SLOTS_TAKEN:  return "both issue slots taken by a release and lane 0";
+            HOLD_LANE_BANK:    return $sformatf("bank %0d taken by lane %0d", bank, 1 - lane);
+            HOLD_SLOTS_TAKEN:  return $sformatf("both issue slots taken by a release and lane %0d", 1 - lane);
             HOLD_RESULT:       return "no result slot in rs_out";
             HOLD_RESULT_FETCH: return "no result slot in rs_out, the last one taken by a release fetch";
             HOLD_ENTRY:        return "no chain entry";
@@ -3434,7 +3804,7 @@ module tb;
                 ready_low++;
             if (history_hold[at][shard][lane] != HOLD_NONE) begin
                 held++;
-                name = hold_name(history_hold[at][shard][lane], history_bank[at][shard][lane]);
+                name = hold_name(history_hold[at][shard][lane], history_bank[at][shard][lane], lane);
                 if (reasons.exists(name))
                     reasons[name]++;
                 else
