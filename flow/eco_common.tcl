@@ -108,6 +108,7 @@ proc legalize_new_cells {fixed} {
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $fixed $name] && [dict get $fixed $name] ne [$inst getLocation]} {
+            puts "moved: $name [[$inst getMaster] getName] [$inst getPlacementStatus] from [dict get $fixed $name] to [$inst getLocation]"
             incr moved
         }
     }

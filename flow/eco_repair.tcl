@@ -27,10 +27,22 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The resizer's own legalization may shift a held cell by a site: lock them
+set locked_start {}
+foreach inst [$block getInsts] {
+    if {[dict exists $fixed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked_start $inst
+    }
+}
+
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
 legalize_new_cells $fixed
+foreach inst $locked_start {
+    $inst setPlacementStatus PLACED
+}
 
 # What the repair added, resized or moved joins the changes
 set added 0
