@@ -61,20 +61,16 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=chains",
+      "+test=chains,lane_share",
       "+test=race",
       "+test=full",
-      "+test=reset_table",
-      "+test=reset_mid",
+      "+test=reset_table,reset_mid,reset_edge",
       "+test=config",
       "+test=backpressure",
-      "+test=tailcall",
+      "+test=tailcall,engine_share",
       "+test=occupancy",
       "+test=e1",
-      "+test=lane_share",
-      "+test=engine_share",
-      "+test=throughput",
-      "+test=reset_edge"
+      "+test=throughput"
     ]
   },
   "spec": "doc/interface.rst",

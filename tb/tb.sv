@@ -178,6 +178,7 @@ module tb;
     int   dispatch_low_edge;
     int   ready_rise;
     int   watchdog_limit;
+    int   watchdog_span;
     int unsigned run_seed;
     logic in_reset;
     logic hold_drivers;
@@ -3308,25 +3309,40 @@ module tb;
         join_none
 
         check_vectors();
-        case (test_name)
-            "workload":     test_workload();
-            "latency":      test_latency();
-            "chains":       test_chains();
-            "race":         test_race();
-            "full":         test_full();
-            "reset_table":  test_reset_table();
-            "reset_mid":    test_reset_mid();
-            "config":       test_config();
-            "backpressure": test_backpressure();
-            "tailcall":     test_tailcall();
-            "occupancy":    test_occupancy();
-            "e1":           test_e1();
-            "lane_share":   test_lane_share();
-            "engine_share": test_engine_share();
-            "throughput":   test_throughput();
-            "reset_edge":   test_reset_edge();
-            default:        fail($sformatf("unknown test %s", test_name));
-        endcase
+
+        // A run may hold several tests, separated by commas, one after the other
+        begin
+            string part;
+            int    from;
+            from = 0;
+            for (int index = 0; index <= test_name.len() && !finished; index++) begin
+                if (index < test_name.len() && test_name[index] != ",")
+                    continue;
+                if (from > 0)
+                    watchdog_limit = cycle + watchdog_span;
+                part = test_name.substr(from, index - 1);
+                from = index + 1;
+                case (part)
+                    "workload":     test_workload();
+                    "latency":      test_latency();
+                    "chains":       test_chains();
+                    "race":         test_race();
+                    "full":         test_full();
+                    "reset_table":  test_reset_table();
+                    "reset_mid":    test_reset_mid();
+                    "config":       test_config();
+                    "backpressure": test_backpressure();
+                    "tailcall":     test_tailcall();
+                    "occupancy":    test_occupancy();
+                    "e1":           test_e1();
+                    "lane_share":   test_lane_share();
+                    "engine_share": test_engine_share();
+                    "throughput":   test_throughput();
+                    "reset_edge":   test_reset_edge();
+                    default:        fail($sformatf("unknown test %s", part));
+                endcase
+            end
+        end
         finish_run();
     end
 
@@ -3334,6 +3350,7 @@ module tb;
     initial begin
         watchdog_limit = 40000;
         void'($value$plusargs("cycles=%d", watchdog_limit));
+        watchdog_span = watchdog_limit;
         #1;
         while (cycle < watchdog_limit)
             @(posedge clk);
