@@ -35,7 +35,7 @@ Unit                Level      Function
 ``stats``           top        the top's counters
 ``reset_sync``      top        reset synchronizer and its test bypass
 ``lk_in``           shard      lookup FIFO of 6, per lane
-``bank_sched``      shard      access to one bank, with its write buffer of 3
+``bank_sched``      shard      access to one bank, with its write buffer of 4
 ``ctx_bank``        shard      wrapper of one 256x128 context macro
 ``fwd_select``      shard      write-buffer forwarding on the bank read data
 ``ctx_update``      shard      signature compare, install, counters, timestamp
@@ -125,9 +125,15 @@ its data from the table as the response is dispatched.
 Shard pipeline
 --------------
 
-S0 (edge 4) issues at most two operations a cycle, at most one to each bank,
-taken in this order: a released record, the head of ``lk_in`` 0, the head of
-``lk_in`` 1. A lane's head that cannot go holds that lane only. An operation is
+S0 (edge 4) issues at most two operations a cycle, at most one to each bank.
+A released record goes first, then the head of the ``lk_in`` whose turn it is,
+then the other head. The turn starts at lane 0 after reset and passes to the
+other lane in the cycle after the lane with the turn issued while the other
+lane's head was held. So when both heads want one bank, or the last result
+slot, chain entry, park record or queue place, the lanes take turns, and a
+head waits only for its bank, its resources or a release, never for the other
+lane alone. With a release only one lane issues. A lane's head that cannot go
+holds that lane only. An operation is
 issued only with a result slot reserved in ``rs_out``. A packet lookup also
 reserves a chain entry, a park record and a place in the park write queue. S2
 returns whichever of them it does not use. Without them the lookup waits in
@@ -174,7 +180,10 @@ the write waits while any S0 candidate (a lane's head or a release) targets
 that bank, whether or not it issues, which keeps the arbitration off the drain's
 timing path. ``sw{L}_ready`` is one register for both lanes. It is high when,
 for every bank, the next buffer count plus the write-backs accepted at this
-edge for that bank is at most two.
+edge for that bank is at most three. A room of two refused
+write-backs whenever a bank held one waiting write and two write-backs came for
+it, and since every dispatched packet brings one write-back, each refused
+cycle at two lookups a cycle is lost for good (run record r29).
 
 The park store is one write port and one read port wide. Two packets can park in
 one cycle, so parked records go through a write queue and each record has a
@@ -191,12 +200,14 @@ four would need three queued records and two parking lookups, five places, so
 the queue never holds more than three, and it has three registers. A write
 buffer takes a merge one cycle after its write-back was accepted, and
 ``sw{L}_ready`` is high only if, one cycle earlier, the buffer's next count
-plus the write-backs accepted for it was at most two. When two more merges
-arrive in one cycle, the buffer therefore holds at most two entries, and two
-entries close the bank to reads, so it drains one in that cycle. It never holds
-more than three, and it has three entries. Both bounds are
-checked as invariants of the shard pipeline model and as assertions of the
-testbench (``bench-depth`` shows both fail with one entry fewer).
+plus the write-backs accepted for it was at most three. When two more merges
+arrive in one cycle, the buffer therefore holds at most three entries. With
+one entry it takes them and holds three, and with two or three entries the bank
+is closed to reads, so it drains one in that cycle. It never holds more than
+four, and it has four entries. Both bounds are assertions of the testbench
+(``bench-depth`` shows both fail with one entry fewer). The shard pipeline
+model checks them as invariants at its own sizes, where two flow indices take
+a write buffer to three entries at most.
 
 ``rs_out`` holds five results: a head register that drives ``rs_valid`` and
 ``rs_data``, and a ring of four behind it that is written only at its tail. The
@@ -313,9 +324,10 @@ Entries stay allocated while a result waits in the collector, so occupancy
 peaks near 28 in one shard although the mean is about 14. MID_CHAIN stays at
 32, the planned value.
 
-With the park write queue and the write buffers sized at three (section Shard
-pipeline), a shard synthesizes to 36,408 cells and 9,531 flip-flops, 2,761
-cells and 647 flip-flops fewer than before.
+With the park write queue at three registers and the write buffers at four
+entries (section Shard pipeline), a shard synthesizes to 38,900 cells and
+10,080 flip-flops (run r29). The fourth entry of each of the four write
+buffers accounts for 544 of those flip-flops.
 
 Clocking
 --------
@@ -546,21 +558,16 @@ offered and its ready was low.
 
 The figure is printed with six decimals, with the window's descriptor and
 cycle counts (``FIGURE window_descriptors`` and ``FIGURE window_cycles``). The
-sign-off runs use seed 1, the bench's default. Seeds 1 to 8 give:
+sign-off runs use seed 1, the bench's default. Seeds 1 to 8 each give
+2.000000, with 20,000 descriptors and no stall cycle (run r29).
 
-======  ===================  ===========  ============
-Seed    lookups_per_cycle    Descriptors  Stall cycles
-======  ===================  ===========  ============
-1       2.000000             20,000       0
-2 to 5  2.000000             20,000       0
-6       1.999900             19,999       1
-7, 8    2.000000             20,000       0
-======  ===================  ===========  ============
-
-Seed 6 misses the goal by one descriptor. Its stall comes from a burst of one
-shard's flows on both lanes, which fills that shard's chain table (run record
-r15). The goal of 2.0 is therefore met on seed 1 and on seven seeds of eight,
-not on every seed.
+``+test=throughput`` repeats the workload without evictions on six seeds from
+the run's seed, each after a reset, and counts three windows of 10,000 cycles
+from cycle 2,000. Every window must hold exactly 20,000 descriptors. Seeds 1
+to 48 give 2.000000 in all 144 windows (run r29). With the write-back room at
+two, 11 of the 18 windows of seeds 1 to 6 fell short, down to 1.996900,
+because refused write-backs kept flows mid-chain longer and filled the chain
+tables. MID_CHAIN stays at 32.
 
 ``+test=latency`` sends one descriptor and one tail-call at a time, and prints
 ``FIGURE dispatch_latency N`` and ``FIGURE tailcall_latency N``, each the

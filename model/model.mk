@@ -67,16 +67,18 @@ model_threads_pipeline_reads_first_one_buffer := 1
 
 # Storage one short of its largest occupancy, at the model's sizes and at the
 # RTL's queue sizes. pipeline_eco and pipeline_eco_one_bank hold the queue and
-# the buffer at that occupancy.
+# the buffer at that occupancy. With two flow indices a write buffer reaches
+# three entries, not the RTL's four, which need two pairs of merges of one bank
+# at two edges running; make bench-depth shows the RTL's bound.
 model_src_pipeline_queue_one_register := shard_pipeline
 model_set_pipeline_queue_one_register := ECO_FORWARD=true QUEUE_REGISTERS=1
 model_expect_pipeline_queue_one_register := invariant "park write queue within its registers" failed
 model_threads_pipeline_queue_one_register := 1
 
-model_src_pipeline_buffer_three_entries := shard_pipeline
-model_set_pipeline_buffer_three_entries := ECO_FORWARD=true BANK_OF_Y=0 BUFFER_ENTRIES=3
-model_expect_pipeline_buffer_three_entries := invariant "write buffer within its entries" failed
-model_threads_pipeline_buffer_three_entries := 1
+model_src_pipeline_buffer_two_entries := shard_pipeline
+model_set_pipeline_buffer_two_entries := ECO_FORWARD=true BANK_OF_Y=0 BUFFER_ENTRIES=2
+model_expect_pipeline_buffer_two_entries := invariant "write buffer within its entries" failed
+model_threads_pipeline_buffer_two_entries := 1
 
 model_src_pipeline_rtl_queue_two_registers := shard_pipeline
 model_set_pipeline_rtl_queue_two_registers := ECO_FORWARD=true CHAIN_ENTRIES=6 PARK_RECORDS=4 \
@@ -96,7 +98,7 @@ MODEL_RUNS := messages messages_credit_after_tailcall messages_release_searches 
   pipeline_frozen pipeline_eco pipeline_eco_one_bank pipeline_eco_three_entries \
   pipeline_s2_forward pipeline_merge_ignores_park pipeline_direct_park_write \
   pipeline_reads_first pipeline_reads_first_one_buffer \
-  pipeline_queue_one_register pipeline_buffer_three_entries \
+  pipeline_queue_one_register pipeline_buffer_two_entries \
   pipeline_rtl_queue_two_registers pipeline_no_room
 
 .PRECIOUS: $(MODEL_DIR)/%.m $(MODEL_DIR)/%.c $(MODEL_DIR)/%.verifier $(MODEL_DIR)/%.log

@@ -3098,8 +3098,10 @@ module tb;
         window_low = 1000000;
         window_high = 1000000;
         $display("FIGURE lowest_window_lookups_per_cycle %0.6f", real'(lowest) / real'(WINDOW_CYCLES));
-        $display("FIGURE windows_at_two %0d of %0d", windows_met, THROUGHPUT_SEEDS * THROUGHPUT_WINDOWS);
-        $display("FIGURE seeds_at_two %0d of %0d", seeds_met, THROUGHPUT_SEEDS);
+        $display("FIGURE windows_at_two %0d", windows_met);
+        $display("FIGURE windows_counted %0d", THROUGHPUT_SEEDS * THROUGHPUT_WINDOWS);
+        $display("FIGURE seeds_at_two %0d", seeds_met);
+        $display("FIGURE seeds_counted %0d", THROUGHPUT_SEEDS);
         $display("FIGURE ingress_stall_cycles %0d", stalls);
         if (offer_misses > 0)
             fail($sformatf("bench: %0d cycles without a descriptor to offer", offer_misses));
