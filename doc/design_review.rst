@@ -279,7 +279,9 @@ Known erratum
 Surviving mutants
 -----------------
 
-The sign-off's mutation analysis left four mutants of its draw alive in
+The draw of run r29, on the RTL with the lane turn, the room of three and the
+readies' reset, numbers M107 as 108 and M8 as 9; M31 and M19 keep their
+numbers. The sign-off's mutation analysis left four mutants of its draw alive in
 release 1.1: two at the shard (in ``flow_shard_no_e1`` and
 ``flow_shard_eco1``) and two at the top (in ``bianca_disp_no_e1`` and
 ``bianca_disp_eco1``). Each was worked through from the interface document
@@ -305,7 +307,7 @@ a copy with a change that must show, and that copy must be found different.
      - bit 0 of bank 1's next write-buffer count inverted in the write-back room sum (``buffer_count_next[3]``)
      - A bank whose buffer keeps one entry (a lookup of the bank in S0 holds it) and takes a pair on both lanes still shows room, so a second pair is taken at the next edge. The buffer would hold four of its three entries, the 2-bit count wraps, and the merges in it never reach the bank: the next packet of those flows is dispatched with the context from before its write-back. The other inverted values only lower the ready for a cycle.
      - bench ``test=occupancy``, write-back room case in every bank; ``make bench-mutants``
-     - caught: first error on the context of a flow whose merge was lost, frozen and with ECO 1
+     - caught in release 1.2. With the room of three and four buffer entries (run r29) the mutant survives the draw again. By our reading it lets a buffer of three take one write-back more, and with two or more entries the buffer drains one in the next cycle, so no buffer exceeds four and only the edges at which ``wb_ready`` falls move, which the interface leaves open. With the bench's probes the mutant passes ``occupancy``, ``workload``, ``full`` and ``chains`` with write-buffer peaks of at most four. We found no test at the ports that catches it, and no proof has been made (listed in ``signoff/pending`` under ``bench_mutants``)
    * - M107
      - ``flow_shard``, ``rtl/shard/chain_table.v`` line 259 (``u_chain.g_entry[14].u_list_gate``)
      - ``~reset_n`` inverted in the list clock-gate enable of chain entry 14

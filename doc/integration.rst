@@ -143,8 +143,10 @@ above do.
 
 ``rst_n`` may be asserted asynchronously and must stay low for at least 8 clock
 cycles. The engine pool must be reset together with the block, because a credit
-or write-back sent before the reset cannot be told from a new one. The readies
-rise within 280 cycles of the release.
+or write-back sent before the reset cannot be told from a new one. Every ready
+is low after the first clock edge at which ``rst_n`` is low, and
+``dsp{L}_valid`` after the second. The readies rise within 280 cycles of the
+release.
 
 Packet parser
 -------------
@@ -168,6 +170,9 @@ Engine pool
 * Only the program index and program state of a write-back's context are used.
 * Configuration responses arrive on dispatch lane 0 with kind 2 and spend one
   credit of the engine that the command named, which the pool returns as usual.
+* When both dispatch lanes wait for one engine, its returned credits go to the
+  two lanes in turn (interface specification, section Engine choice and
+  credits), so neither lane waits for longer than that engine's backlog.
 
 Power
 -----

@@ -195,7 +195,10 @@ no word goes to it in the cycle the pulse is counted.
 For each lane the block picks, round-robin from the engine after the one it
 last chose, an engine that the entry's mask allows and that has a credit. Lane
 0 chooses first in a cycle, and lane 1 may choose the same engine only if it has
-a second credit. A word that finds no such engine waits at the head of its lane.
+a second credit. When lane 1 finds no engine only because lane 0 took the last
+credit that lane 1's mask allows, lane 1 chooses first from the next cycle on,
+and lane 0 may then take the same engine only with a second credit, until lane
+1 dispatches. A word that finds no such engine waits at the head of its lane.
 Configuration responses also spend a credit of their engine, which the pool
 returns as for a packet. A response counts as lane 0's last choice like any
 other dispatch, so the next word on lane 0 starts its search after the
@@ -350,9 +353,12 @@ synchronously by a two-flop synchronizer, which ``test_mode`` bypasses. It must
 be held low for at least 8 cycles of a running ``core_clk``. There is one clock
 domain, so no part of the block is reset alone.
 
-While reset is asserted, and during the scrub that follows it, every ``ready``
-output is low, ``dsp{L}_valid`` is low and credit pulses are ignored. The
-scrub writes every context to zero (so invalid) and every program entry to its
+When ``rst_n`` falls between rising edges 0 and 1 of ``core_clk``, every
+``ready`` output is low after edge 1 and ``dsp{L}_valid`` after edge 2, so no
+port takes a transfer while the logic behind it is held in reset. A transfer
+taken at edge 1 is discarded with everything else in flight. The readies and
+``dsp{L}_valid`` stay low while reset is asserted and during the scrub that
+follows it, and credit pulses are ignored meanwhile. The scrub writes every context to zero (so invalid) and every program entry to its
 reset value, 0x0000001FFFE00000, which is code address 0 with all 16 engines
 allowed and bits 63:37 zero. It takes 256 cycles. The readies
 rise within 280 cycles of the release of ``rst_n``, and a transfer is accepted
@@ -392,7 +398,10 @@ A tail-call and a result for one lane          The tail-call goes first, unless 
 A configuration response and results           The response goes first, after tail-calls,
                                                unless a result is already at the head of
                                                the lane.
-Two lanes choose engines with one credit left  Lane 0 takes it.
+Two lanes choose engines with one credit left  Lane 0 takes it, unless lane 1 was
+                                               refused for lane 0's choice before and
+                                               has not dispatched since. Then lane 1
+                                               takes it.
 Reset in mid-traffic                           Everything in flight is discarded.
 =============================================  ==========================================
 
