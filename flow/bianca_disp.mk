@@ -37,6 +37,9 @@ TNS_END_PERCENT = 100
 CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
 CLOCK_BUFFERS = BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 CLOCK_MACRO_BUFFER = BUFx16f_ASAP7_75t_SL
+# The program tables' clocks aim 12 ps after the registers' mean, which
+# brings them level with the earliest registers once routed (see clock_tree.tcl)
+CLOCK_MACRO_LATE = 12
 # Delay in front of the shards' clock pins, about 13 ps a step at SS
 CLOCK_DELAY_BUFFER = BUFx4f_ASAP7_75t_SL
 CLOCK_DELAY_STEP = 13

@@ -162,6 +162,15 @@ proc late_arrival {iterm} {
 set buffer_delay 25.0
 set wire_delay 0.6
 
+# At the top the memories' routed wires still came out faster than the M5
+# estimate below, by about 25 ps more than the registers' wires (run r29:
+# program tables 18 to 34 ps before the registers' mean, the earliest sinks
+# of the flat tree). CLOCK_MACRO_LATE moves their aim after the mean.
+set macro_target $target
+if {[info exists ::env(CLOCK_MACRO_LATE)] && $::env(CLOCK_MACRO_LATE) ne ""} {
+    set macro_target [expr {$target + $::env(CLOCK_MACRO_LATE)}]
+}
+
 # The estimator times the memories' clock wires at the signal layers'
 # average, about twice what they get once routed on M5 and M6 (88 against
 # 46 ps over 98 um in a shard of run r10), which left every memory 40 to
@@ -174,7 +183,7 @@ foreach net [lrange $ungated 1 end] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     set arrival [late_arrival $driver]
-    if {$arrival eq "" || $arrival > $target} continue
+    if {$arrival eq "" || $arrival > $macro_target} continue
     set places {}
     foreach iterm [$net getITerms] {
         lappend places [pin_center $iterm]
@@ -193,7 +202,7 @@ foreach {iterm old_net} $macro_clocks {
 # The feed is chosen twice: the second time each memory's estimate is
 # corrected by what the first buffer actually gave
 proc choose_feed {x y offset} {
-    global candidates buffer_delay wire_delay target dbu
+    global candidates buffer_delay wire_delay macro_target dbu
     set best {}
     set best_error inf
     foreach {net arrival places} $candidates {
@@ -201,7 +210,7 @@ proc choose_feed {x y offset} {
             lassign $place feed_x feed_y
             set distance [expr {(abs($feed_x - $x) + abs($feed_y - $y)) / double($dbu)}]
             set predicted [expr {$arrival + $buffer_delay + $wire_delay * $distance + $offset}]
-            set error [expr {abs($predicted - $target) + 0.5 * $distance}]
+            set error [expr {abs($predicted - $macro_target) + 0.5 * $distance}]
             if {$error < $best_error} {
                 set best [list $net $predicted $distance $feed_x $feed_y]
                 set best_error $error
