@@ -200,7 +200,7 @@ CHAIN_FROM_release = s0_entry    <= release_entry;
 CHAIN_TO_release = s0_entry    <= release_entry ^ 5'd1;
 # Lane 1 issued in the bank of lane 0
 CHAIN_FILE_two_slots = rtl/shard/issue_ctrl.v
-CHAIN_FROM_two_slots = \& ~(go0 \& (bank1 == bank0))
+CHAIN_FROM_two_slots = \& ~(go0_a \& (bank1 == bank0))
 CHAIN_TO_two_slots = \& 1'b1
 
 $(CHAIN_DIR)/rtl/obj/Vtb: $(BENCH_BUILD_SOURCES) $(CHAIN_MONITOR) tb/bench.mk

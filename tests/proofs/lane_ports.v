@@ -40,6 +40,7 @@ module lane_ports (
     dispatch_lane #(.LANE(1)) u_dispatch_lane1 (
         .clk                 (clk),
         .rst_n               (rst_n),
+        .ready_rst_n         (rst_n),
         .scan_en             (scan_en),
         .scrubbing           (scrubbing),
         .tc_valid            (tc_valid),
@@ -117,6 +118,7 @@ module lane_ports_raw (
     dispatch_lane #(.LANE(1)) u_dispatch_lane1 (
         .clk                 (clk),
         .rst_n               (rst_n),
+        .ready_rst_n         (rst_n),
         .scan_en             (scan_en),
         .scrubbing           (scrubbing),
         .tc_valid            (tc_valid),

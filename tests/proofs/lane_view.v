@@ -57,7 +57,7 @@ module lane_view #(
     );
 
     dispatch_lane #(.LANE(1)) u_dispatch_lane1 (
-        .clk (clk), .rst_n (rst_n), .scan_en (scan_en), .scrubbing (scrubbing),
+        .clk (clk), .rst_n (rst_n), .ready_rst_n (rst_n), .scan_en (scan_en), .scrubbing (scrubbing),
         .tc_valid (tc_valid), .tc_ready (tc_ready), .tc_data (tc_data), .tail_accepted (tail_accepted),
         .result_valid (result_valid), .result_word (result_word), .result_take (result_take),
         .response_valid (1'b0), .response_flow_id (12'd0), .response_reference (24'd0),
