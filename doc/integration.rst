@@ -51,17 +51,17 @@ edge of ``core_clk``. It reads no other file. A budget counts from the mean
 clock arrival at the level's own registers at that corner (rising-edge
 registers, midway between early and late, without macros and clock gates), so
 an input delay is the mean plus the budget and an output delay is the budget
-less the mean. For example, the shard's mean at SS is 244.456 ps, so its
-inputs get 244.456 + 765 = 1009.456 ps and its outputs 765 - 244.456 =
-520.544 ps. The means include the delay of the BUFx2 that the constraints put
+less the mean. For example, the shard's mean at SS is 249.640 ps, so its
+inputs get 249.640 + 765 = 1014.640 ps and its outputs 765 - 249.640 =
+515.360 ps. The means include the delay of the BUFx2 that the constraints put
 on every input, ``core_clk`` among them, which the shard's latency files
 below leave out.
 
 ===============  =======  =======  =======
 Mean arrival     SS (ps)  TT (ps)  FF (ps)
 ===============  =======  =======  =======
-``flow_shard``   244.456  177.198  140.221
-``bianca_disp``  373.220  291.866  248.597
+``flow_shard``   249.640  180.512  142.982
+``bianca_disp``  375.221  291.173  246.833
 ===============  =======  =======  =======
 
 The shard has one port group at each mode. Every shard port is registered
@@ -74,10 +74,10 @@ register's setup or clock-to-output and its wire, and for the cells behind
 =====  ==================  ==========  ==========  ========  ==========  ========
 Mode   Ports               Delay       SS max      SS min    FF max      FF min
 =====  ==================  ==========  ==========  ========  ==========  ========
-func   every input         input       1009.456    244.456   905.221     140.221
-func   every output        output      520.544     -244.456  624.779     -140.221
-shift  every input         input       4244.456    244.456   4140.221    140.221
-shift  every output        output      3755.544    -244.456  3859.779    -140.221
+func   every input         input       1014.640    249.640   907.982     142.982
+func   every output        output      515.360     -249.640  622.018     -142.982
+shift  every input         input       4249.640    249.640   4142.982    142.982
+shift  every output        output      3750.360    -249.640  3857.018    -142.982
 =====  ==================  ==========  ==========  ========  ==========  ========
 
 The top's budgets are 470 ps at the ingress link and 640 ps at every other
@@ -87,15 +87,15 @@ port in ``func``, and 4,000 ps (40% of the 10 ns period) at every port in
 =====  ==========================================  ======  ========  ========  ========  ========
 Mode   Ports                                       Delay   SS max    SS min    FF max    FF min
 =====  ==========================================  ======  ========  ========  ========  ========
-func   ``ing*_valid``, ``ing*_data``               input   843.220   373.220   718.597   248.597
-func   ``ing*_ready``                              output  96.780    -373.220  221.403   -248.597
-func   ``dsp_crd``, ``tc*_valid``, ``tc*_data``,   input   1013.220  373.220   888.597   248.597
+func   ``ing*_valid``, ``ing*_data``               input   845.221   375.221   716.833   246.833
+func   ``ing*_ready``                              output  94.779    -375.221  223.167   -246.833
+func   ``dsp_crd``, ``tc*_valid``, ``tc*_data``,   input   1015.221  375.221   886.833   246.833
        ``wb*_valid``, ``wb*_data``, ``rst_n``,
        ``scan_en``, ``test_mode``, ``scan_in``
-func   ``dsp*_valid``, ``dsp*_data``,              output  266.780   -373.220  391.403   -248.597
+func   ``dsp*_valid``, ``dsp*_data``,              output  264.779   -375.221  393.167   -246.833
        ``tc*_ready``, ``wb*_ready``, ``scan_out``
-shift  every input but ``core_clk``                input   4373.220  373.220   4248.597  248.597
-shift  every output                                output  3626.780  -373.220  3751.403  -248.597
+shift  every input but ``core_clk``                input   4375.221  375.221   4246.833  246.833
+shift  every output                                output  3624.779  -375.221  3753.167  -246.833
 =====  ==========================================  ======  ========  ========  ========  ========
 
 The project's own constraints count the same budgets from one reference
@@ -120,23 +120,23 @@ Clock and reset
 ``core_clk`` is the only clock. It enters on the south edge, in the middle of
 the 12 um channel between ``u_shard2`` and ``u_shard3``. Each shard's clock pin
 is in the middle of its spine edge, and the mean latency from that pin to the
-shard's registers is 204.0 ps at SS, 152.8 ps at TT and 124.6 ps at FF
+shard's registers is 205.2 ps at SS, 154.4 ps at TT and 126.3 ps at FF
 (``flow_shard_CORNER.latency``). The project's flat clock script
 (``make flat-clock``) measured the insertion delay from the block's pin to
-every flop and memory of both levels of release 1.1 in run r25:
+every flop and memory of both levels in run r29:
 
 ======  ==================  ============  ==============
 Corner  Insertion, largest  Global skew   Limits
 ======  ==================  ============  ==============
-SS      425.2 ps            70.3 ps       590 ps, 100 ps
-FF      291.5 ps            46.6 ps       590 ps, 100 ps
+SS      437.5 ps            80.7 ps       590 ps, 100 ps
+FF      283.1 ps            49.2 ps       590 ps, 100 ps
 ======  ==================  ============  ==============
 
-With the ECO'd shard the figures are 431.5 and 76.6 ps at SS and 291.5 and
-45.8 ps at FF. Release 1.0 measured 430.8 and 78.2 ps at SS (run r23). At SS
-the top's own registers arrive at 392.1 ps on average and the shards' at
-about 406 ps; the earliest sinks are registers of the ingress ports at
-354.8 ps and the shards' memories from 360.5 ps.
+With the ECO'd shard the figures are 450.8 and 94.1 ps at SS and 291.0 and
+57.0 ps at FF. The latest sinks are chain-entry registers of ``u_shard3``,
+which ECO 1's added wires make up to 18 ps later by coupling, and the
+earliest are program-table memories and registers of the ingress side at
+about 357 ps.
 
 The parser and the engine pool time against the mean arrival, as the budgets
 above do.

@@ -127,7 +127,9 @@ flow indexes, X in bank 0 and Y in bank 1 (or in bank 0 with ``BANK_OF_Y``
 at 0). Each edge does this, in the order of the specification:
 
 * S0 issues at most one operation to each bank, a released record first, then
-  the heads of ``lk_in`` 0 and 1, each with its reservations. A bank with two
+  the head of the ``lk_in`` whose turn it is and then the other, each with its
+  reservations. The turn passes when the lane with it issued while the other
+  lane's head was held. A bank with two
   or more buffered writes takes the oldest write instead. A bank with one
   takes it only when no read issues and no ``lk_in`` head asks for that bank.
 * S1 takes the macro data and replaces it with the newest write-buffer entry of
@@ -146,7 +148,7 @@ at 0). Each edge does this, in the order of the specification:
 * The park write queue writes one record a cycle to the park store, and a
   release waits until its record has been written.
 * ``sw_ready`` is high only while, for every bank, the buffer count plus the
-  write-backs held for that bank is at most the room (2, as in the RTL).
+  write-backs held for that bank is at most the room (3, as in the RTL).
 
 Contexts are not stored as values. Each copy of a context (bank row, buffer
 entry, chain copy, S1 and S2 data) holds how many versions it is behind the
@@ -184,9 +186,9 @@ park records       ``PARK_RECORDS``     2      one parked behind each index
 queue places       ``QUEUE_PLACES``     2      places of the park write queue, for two
                                                parks in one cycle
 queue registers    ``QUEUE_REGISTERS``  2      the queue's largest occupancy at 2 places
-buffer room        ``BUFFER_ROOM``      2      the write buffer's room rule, as in the RTL
-buffer entries     ``BUFFER_ENTRIES``   3      the buffer's largest occupancy at a room
-                                               of 2
+buffer room        ``BUFFER_ROOM``      3      the write buffer's room rule, as in the RTL
+buffer entries     ``BUFFER_ENTRIES``   4      the RTL's entries, the buffer's largest
+                                               occupancy at a room of 3
 result slots       ``RESULT_SLOTS``     2      two operations in flight
 ``lk_in``                               head   only the head can issue
 =================  ===================  =====  ============================================
@@ -267,8 +269,12 @@ t+1, so the buffer then holds at most R. The pair pushes at edge t+2. A buffer
 of two or more entries is closed to reads and drains one, so it ends with at
 most R + 1. A buffer of one may keep its entry behind an ``lk_in`` head, so it
 ends with 3. The largest occupancy is therefore the greater of R + 1 and 3, or
-2 with no room at all. With the RTL's room of 2 that is 3 (``DEPTH`` 3), and
-the model uses the same room and entries.
+2 with no room at all. With the RTL's room of 3 that is 4 (``DEPTH`` 4), and
+the model uses the same room and entries. Reaching R + 1 needs a buffer of
+three that takes a pair, and with two flow indexes the model cannot bring a
+second pair of one bank so soon after the first, so its buffer reaches 3 at
+most: a run with three entries found no overflow in its whole state space.
+The bound of 4 is shown on the RTL by ``make bench-depth``.
 
 Two pushes in one cycle need two flow indexes of one bank, so the buffer runs
 set ``BANK_OF_Y`` to 0. In pipeline_buffer_two_entries, X's merge at edge 7
@@ -289,7 +295,7 @@ buffer holds that entry, so X's write-back is never taken, and the entry never
 drains.
 
 The runs at the bound are pipeline_eco for the queue (2 places, 2 registers)
-and pipeline_eco_one_bank for the buffer (room 2, 3 entries). The runs one
+and pipeline_eco_one_bank for the buffer (room 3, 4 entries). The runs one
 below it are pipeline_queue_one_register, pipeline_rtl_queue_two_registers and
 pipeline_buffer_two_entries.
 
@@ -305,54 +311,54 @@ Most of the time of a passing run goes to the liveness pass.
 ================================  ===============================  ===============================================  =========  =====
 Run                               Switches set                     Result                                           States     Time
 ================================  ===============================  ===============================================  =========  =====
-messages                          none                             No error found                                   2,725,624  62 s
-messages_credit_after_tailcall    CREDIT_AFTER_TAILCALL            deadlock                                         1,045,882  17 s
+messages                          none                             No error found                                   2,725,624  83 s
+messages_credit_after_tailcall    CREDIT_AFTER_TAILCALL            deadlock                                         1,045,882  22 s
 messages_release_searches         RELEASE_SEARCHES                 invariant "parked only behind a packet in        7,476      0 s
                                                                    flight" failed
-pipeline_frozen                   none                             lookup updated from a stale context (E1)         9,340      1 s
-pipeline_eco                      ECO_FORWARD                      No error found                                   103,117    118 s
-pipeline_eco_one_bank             ECO_FORWARD, BANK_OF_Y 0         No error found                                   129,158    155 s
-pipeline_eco_three_entries        ECO_FORWARD,                     No error found                                   92,307     100 s
+pipeline_frozen                   none                             lookup updated from a stale context (E1)         15,001     2 s
+pipeline_eco                      ECO_FORWARD                      No error found                                   205,190    273 s
+pipeline_eco_one_bank             ECO_FORWARD, BANK_OF_Y 0         No error found                                   258,316    371 s
+pipeline_eco_three_entries        ECO_FORWARD,                     No error found                                   183,322    224 s
                                   CHAIN_ENTRIES 3
-pipeline_s2_forward               ECO_FORWARD, S2_FORWARD          released packet updated from a stale context     31,784     7 s
-pipeline_merge_ignores_park       ECO_FORWARD,                     invariant "every parked record belongs to a      4,005      0 s
+pipeline_s2_forward               ECO_FORWARD, S2_FORWARD          released packet updated from a stale context     58,058     16 s
+pipeline_merge_ignores_park       ECO_FORWARD,                     invariant "every parked record belongs to a      6,057      1 s
                                   MERGE_IGNORES_PARK               chain entry" failed
-pipeline_direct_park_write        ECO_FORWARD,                     two park records written through one write port  16,155     4 s
+pipeline_direct_park_write        ECO_FORWARD,                     two park records written through one write port  28,126     8 s
                                   DIRECT_PARK_WRITE
-pipeline_reads_first              ECO_FORWARD, READS_FIRST,        No error found                                   73,206     64 s
+pipeline_reads_first              ECO_FORWARD, READS_FIRST,        No error found                                   146,412    148 s
                                   BANK_OF_Y 0, BUFFER_ENTRIES 2
-pipeline_reads_first_one_buffer   as above, BUFFER_ENTRIES 1       invariant "write buffer within its entries"      11,349     1 s
+pipeline_reads_first_one_buffer   as above, BUFFER_ENTRIES 1       invariant "write buffer within its entries"      20,064     2 s
                                                                    failed
-pipeline_queue_one_register       ECO_FORWARD,                     invariant "park write queue within its           23,049     4 s
+pipeline_queue_one_register       ECO_FORWARD,                     invariant "park write queue within its           40,282     9 s
                                   QUEUE_REGISTERS 1                registers" failed
-pipeline_buffer_two_entries       ECO_FORWARD, BANK_OF_Y 0,        invariant "write buffer within its entries"      50,331     11 s
+pipeline_buffer_two_entries       ECO_FORWARD, BANK_OF_Y 0,        invariant "write buffer within its entries"      99,523     28 s
                                   BUFFER_ENTRIES 2                 failed
-pipeline_rtl_queue_two_registers  ECO_FORWARD, CHAIN_ENTRIES 6,    invariant "park write queue within its           840,771    203 s
+pipeline_rtl_queue_two_registers  ECO_FORWARD, CHAIN_ENTRIES 6,    invariant "park write queue within its           1,475,830  425 s
                                   PARK_RECORDS 4, RESULT_SLOTS 4,  registers" failed
                                   QUEUE_PLACES 4,
                                   QUEUE_REGISTERS 2
-pipeline_no_room                  ECO_FORWARD, BUFFER_ROOM 0,      deadlock                                         34,197     7 s
+pipeline_no_room                  ECO_FORWARD, BUFFER_ROOM 0,      deadlock                                         63,644     17 s
                                   BUFFER_ENTRIES 2
 ================================  ===============================  ===============================================  =========  =====
 
-The last lines of each log, as ``make model`` prints them::
+The last lines of each log, as ``make model`` prints them (run r29)::
 
-  messages                                 No error found, 2725624 states, 19285020 rules fired in 62s
-  messages_credit_after_tailcall           deadlock, 1045882 states, 5975687 rules fired in 17s
+  messages                                 No error found, 2725624 states, 19285020 rules fired in 83s
+  messages_credit_after_tailcall           deadlock, 1045882 states, 5975687 rules fired in 22s
   messages_release_searches                invariant "parked only behind a packet in flight" failed, 7476 states, 26269 rules fired in 0s
-  pipeline_frozen                          lookup updated from a stale context, 9340 states, 63909 rules fired in 1s
-  pipeline_eco                             No error found, 103117 states, 1990143 rules fired in 118s
-  pipeline_eco_one_bank                    No error found, 129158 states, 2583882 rules fired in 155s
-  pipeline_eco_three_entries               No error found, 92307 states, 1762785 rules fired in 100s
-  pipeline_s2_forward                      released packet updated from a stale context, 31784 states, 373635 rules fired in 7s
-  pipeline_merge_ignores_park              invariant "every parked record belongs to a chain entry" failed, 4005 states, 14176 rules fired in 0s
-  pipeline_direct_park_write               two park records written through one write port, 16155 states, 197478 rules fired in 4s
-  pipeline_reads_first                     No error found, 73206 states, 1302318 rules fired in 64s
-  pipeline_reads_first_one_buffer          invariant "write buffer within its entries" failed, 11349 states, 84565 rules fired in 1s
-  pipeline_queue_one_register              invariant "park write queue within its registers" failed, 23049 states, 219349 rules fired in 4s
-  pipeline_buffer_two_entries              invariant "write buffer within its entries" failed, 50331 states, 571168 rules fired in 11s
-  pipeline_rtl_queue_two_registers         invariant "park write queue within its registers" failed, 840771 states, 8349751 rules fired in 203s
-  pipeline_no_room                         deadlock, 34197 states, 392922 rules fired in 7s
+  pipeline_frozen                          lookup updated from a stale context, 15001 states, 100845 rules fired in 2s
+  pipeline_eco                             No error found, 205190 states, 3956994 rules fired in 273s
+  pipeline_eco_one_bank                    No error found, 258316 states, 5167764 rules fired in 371s
+  pipeline_eco_three_entries               No error found, 183322 states, 3501522 rules fired in 224s
+  pipeline_s2_forward                      released packet updated from a stale context, 58058 states, 668898 rules fired in 16s
+  pipeline_merge_ignores_park              invariant "every parked record belongs to a chain entry" failed, 6057 states, 19630 rules fired in 1s
+  pipeline_direct_park_write               two park records written through one write port, 28126 states, 340416 rules fired in 8s
+  pipeline_reads_first                     No error found, 146412 states, 2604636 rules fired in 148s
+  pipeline_reads_first_one_buffer          invariant "write buffer within its entries" failed, 20064 states, 141076 rules fired in 2s
+  pipeline_queue_one_register              invariant "park write queue within its registers" failed, 40282 states, 374356 rules fired in 9s
+  pipeline_buffer_two_entries              invariant "write buffer within its entries" failed, 99523 states, 1120960 rules fired in 28s
+  pipeline_rtl_queue_two_registers         invariant "park write queue within its registers" failed, 1475830 states, 14456989 rules fired in 425s
+  pipeline_no_room                         deadlock, 63644 states, 716355 rules fired in 17s
 
 The specification's protocol passes both models: with the credit rule of the
 interface specification there is no deadlock, a released record skips the

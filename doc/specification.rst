@@ -273,7 +273,9 @@ Reset
 ``test_mode``), so assertion is asynchronous and release is synchronous. Every
 control flop (valid bits, states, pointers, counts, credits, counters and
 readies) is reset synchronously, through one register stage at the top and one
-in each shard. Registers that hold only data, whose every use is qualified by a
+in each shard. The six port readies take the synchronizer's output instead, one
+edge ahead of the logic behind them, so each is low in the first cycle in which
+that logic is held in reset, and stays a register. Registers that hold only data, whose every use is qualified by a
 control flop, carry no reset. That takes about 7,800 loads off a shard's reset
 net and 4,500 off the top's. The head entry of each bank's write buffer keeps
 its reset, because the scrub writes its data into the bank. The minimum assertion is 8 cycles: two for the synchronizer,
