@@ -9,7 +9,7 @@ S6. E1 is the known fault that the requirements name, kept in the frozen design.
 
 The result column gives the state of the covering test or run at the commit
 named in the README (bench runs, the protocol models, and the whole sign-off
-runs of r17).
+runs of r29).
 
 First review
 ------------
@@ -173,15 +173,15 @@ freeze is named in the README.
    * - D1
      - medium
      - The fourth register of the park write queue and the fourth entry of each bank write buffer can never hold data, so 642 flip-flops and their selects serve nothing. The result FIFO's read pointer has a redundant term.
-     - Queue and buffers sized at their largest reachable occupancy, three, derived in the specification (Shard pipeline). The read-pointer term is gone.
+     - Queue and buffers sized at their largest reachable occupancy, derived in the specification (Shard pipeline): three each under the room of two, and since run r29, with the room of three, three for the queue and four for each buffer. The read-pointer term is gone.
      - pipeline model invariants, testbench occupancy assertions, ``make bench-depth``
-     - pass: both invariants hold and fail with one entry fewer; ``bench-depth`` fires on both copies; every bench run passes but e1
+     - pass: both invariants hold and fail with one entry fewer at the model's sizes (its buffer reaches three with two flow indexes); ``bench-depth`` fires on both copies at the RTL's bounds; every bench run passes but e1
    * - D2
      - low
      - The workload printed its throughput with three decimals, so 19,999 descriptors in 10,000 cycles passed a goal of 2.0 as 2.000.
      - The exact ratio with six decimals, the figure and stall count of seeds 1 to 8 in the specification, and the cause of each stall in run record r15.
      - bench ``test=workload``, seeds 1 to 8
-     - seed 1 (sign-off): 2.000000; seed 6: 1.999900 with one stall (r15)
+     - seeds 1 to 8: 2.000000 each (r29; seed 6 gave 1.999900 before the room of three, r15); ``test=throughput`` holds 2.0 in every window of six seeds
    * - D3
      - medium
      - The top grew from 17,783 synthesized cells to 45,536 routed, the shard from 39,169 to 52,589, with no account of the added cells.

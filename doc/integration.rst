@@ -226,13 +226,12 @@ taken at ``lk{L}``.
 The ECO'd shard's views replace the frozen ones. ``build/handoff/eco1/`` holds
 the ECO'd shard and the top built on it, whose own netlist, wires and
 parasitics are the frozen top's and whose GDS is merged again with the ECO'd
-shard. Its SDCs are written on those layouts in the same way. In run r22 the
-ECO set had 29 views and all 12 of its SDC read-backs passed, with a largest
+shard. Its SDCs are written on those layouts in the same way. In run r29
+each set had 29 views and all 12 of its SDC read-backs passed, with a largest
 residual of 0.001 ps at a port. The ECO'd shard's worst setup slack at SS is
-+25.7 ps in the sign-off (+41.3 ps frozen) and its hold at FF +11.4 ps, as
-before; in the flow's timing its worst path runs from a chain entry's index
-register through the search to an S1 context register (+8.3 ps), and the
-ECO's own path from the write-back registers to the S1 registers keeps
-+15.4 ps. The shard's routed cell count grows from 44,814 to
-46,326 and its power at the sign-off's corner from 41.8 to 42.1 mW; its pins,
++22.3 ps in the sign-off (+26.4 ps frozen) and its hold at FF +15.2 ps
+(+15.1 ps frozen). In the flow's timing the ECO's own path from the
+write-back registers to the S1 registers keeps +17.9 ps and the write-buffer
+paths +14.0 ps. The shard's routed cell count grows from 48,949 to 50,625 and
+its power at the sign-off's corner from 42.07 to 42.38 mW; its pins,
 outline, supply pins and M7 landing points are unchanged.

@@ -42,3 +42,7 @@ r26,flow_shard,make signoff --record (clean clone; r25 layouts),0.041,0.00,0.011
 r26,bianca_disp,make signoff --record (clean clone; r25 layouts),0.059,0.00,0.018,,0,103490,30605,3.5,release 1.2 run; SIGNOFF OPEN on E1's rows; goals pass; without e1 mutants 28/30 and 20/20 (8 and 19 survive; proved by make mutant-proofs)
 r26,flow_shard_eco1,make signoff --record (clean clone; r25 layouts),0.026,0.00,0.011,,0,13405,46326,2.9,release 1.2 run; SIGNOFF PASS (29 checks); mutants 30/30 and 19/20
 r26,bianca_disp_eco1,make signoff --record (clean clone; r25 layouts),0.059,0.00,0.018,,0,103490,30605,3.5,release 1.2 run; SIGNOFF OPEN on the tool rows alone (frozen; goals); 28 checks pass; mutants 28/30 and 20/20
+r29,flow_shard,make signoff --record (four port faults mended; layouts from synthesis),0.026,0.00,0.015,,0,13925,48949,3.4,SIGNOFF OPEN on E1's rows; lane turn; room of three with four buffer entries; readies reset one edge ahead
+r29,bianca_disp,make signoff --record (top rebuilt with the program tables' clock aim 12 ps late),0.066,0.00,0.014,,0,103466,30246,6.3,SIGNOFF OPEN on E1's rows and levels; goals pass; flat SS skew 80.7 ps (90.0 ps before the clock aim)
+r29,flow_shard_eco1,make signoff --record (ECO 1 on the new shard),0.022,0.00,0.015,,0,14121,50625,3.6,SIGNOFF PASS (29 checks); 1676 added 90 resized 35 moved 9664 nets; mutants 29/30 and 19/20 (31 and 108 survive)
+r29,bianca_disp_eco1,make signoff --record,0.066,0.00,0.014,,0,103466,30246,6.3,SIGNOFF OPEN on the tool rows alone (frozen; goals); 28 checks pass; flat SS skew 94.1 ps (103.3 ps with the first top)
