@@ -211,8 +211,10 @@ Not run or not met
   46,000.
 * ``make mutant-proofs`` ran only its top proofs; ``shard_m107`` was not run
   again, and it gave no answer in earlier runs.
-* The bench's four-state run (``make bench-fourstate``) was not run on the
-  new RTL; the netlist reset check passed on both routed netlists.
+* The bench's four-state run in the simulator (``make bench-fourstate``) ran
+  ``latency``, ``reset_edge``, ``lane_share`` and ``engine_share`` on the
+  frozen RTL and passed, with the readies low and known from edge 2; it was
+  not run on ECO 1's copy or on the other tests.
 * The edge rates into the shards (``make pin-paths``) and the distance of
   ECO 1's selects from their registers were not measured again.
 * The release bars (``--release``) were not run after the recorded run.
