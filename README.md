@@ -66,7 +66,8 @@ four instances. The final DEFs are `133112fb` (frozen shard),
 | top 9 (8 in release 1.2) | `rtl/top/prog_table.v:24`, lane 1's table bank 1 read whenever the read index names it | proof in two parts: the lane uses no table word outside the cycle after its read, and the extra reads change no word read then | proved (`top_m8_lane`, `top_m8_table`) |
 | top 19 | `rtl/top/dispatch_lane.v:168`, lane 1's dispatch register gate always on | proof: `dsp1_data` changes only while `dsp1_valid` is low, where the interface leaves it undefined | proved (`top_m19`); the same unit compared in every cycle differs (`top_m19_raw`) |
 
-Every check that passed in release 1.2 passes again at each configuration.
+Every check of the sign-off command that passed in release 1.2 passes again
+at each configuration.
 The layout figures below are run r29's.
 
 | The top | Limit or goal | Release 1.2 (r26) | Current (r29) |
@@ -108,7 +109,7 @@ The layout figures below are run r29's.
 The routed shard holds 48,949 cells frozen and 50,625 after ECO 1, 2,949
 and 4,625 over the 46,000 that the locked limits give as the shard's
 ceiling (twice its estimate of 23,000); the fourth write-buffer entry of
-each bank and the lane turn added 549 flip-flops a shard. The routed top
+each bank accounts for 544 of the 549 flip-flops that a shard gained. The routed top
 holds 30,246 cells, under its ceiling of 32,000. The sign-off judges both
 figures on the synthesized netlists (38,900 and 17,930 cells, `size`
 passes); against the routed count the shard's is a miss, listed below.
