@@ -217,4 +217,12 @@ Not run or not met
   not run on ECO 1's copy or on the other tests.
 * The edge rates into the shards (``make pin-paths``) and the distance of
   ECO 1's selects from their registers were not measured again.
-* The release bars (``--release``) were not run after the recorded run.
+* After the recorded run, ``flow_shard_eco1`` with ``--release`` gave
+  SIGNOFF PASS with 30 checks, its record check passing on the recorded
+  ``runs/signoff.csv``. ``bianca_disp_eco1`` was not run with
+  ``--release``, where its ``tool:`` rows fail.
+
+CI: ``.ci/run`` on a clean clone of ``038a85d`` with an empty HOME passed,
+17 steps and 0 failed, in 91 minutes (``make m107-proof`` 1,447 s). The CI
+run of ``8c02cb0`` before it had failed only ``bench-chain``, whose copy's
+pattern no longer matched ``issue_ctrl`` after the lane turn.

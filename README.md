@@ -54,7 +54,7 @@ four instances. The final DEFs are `133112fb` (frozen shard),
 
 | Configuration | Verdict (r29, `--record`) | Open |
 |---|---|---|
-| `flow_shard_eco1` | **SIGNOFF PASS**, 29 checks pass (record written) | none; mutants 29 of 30 and 19 of 20 in control (31 and 108 survive) |
+| `flow_shard_eco1` | **SIGNOFF PASS**, 29 checks pass (record written) | none; mutants 29 of 30 and 19 of 20 in control (31 and 108 survive); with `--release` after the run: **SIGNOFF PASS**, 30 checks, record passes |
 | `bianca_disp_eco1` | SIGNOFF OPEN, 28 checks pass (record written) | frozen and its five goals, on `tool:` rows (below); `make eco-top-same` passes |
 | `flow_shard` (frozen) | SIGNOFF OPEN, 24 checks pass (record written) | E1's rows: bench, coverage, mutants, gatesim; without e1 (`flow_shard_no_e1`, CI of `8c02cb0`): mutants 29 of 30 and 19 of 20 |
 | `bianca_disp` (frozen) | SIGNOFF OPEN, 24 checks pass (record written); goals 7 of 7 | E1's rows (bench, coverage, mutants, gatesim, levels); without e1 (`bianca_disp_no_e1`, CI of `8c02cb0`): mutants 28 of 30 and 20 of 20 |
@@ -246,4 +246,11 @@ Weaknesses found and not changed:
   late.
 * The top holds 5,560 flops against the specification's bound of 6,000.
 
-@@CI_LINE@@
+`make ci` passed on a clean clone of commit `038a85d` with an empty HOME in
+91 minutes (17 steps, 0 failed; `make m107-proof` 1,447 s), the ECO's two
+bench runs, both levels' mutant runs without e1 and `make bench-chain`
+included (run record r29). `make m107-induction` is not part of it. After
+the recorded run, `flow_shard_eco1` with `--release` gave **SIGNOFF PASS**
+with 30 checks, record passing; `bianca_disp_eco1` was not run with
+`--release`, where its `tool:` rows fail as in every release since 1.0.
+
