@@ -173,7 +173,7 @@ freeze is named in the README.
    * - D1
      - medium
      - The fourth register of the park write queue and the fourth entry of each bank write buffer can never hold data, so 642 flip-flops and their selects serve nothing. The result FIFO's read pointer has a redundant term.
-     - Queue and buffers sized at their largest reachable occupancy, derived in the specification (Shard pipeline): three each under the room of two, and since run r29, with the room of three, three for the queue and four for each buffer. The read-pointer term is gone.
+     - Queue and buffers sized at their largest reachable occupancy, derived in the specification (Shard pipeline): three for the queue and four for each buffer. The read-pointer term is gone.
      - pipeline model invariants, testbench occupancy assertions, ``make bench-depth``
      - pass: both invariants hold and fail with one entry fewer at the model's sizes (its buffer reaches three with two flow indexes); ``bench-depth`` fires on both copies at the RTL's bounds; every bench run passes but e1
    * - D2

@@ -180,10 +180,10 @@ the write waits while any S0 candidate (a lane's head or a release) targets
 that bank, whether or not it issues, which keeps the arbitration off the drain's
 timing path. ``sw{L}_ready`` is one register for both lanes. It is high when,
 for every bank, the next buffer count plus the write-backs accepted at this
-edge for that bank is at most three. A room of two refused
-write-backs whenever a bank held one waiting write and two write-backs came for
-it, and since every dispatched packet brings one write-back, each refused
-cycle at two lookups a cycle is lost for good (run record r29).
+edge for that bank is at most three, so that a bank holding one waiting
+write still takes a write-back on both lanes. Every dispatched packet brings
+one write-back, so at two lookups a cycle each refused write-back costs a
+descriptor.
 
 The park store is one write port and one read port wide. Two packets can park in
 one cycle, so parked records go through a write queue and each record has a
@@ -566,10 +566,7 @@ sign-off runs use seed 1, the bench's default. Seeds 1 to 8 each give
 ``+test=throughput`` repeats the workload without evictions on six seeds from
 the run's seed, each after a reset, and counts three windows of 10,000 cycles
 from cycle 2,000. Every window must hold exactly 20,000 descriptors. Seeds 1
-to 48 give 2.000000 in all 144 windows (run r29). With the write-back room at
-two, 11 of the 18 windows of seeds 1 to 6 fell short, down to 1.996900,
-because refused write-backs kept flows mid-chain longer and filled the chain
-tables. MID_CHAIN stays at 32.
+to 48 give 2.000000 in all 144 windows (run r29).
 
 ``+test=latency`` sends one descriptor and one tail-call at a time, and prints
 ``FIGURE dispatch_latency N`` and ``FIGURE tailcall_latency N``, each the

@@ -11,41 +11,35 @@ four instances of one hardened partition, `flow_shard`, with 28 SRAM macros.
 
 ![Routed top level](runs/bianca_disp_small.png)
 
-**Current design: the four faults that tests at the ports found in release
-1.2 are mended, and both levels are laid out again and signed off (run r29,
-from the files of commit `a84dcc0`; later commits change only the
-bench-chain copy's pattern, the lane views of the mutant proofs, documents
-and run records).** The RTL changes four things, in the frozen design
-and so in ECO 1's copy (specification, section Shard pipeline; interface
-specification, sections Engine choice and credits, and Reset):
+**Current design: both levels laid out and signed off in run r29, from the
+files of commit `a84dcc0`; later commits change only the bench-chain copy's
+pattern, the lane views of the mutant proofs, documents and run records.**
+The block shares its resources between lanes as follows (specification,
+section Shard pipeline; interface specification, sections Engine choice and
+credits, and Reset):
 
 * At S0 of a shard the two ingress lanes take turns at going first when both
   heads want one bank or the last result slot, chain entry, park record or
-  queue place. Lane 0 went first in every cycle, so lane 1 could wait
-  without bound behind a lane 0 that kept one bank busy.
+  queue place, so neither lane waits without bound behind the other.
 * When dispatch lane 1 is refused because lane 0 took the last credit its
-  mask allows, lane 1 chooses first until it dispatches. One engine that
-  lane 0 kept busy starved lane 1 and tail-call link 1.
+  mask allows, lane 1 chooses first until it dispatches.
 * A shard's write-back ready allows a bank's next buffer count plus the
-  write-backs accepted for it up to three (was two), and each bank's write
-  buffer has four entries, its largest reachable occupancy under that rule.
-  Write-backs were refused at the dispatch rate, so some seeds fell short of
-  two lookups a cycle.
+  write-backs accepted for it up to three, and each bank's write buffer has
+  four entries, its largest reachable occupancy under that rule, so
+  write-backs are taken at the dispatch rate of two a cycle.
 * Every ready register takes its reset from the synchronizer's output, one
   edge before the logic behind it, so no port takes a transfer while that
   logic is held in reset.
 
-The testbench has a run for each (`lane_share`, `engine_share`,
-`throughput`, `reset_edge`); each fails on the RTL of release 1.2 and passes
-on the mended RTL, frozen and with ECO 1 (tb/README.rst). The sign-off takes
-at most twelve bench runs, so three of them share a run with related tests.
-Both levels were laid out again from synthesis, ECO 1 was applied again to
-the new routed shard by its scripts, and all four configurations were signed
-off with `--record`, with the project's own checks and flat timing (run
-record runs/r29_port_faults.rst, excerpt runs/r29_signoff.txt). Release 1.2
-is commit `795a3e2`, release 1.1 `08c5cfe` and release 1.0 `f0daabf`; each
-can still be built from its commit, and the layouts of those releases are
-not the current ones.
+The testbench checks each at the ports (`lane_share`, `engine_share`,
+`throughput`, `reset_edge`; tb/README.rst). The sign-off takes at most twelve
+bench runs, so three of them share a run with related tests. Run record
+runs/r29_port_faults.rst holds the runs of release 1.2 and of this design
+side by side. All four configurations were signed off with `--record`, with
+the project's own checks and flat timing (excerpt runs/r29_signoff.txt).
+Release 1.2 is commit `795a3e2`, release 1.1 `08c5cfe` and release 1.0
+`f0daabf`; each can still be built from its commit, and the layouts of
+those releases are not the current ones.
 
 The frozen RTL is that of commit `2322c70`, and ECO 1 (`eco/e1.patch`,
 specification section ECO 1) removes erratum E1 from the routed shard in all
