@@ -67,7 +67,7 @@
       "+test=reset_table,reset_mid,reset_edge",
       "+test=config",
       "+test=backpressure",
-      "+test=tailcall,engine_share",
+      "+test=tailcall,engine_share,lone_result",
       "+test=occupancy",
       "+test=e1",
       "+test=throughput"

@@ -5,7 +5,7 @@ include tools/sim.mk
 
 BENCH_DIR = build/tb
 BENCH_TESTS = workload latency chains race full reset_table reset_mid config backpressure tailcall occupancy e1 \
-              lane_share engine_share throughput reset_edge
+              lane_share engine_share lone_result throughput reset_edge
 TEST ?= all
 SEED ?= 1
 BENCH_JOBS ?= 4

@@ -60,6 +60,13 @@ module tb;
     localparam int RESULT_WAIT_LIMIT  = 600;
     localparam int TAILCALL_WAIT_LIMIT = 16;
 
+    // Lone result: flows of each shard in the traffic, the limit on the lone
+    // packet's wait and how long a part watches for it
+    localparam int LONE_FLOWS        = 1000;
+    localparam int LONE_RESULT_LIMIT = 100;
+    localparam int LONE_RESULT_WATCH = 2000;
+    localparam int LONE_PART_CYCLES  = 12000;
+
     // Shard tallies behind the shard counters
     localparam int T_ACC       = 0;
     localparam int T_DISP      = 1;
@@ -309,6 +316,10 @@ module tb;
     int   hold_permille;
     int   config_permille;
     int   drop_permille;
+    logic shard_turns;
+    int   turn_shard [0:1][0:2];
+    int   turn_next  [0:1];
+    int   shard_pool [0:3][0:1][$];
 
     // Figures and statistics
     int   max_dispatch_latency;
@@ -1140,11 +1151,16 @@ module tb;
         logic [319:0] key;
         logic [31:0]  crc;
         int           index;
+        int           shard;
         for (int tries = 0; tries < 64; tries++) begin
-            if (pool_listed)
+            if (shard_turns) begin
+                shard = turn_shard[lane][turn_next[lane]];
+                index = shard_pool[shard][lane][random_below(shard_pool[shard][lane].size())];
+            end else if (pool_listed) begin
                 index = pool_list[random_below(pool_list.size())];
-            else
+            end else begin
                 index = pool_base + random_below(pool_size);
+            end
             key = key_of(32'(index));
             crc = crc32_key(key);
             if (crc[11] != lane[0])
@@ -1154,6 +1170,8 @@ module tb;
                 continue;
             word = make_descriptor(KIND_PACKET, key, 24'(next_reference()), 14'(random32()),
                                    24'(cycle - release_cycle), 8'(random32()));
+            if (shard_turns)
+                turn_next[lane] = (turn_next[lane] + 1) % 3;
             return 1'b1;
         end
         flow = -1;
@@ -1637,6 +1655,34 @@ module tb;
         pool_listed = 1'b1;
     endfunction
 
+    // Keys of `count` flows in every shard, one key a flow, listed by shard
+    // and by the lane that bit 11 of the CRC gives
+    function automatic void set_pool_shards(input int count);
+        logic [31:0] crc;
+        logic        listed [FLOWS];
+        int          listed_count [0:3];
+        int          total;
+        int          shard;
+        for (int flow = 0; flow < FLOWS; flow++)
+            listed[flow] = 1'b0;
+        for (shard = 0; shard < 4; shard++) begin
+            listed_count[shard] = 0;
+            shard_pool[shard][0].delete();
+            shard_pool[shard][1].delete();
+        end
+        total = 0;
+        for (int index = 32'h00d00000; total < 4 * count; index++) begin
+            crc = crc32_key(key_of(32'(index)));
+            shard = int'(crc[1:0]);
+            if (listed[crc[11:0]] || listed_count[shard] == count)
+                continue;
+            listed[crc[11:0]] = 1'b1;
+            listed_count[shard]++;
+            total++;
+            shard_pool[shard][crc[11]].push_back(index);
+        end
+    endfunction
+
     function automatic void default_traffic();
         gen_rate = 1000;
         set_pool(0, 65536);
@@ -1660,6 +1706,7 @@ module tb;
         hold_permille = 0;
         config_permille = 0;
         drop_permille = 0;
+        shard_turns = 1'b0;
         rr_strict = 1'b0;
     endfunction
 
@@ -3042,6 +3089,109 @@ module tb;
         finish(1'b1);
     endtask
 
+    // One part of lone_result: from the release both lanes offer packets of
+    // the three other shards in turn, and at cycle `offer` a single packet of
+    // a new flow of the given shard comes on the given lane. Credits come back
+    // credit_delay cycles after dispatch and write-backs two cycles later.
+    task automatic lone_result_part(input int shard, input int lane, input int credit_delay, input int offer,
+                                    output int lone_wait);
+        logic [319:0] key;
+        int           others [$];
+        int           misses;
+        int           reference;
+        int           slot;
+        int           offered;
+        string        outcome;
+        watchdog_limit = cycle + LONE_PART_CYCLES;
+        apply_reset(10);
+        default_traffic();
+        credit_delay_low = credit_delay;
+        credit_delay_high = credit_delay;
+        wb_delay_low = credit_delay + 2;
+        wb_delay_high = credit_delay + 2;
+
+        // Lane 0 takes the other shards in turn and lane 1 starts one later
+        for (int other = 0; other < 4; other++)
+            if (other != shard)
+                others.push_back(other);
+        for (int index = 0; index < 3; index++) begin
+            turn_shard[0][index] = others[index];
+            turn_shard[1][index] = others[(index + 1) % 3];
+        end
+        turn_next[0] = 0;
+        turn_next[1] = 0;
+        shard_turns = 1'b1;
+        misses = offer_misses;
+        gen_on[0] = 1'b1;
+        gen_on[1] = 1'b1;
+        wait_ready();
+        while (cycle - release_cycle < offer && !finished)
+            step(1);
+
+        // The lone packet, then its acceptance and dispatch
+        key = find_key(shard, -1, lane);
+        reserve_flow(key, 1'b1, 999);
+        fl_note[int'(flow_of(key))] = $sformatf("lone result of shard %0d", shard);
+        queue_packet_word(lane, key, cycle, reference);
+        slot = reference % SLOTS;
+        offered = cycle;
+        while (!(pk_alive[slot] && pk_ref[slot] === 24'(reference)) && cycle - offered <= LONE_RESULT_WATCH
+               && !finished)
+            step(1);
+        if (!(pk_alive[slot] && pk_ref[slot] === 24'(reference))) begin
+            lone_wait = LONE_RESULT_WATCH + 1;
+            fail($sformatf("lone result: packet %h of shard %0d offered on ing%0d not accepted within %0d cycles",
+                           24'(reference), shard, lane, LONE_RESULT_WATCH));
+        end else begin
+            while (!pk_sent[slot] && cycle - pk_accept[slot] <= LONE_RESULT_WATCH && !finished)
+                step(1);
+            lone_wait = pk_sent[slot] ? cycle - 1 - pk_accept[slot] : cycle - pk_accept[slot];
+        end
+        gen_on[0] = 1'b0;
+        gen_on[1] = 1'b0;
+        outcome = pk_sent[slot] ? "dispatched" : "still waiting";
+        $display("INFO lone result of shard %0d on ing%0d at cycle %0d, credits after %0d cycles: %s %0d cycles after acceptance",
+                 shard, lane, offer, credit_delay, outcome, lone_wait);
+        if (offer_misses > misses)
+            fail($sformatf("bench: %0d cycles without a descriptor to offer", offer_misses - misses));
+        finish(1'b1);
+        shard_turns = 1'b0;
+    endtask
+
+    // A result of a shard that gets no other traffic, while the other three
+    // shards' queues stay full, must be dispatched within LONE_RESULT_LIMIT
+    // cycles of its acceptance. Every shard in turn, on both lanes, with
+    // credits after 80 and after 40 cycles. With credits after 80 cycles the
+    // offer at 600 meets a burst of returning credits and the one at 630 the
+    // gap between bursts.
+    task automatic test_lone_result();
+        int credit_delays [0:1] = '{80, 40};
+        int offers [0:1] = '{600, 630};
+        int lone_wait;
+        int longest;
+        string late [$];
+        set_pool_shards(LONE_FLOWS);
+        longest = 0;
+        foreach (credit_delays[delay])
+            foreach (offers[offer])
+                for (int shard = 0; shard < 4 && !finished; shard++)
+                    for (int lane = 0; lane < 2 && !finished; lane++) begin
+                        lone_result_part(shard, lane, credit_delays[delay], offers[offer], lone_wait);
+                        if (lone_wait > longest)
+                            longest = lone_wait;
+                        if (lone_wait > LONE_RESULT_WATCH)
+                            late.push_back($sformatf("shard %0d on ing%0d at cycle %0d (credits after %0d cycles) was still waiting %0d cycles after its acceptance",
+                                                     shard, lane, offers[offer], credit_delays[delay], LONE_RESULT_WATCH));
+                        else if (lone_wait > LONE_RESULT_LIMIT)
+                            late.push_back($sformatf("shard %0d on ing%0d at cycle %0d (credits after %0d cycles) waited %0d cycles from acceptance to dispatch",
+                                                     shard, lane, offers[offer], credit_delays[delay], lone_wait));
+                    end
+        $display("FIGURE lone_result_wait %0d", longest);
+        foreach (late[index])
+            fail($sformatf("lone result: the packet of %s, more than the %0d allowed while the other shards' queues are full",
+                           late[index], LONE_RESULT_LIMIT));
+    endtask
+
     // The workload of the specification without evictions, in windows of
     // WINDOW_CYCLES after the first 2,000 cycles, on THROUGHPUT_SEEDS seeds
     // from the run's own. Every window must take two descriptors a cycle.
@@ -3339,6 +3489,7 @@ module tb;
                     "e1":           test_e1();
                     "lane_share":   test_lane_share();
                     "engine_share": test_engine_share();
+                    "lone_result":  test_lone_result();
                     "throughput":   test_throughput();
                     "reset_edge":   test_reset_edge();
                     default:        fail($sformatf("unknown test %s", part));
