@@ -69,7 +69,7 @@ First review
    * - R8
      - medium
      - A round-robin collector loses a slot whenever both lanes hit one shard, and the backlog drifts until ingress stalls.
-     - A queue for each shard, two results a cycle from one queue, lanes filled from the longest queues.
+     - A queue for each shard, two results a cycle from one queue, lanes filled from the longest queues, and a head passed over in four cycles that take a result goes first.
      - bench ``test=workload``
      - pass after the collector rework (three entries a queue)
    * - R9

@@ -219,9 +219,13 @@ tail-call link, then a configuration response (lane 0 only), then packet
 results. A word at the head of the lane that waits for a credit
 holds the lane, so a tail-call that arrives meanwhile waits behind it. A
 result can go to either lane. Results from the four shards wait in a queue for
-each shard, two results can be taken from one queue in a cycle, and the lanes
+each shard, and two results can be taken from one queue in a cycle. The lanes
 are filled from the longest queues first, round-robin among queues of the same
-length. A single result waiting goes to lane 0 when lane 0 is free.
+length. A result at the head of its queue that has been passed over in four
+cycles in which results were taken is overdue, and overdue results go to lane
+0 first, round-robin among their queues. So the result at the head of a queue
+is taken within eight cycles in which any result is taken. A single result
+waiting goes to lane 0 when lane 0 is free.
 
 Ordering
 --------

@@ -110,7 +110,16 @@ The collector keeps three results for each shard, and ``rs_ready`` stays high
 unless that queue will hold three. Lane 0 gets the first pick. Lane 1 takes from
 the same queue only when that queue is full or the only one holding a result,
 and otherwise from the longest other queue, and the round-robin pointer moves
-past the last queue served. Three entries are what keeps a shard refilling its
+past the last queue served. While dispatch waits for credits the busy shards
+keep their queues at two or three results, so longest-first alone would never
+pick a queue that holds one. A three-bit count for each queue therefore holds
+the cycles that took a result but not that queue's head. At four (PATIENCE)
+the head is overdue, and lane 0 is offered the overdue heads before any other,
+round-robin from a pointer of their own, so a head leaves within eight cycles
+that take a result. Overdue heads are rare at full rate. Serving the queues
+round-robin in every other cycle would bound the wait too, but the full queues
+of busy shards then drain too slowly, and the throughput run lost up to three
+descriptors in a window (run record r30). Three entries are what keeps a shard refilling its
 queue every cycle: with two and a registered ready, a full queue holds its
 ready low, both lanes empty it, and its shard can send only one result in the
 next cycle, so lane 1 idles. At exactly the dispatch capacity of two a cycle

@@ -7,10 +7,15 @@
 // when lane 0 does not take it. The next result comes from the same queue when
 // that queue is full or no other queue holds one, and otherwise from the
 // longest of the other queues. Ties are broken round-robin from the queue after
-// the one served last. Both offers are chosen from registers only, so the late
-// take of lane 0 only switches lane 1 between them. Read responses skip the
-// queues and go to the configuration controller.
-module result_collect (
+// the one served last. A head that has been passed over in PATIENCE cycles
+// that took a result is overdue, and overdue heads go to lane 0 first,
+// round-robin among themselves, so no head waits more than PATIENCE + 4 such
+// cycles. Both offers are chosen from registers only, so the late take of
+// lane 0 only switches lane 1 between them. Read responses skip the queues and
+// go to the configuration controller.
+module result_collect #(
+    parameter PATIENCE = 4
+) (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
@@ -116,24 +121,29 @@ module result_collect (
                      | ({128{read_arrived[3]}} & rs_data[492 + 36 +: 128]);
 
     // Queue state: head entry and count of each queue
-    reg [7:0] head;
-    reg [7:0] count;
-    reg [1:0] pointer;
+    reg [7:0]  head;
+    reg [7:0]  count;
+    reg [1:0]  pointer;
+    reg [11:0] waited;
+    reg [1:0]  overdue_pointer;
 
     wire [3:0] has1;
     wire [3:0] has2;
     wire [3:0] has3;
+    wire [3:0] overdue;
 
     generate
         for (shard = 0; shard < 4; shard = shard + 1) begin : state
             assign has1[shard] = (count[2 * shard +: 2] != 2'd0);
             assign has2[shard] = count[2 * shard + 1];
             assign has3[shard] = (count[2 * shard +: 2] == 2'd3);
+            assign overdue[shard] = (waited[3 * shard +: 3] >= PATIENCE);
         end
     endgenerate
 
     // Offers, from registers only
-    wire [3:0] first_queue = longest(4'hf, has1, has2, has3, pointer);
+    wire [3:0] first_queue = (|overdue) ? round_robin(overdue, overdue_pointer)
+                                        : longest(4'hf, has1, has2, has3, pointer);
     wire [3:0] other_queue = longest(~first_queue, has1, has2, has3, pointer);
     wire       second_same = |(first_queue & (has3 | (has2 & {4{~|other_queue}})));
     wire [3:0] second_queue = second_same ? first_queue : other_queue;
@@ -213,13 +223,23 @@ module result_collect (
     wire [1:0] served_shard = lane1_take ? lane1_shard : first_shard;
 
     // Queue update. The ready for the next cycle allows for one more arrival.
-    reg [7:0] count_next;
-    reg [7:0] head_next;
-    reg [3:0] ready_next;
-    integer   queue;
+    // A head's wait counts the cycles that took a result but not this head.
+    wire       taken = first_take | lane1_take;
+    reg [7:0]  count_next;
+    reg [7:0]  head_next;
+    reg [3:0]  ready_next;
+    reg [11:0] waited_next;
+    integer    queue;
 
     always @(*) begin
         for (queue = 0; queue < 4; queue = queue + 1) begin
+            if (!has1[queue] || first_pop[queue] || lane1_pop[queue]) begin
+                waited_next[3 * queue +: 3] = 3'd0;
+            end else if (taken && waited[3 * queue +: 3] != 3'd7) begin
+                waited_next[3 * queue +: 3] = waited[3 * queue +: 3] + 3'd1;
+            end else begin
+                waited_next[3 * queue +: 3] = waited[3 * queue +: 3];
+            end
             count_next[2 * queue +: 2] = count[2 * queue +: 2] + {1'b0, push[queue]}
                                        - {1'b0, first_pop[queue]} - {1'b0, lane1_pop[queue]};
             head_next[2 * queue +: 2] = advance(head[2 * queue +: 2],
@@ -233,13 +253,19 @@ module result_collect (
             head <= 8'd0;
             count <= 8'd0;
             pointer <= 2'd0;
+            waited <= 12'd0;
+            overdue_pointer <= 2'd0;
             rs_ready <= 4'd0;
         end else begin
             head <= head_next;
             count <= count_next;
+            waited <= waited_next;
             rs_ready <= ready_next;
-            if (first_take | lane1_take) begin
+            if (taken) begin
                 pointer <= served_shard + 2'd1;
+            end
+            if (taken && |overdue) begin
+                overdue_pointer <= first_shard + 2'd1;
             end
         end
     end
