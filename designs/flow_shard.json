@@ -61,7 +61,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=chains,lane_share",
+      "+test=chains,lane_share,lane_turn",
       "+test=race",
       "+test=full",
       "+test=reset_table,reset_mid,reset_edge",

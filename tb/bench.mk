@@ -5,7 +5,7 @@ include tools/sim.mk
 
 BENCH_DIR = build/tb
 BENCH_TESTS = workload latency chains race full reset_table reset_mid config backpressure tailcall occupancy e1 \
-              lane_share engine_share lone_result throughput reset_edge
+              lane_share engine_share lone_result lane_turn throughput reset_edge
 TEST ?= all
 SEED ?= 1
 BENCH_JOBS ?= 4
@@ -131,7 +131,7 @@ bench-depth: $(BENCH_DIR)/obj/Vtb $(DEPTH_DIR)/queue/obj/Vtb $(DEPTH_DIR)/buffer
 # mutant needs a name in MUTANTS and the five variables below, its error
 # being one word that the first error of its run must contain.
 MUTANT_DIR = $(BENCH_DIR)/mutants
-MUTANTS = m31
+MUTANTS = m31 t108
 
 # Bit 0 of bank 1's next count inverted in the write-back room rule
 MUTANT_FILE_m31 = rtl/shard/flow_shard.v
@@ -139,6 +139,13 @@ MUTANT_FROM_m31 = buffer_count_next\[b\*3 +: 3\] + accepted
 MUTANT_TO_m31 = (buffer_count_next[b*3 +: 3] ^ {2'd0, b == 1}) + accepted
 MUTANT_TEST_m31 = occupancy
 MUTANT_ERROR_m31 = context
+
+# Lane 1 hands the turn back to lane 0 when both lanes issue
+MUTANT_FILE_t108 = rtl/shard/issue_ctrl.v
+MUTANT_FROM_t108 = go1 \& lane0_valid \& ~go0
+MUTANT_TO_t108 = go1 \& lane0_valid \& 1'b1
+MUTANT_TEST_t108 = lane_turn
+MUTANT_ERROR_t108 = turn
 
 MUTANT_FLAGS = $(filter-out $(BENCH_DEFINES),$(VERILATOR_FLAGS)) $(DEPTH_BUILD_FLAGS)
 mutant_sources = $(call bench_root,$(filter sim/%,$(BENCH_SOURCES))) \

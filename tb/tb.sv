@@ -67,6 +67,13 @@ module tb;
     localparam int LONE_RESULT_WATCH = 2000;
     localparam int LONE_PART_CYCLES  = 12000;
 
+    // Lane turn: the patterns, the park-queue places of a shard, how long a
+    // part may take and how long it waits for each of its dispatches
+    localparam int TURN_PATTERNS    = 5;
+    localparam int TURN_PLACES      = 4;
+    localparam int TURN_PART_CYCLES = 2000;
+    localparam int TURN_WATCH       = 200;
+
     // Shard tallies behind the shard counters
     localparam int T_ACC       = 0;
     localparam int T_DISP      = 1;
@@ -114,6 +121,12 @@ module tb;
         logic [23:0] reference;
         logic [31:0] sequence_number;
     } pending_lookup_t;
+
+    typedef struct {
+        int lane;
+        int offset;
+        int role;
+    } turn_packet_t;
 
     // Run settings
     string           test_name;
@@ -236,6 +249,7 @@ module tb;
     int          pk_next   [SLOTS];
     int          pk_past   [SLOTS];
     int          pk_calls  [SLOTS];
+    int          pk_order  [SLOTS];
     int          packets_alive;
 
     // Flows
@@ -878,6 +892,7 @@ module tb;
                 fl_tail[pk_lane[slot]][flow] = -1;
         end
         mark_past(int'(pk_lane[slot]), shard, pk_seq[slot], cycle - 5);
+        pk_order[slot] = dispatched_packets;
         dispatched_packets++;
         schedule_followup(slot);
     endfunction
@@ -3192,6 +3207,208 @@ module tb;
                            late[index], LONE_RESULT_LIMIT));
     endtask
 
+    // Packets of a lane turn pattern, in the order of the offers on each
+    // lane. Each has its ingress lane, the cycle at which it reaches S0 if
+    // nothing waits ahead of it in its lane, and its bank as a step from the
+    // part's first bank.
+    function automatic string turn_pattern(input int pattern, ref turn_packet_t packets [$]);
+        case (pattern)
+            0: begin
+                packets = '{'{0, 0, 0}, '{1, 0, 0}, '{0, 1, 1}, '{0, 2, 2}, '{1, 2, 2}};
+                return "lane 1 keeps the turn";
+            end
+            1: begin
+                packets = '{'{0, 0, 1}, '{1, 0, 0}, '{0, 1, 2}, '{1, 1, 2}};
+                return "lane 0 keeps the turn";
+            end
+            2: begin
+                packets = '{'{0, 0, 0}, '{1, 0, 0}, '{0, 1, 0}, '{1, 2, 1}, '{0, 3, 2}, '{1, 3, 2}};
+                return "the turn back at lane 0";
+            end
+            3: begin
+                packets = '{'{0, 0, 0}, '{1, 0, 0}, '{0, 1, 0}, '{1, 1, 0}, '{0, 2, 0}, '{1, 2, 0},
+                            '{0, 3, 0}, '{1, 3, 0}};
+                return "both lanes on one bank";
+            end
+            default: begin
+                packets = '{'{0, 0, 0}, '{1, 0, 0}, '{0, 1, 1}, '{0, 3, 2}, '{1, 3, 3}, '{0, 4, 0}, '{1, 4, 0}};
+                return "lane 1 keeps the turn twice";
+            end
+        endcase
+    endfunction
+
+    // S0 issue of two lanes' heads with nothing else in the shard, from lane
+    // 0's turn after reset. Within a cycle lane 0 comes first, as it takes
+    // issue slot 0.
+    function automatic void turn_issue(ref turn_packet_t packets [$], ref int issue [$], ref int order [$]);
+        int   waiting [0:1][$];
+        int   head [0:1];
+        logic go [0:1];
+        int   turn;
+        int   other;
+        foreach (packets[index]) begin
+            waiting[packets[index].lane].push_back(index);
+            issue.push_back(-1);
+        end
+        turn = 0;
+        for (int moment = 0; order.size() < packets.size() && moment < 64; moment++) begin
+            other = 1 - turn;
+            for (int lane = 0; lane < 2; lane++)
+                head[lane] = (waiting[lane].size() > 0 && packets[waiting[lane][0]].offset <= moment)
+                             ? waiting[lane][0] : -1;
+            go[turn] = head[turn] >= 0;
+            go[other] = head[other] >= 0 && !(go[turn] && packets[head[turn]].role == packets[head[other]].role);
+            for (int lane = 0; lane < 2; lane++) begin
+                if (go[lane]) begin
+                    issue[head[lane]] = moment;
+                    order.push_back(head[lane]);
+                    void'(waiting[lane].pop_front());
+                end
+            end
+            if (go[turn] && head[other] >= 0 && !go[other])
+                turn = other;
+        end
+    endfunction
+
+    // A packet lookup holds one of the shard's four park-queue places for
+    // three S0 cycles, so a fifth lookup in three cycles running would be
+    // held by its place and not by the turn
+    function automatic logic turn_places_kept(ref int issue [$]);
+        int window;
+        for (int moment = 0; moment < 64; moment++) begin
+            window = 0;
+            foreach (issue[index])
+                if (issue[index] >= moment && issue[index] < moment + 3)
+                    window++;
+            if (window > TURN_PLACES)
+                return 1'b0;
+        end
+        return 1'b1;
+    endfunction
+
+    // One part of lane_turn: from its own reset, the packets of one pattern
+    // are offered so that both lanes' heads reach S0 of the shard in step,
+    // and they must be dispatched in the order in which the turn issues them
+    task automatic lane_turn_part(input int shard, input int pattern, output logic in_order);
+        turn_packet_t packets [$];
+        logic [319:0] key;
+        int           banks [$];
+        int           references [$];
+        int           issue [$];
+        int           order [$];
+        int           sent [$];
+        int           reference;
+        int           slot;
+        int           base;
+        int           last;
+        int           position;
+        int           early;
+        int           due;
+        int           delay;
+        logic         comparable;
+        string        name;
+        string        why;
+        watchdog_limit = cycle + TURN_PART_CYCLES;
+        start(10);
+        default_traffic();
+        name = turn_pattern(pattern, packets);
+        turn_issue(packets, issue, order);
+        in_order = 1'b0;
+        comparable = 1'b1;
+        if (order.size() != packets.size() || !turn_places_kept(issue)) begin
+            fail($sformatf("bench: lane turn, %s issues more than %0d lookups in three cycles", name, TURN_PLACES));
+            comparable = 1'b0;
+        end
+
+        // Fresh flows of the planned banks
+        base = cycle + 2;
+        last = 0;
+        foreach (packets[index]) begin
+            banks.push_back((shard + pattern + packets[index].role) % 4);
+            key = find_key(shard, banks[index], packets[index].lane);
+            reserve_flow(key, 1'b1, 999);
+            fl_note[int'(flow_of(key))] = $sformatf("lane turn, shard %0d, %s, packet %0d", shard, name, index);
+            queue_packet_word(packets[index].lane, key, base + packets[index].offset, reference);
+            references.push_back(reference);
+            if (packets[index].offset > last)
+                last = packets[index].offset;
+        end
+
+        // Both lanes take the same path to the shard, so a packet accepted
+        // at base + 1 + offset reaches S0 in the pattern's cycle
+        while (cycle <= base + last + 1 && !finished)
+            step(1);
+        foreach (packets[index]) begin
+            slot = references[index] % SLOTS;
+            if (!(pk_alive[slot] && pk_ref[slot] === 24'(references[index]))
+                || pk_accept[slot] != base + 1 + packets[index].offset) begin
+                fail($sformatf("bench: lane turn, shard %0d, %s: packet %h on ing%0d not accepted at %0d",
+                               shard, name, 24'(references[index]), packets[index].lane,
+                               base + 1 + packets[index].offset));
+                comparable = 1'b0;
+            end
+        end
+
+        // Packets in the order of their dispatch
+        foreach (references[index]) begin
+            wait_dispatch(references[index], TURN_WATCH, "lane turn");
+            slot = references[index] % SLOTS;
+            if (!(pk_ref[slot] === 24'(references[index]) && pk_sent[slot]))
+                comparable = 1'b0;
+        end
+        foreach (references[index]) begin
+            slot = references[index] % SLOTS;
+            position = sent.size();
+            while (position > 0 && pk_order[references[sent[position - 1]] % SLOTS] > pk_order[slot])
+                position--;
+            sent.insert(position, index);
+        end
+
+        // Against the order of issue
+        if (comparable && !finished) begin
+            in_order = 1'b1;
+            foreach (order[index]) begin
+                if (sent[index] == order[index])
+                    continue;
+                early = sent[index];
+                due = order[index];
+                delay = issue[early] - issue[due];
+                if (delay == 1)
+                    why = "which the turn issues 1 cycle earlier";
+                else if (delay > 1)
+                    why = $sformatf("which the turn issues %0d cycles earlier", delay);
+                else
+                    why = "which issues beside it from slot 0";
+                fail($sformatf("lane turn, shard %0d, %s: packet %h from ing%0d (bank %0d) dispatched before packet %h from ing%0d (bank %0d), %s",
+                               shard, name, 24'(references[early]), packets[early].lane, banks[early],
+                               24'(references[due]), packets[due].lane, banks[due], why));
+                in_order = 1'b0;
+                break;
+            end
+        end
+        finish(1'b0);
+    endtask
+
+    // Both lanes' heads in one shard take turns at S0 when they want one
+    // bank, and a lane keeps the turn while both lanes issue. Every pattern
+    // in every shard, each part from its own reset.
+    task automatic test_lane_turn();
+        int   parts;
+        int   kept;
+        logic in_order;
+        parts = 0;
+        kept = 0;
+        for (int shard = 0; shard < 4 && !finished; shard++)
+            for (int pattern = 0; pattern < TURN_PATTERNS && !finished; pattern++) begin
+                lane_turn_part(shard, pattern, in_order);
+                parts++;
+                if (in_order)
+                    kept++;
+            end
+        $display("FIGURE lane_turn_parts %0d", parts);
+        $display("FIGURE lane_turn_parts_in_order %0d", kept);
+    endtask
+
     // The workload of the specification without evictions, in windows of
     // WINDOW_CYCLES after the first 2,000 cycles, on THROUGHPUT_SEEDS seeds
     // from the run's own. Every window must take two descriptors a cycle.
@@ -3490,6 +3707,7 @@ module tb;
                     "lane_share":   test_lane_share();
                     "engine_share": test_engine_share();
                     "lone_result":  test_lone_result();
+                    "lane_turn":    test_lane_turn();
                     "throughput":   test_throughput();
                     "reset_edge":   test_reset_edge();
                     default:        fail($sformatf("unknown test %s", part));
