@@ -46,3 +46,7 @@ r29,flow_shard,make signoff --record (four port faults mended; layouts from synt
 r29,bianca_disp,make signoff --record (top rebuilt with the program tables' clock aim 12 ps late),0.066,0.00,0.014,,0,103466,30246,6.3,SIGNOFF OPEN on E1's rows and levels; goals pass; flat SS skew 80.7 ps (90.0 ps before the clock aim)
 r29,flow_shard_eco1,make signoff --record (ECO 1 on the new shard),0.022,0.00,0.015,,0,14121,50625,3.6,SIGNOFF PASS (29 checks); 1676 added 90 resized 35 moved 9664 nets; mutants 29/30 and 19/20 (31 and 108 survive)
 r29,bianca_disp_eco1,make signoff --record,0.066,0.00,0.014,,0,103466,30246,6.3,SIGNOFF OPEN on the tool rows alone (frozen; goals); 28 checks pass; flat SS skew 94.1 ps (103.3 ps with the first top)
+r30,flow_shard,make signoff --record (shard unchanged from r29; new top),0.026,0.00,0.015,,0,13925,48949,3.4,SIGNOFF OPEN on E1's rows; layout byte for byte as r29
+r30,bianca_disp,make signoff --record (top from synthesis with the overdue collector),0.085,0.00,0.013,,0,103513,30326,6.2,SIGNOFF OPEN on E1's rows and levels; goals pass (own power 35.89 mW of 36.0); flat SS skew 81.2 ps
+r30,flow_shard_eco1,make signoff --record (ECO 1 unchanged),0.022,0.00,0.015,,0,14121,50625,3.6,SIGNOFF PASS (29 checks); 1676 added 90 resized 35 moved 9664 nets; mutants 29/30 and 19/20 (31 and 108 survive)
+r30,bianca_disp_eco1,make signoff --record,0.062,0.00,0.013,,0,103513,30326,6.2,SIGNOFF OPEN on the tool rows alone (frozen; goals); 28 checks pass; flat SS skew 94.6 ps; own power 35.96 mW
