@@ -70,8 +70,8 @@ First review
      - medium
      - A round-robin collector loses a slot whenever both lanes hit one shard, and the backlog drifts until ingress stalls.
      - A queue for each shard, two results a cycle from one queue, lanes filled from the longest queues, and a head passed over in four cycles that take a result goes first.
-     - bench ``test=workload``
-     - pass after the collector rework (three entries a queue)
+     - bench ``test=workload``, ``test=throughput``, ``test=lone_result``
+     - pass: 2.000000 lookups a cycle in every window, a lone result dispatched within 62 cycles (run r30)
    * - R9
      - medium
      - A reset of the block alone: old credit pulses raise counters past 4, and a stale write-back frees a new entry.

@@ -123,20 +123,20 @@ is in the middle of its spine edge, and the mean latency from that pin to the
 shard's registers is 205.2 ps at SS, 154.4 ps at TT and 126.3 ps at FF
 (``flow_shard_CORNER.latency``). The project's flat clock script
 (``make flat-clock``) measured the insertion delay from the block's pin to
-every flop and memory of both levels in run r29:
+every flop and memory of both levels in run r30:
 
 ======  ==================  ============  ==============
 Corner  Insertion, largest  Global skew   Limits
 ======  ==================  ============  ==============
-SS      437.5 ps            80.7 ps       590 ps, 100 ps
-FF      283.1 ps            49.2 ps       590 ps, 100 ps
+SS      431.6 ps            81.2 ps       590 ps, 100 ps
+FF      281.6 ps            44.3 ps       590 ps, 100 ps
 ======  ==================  ============  ==============
 
-With the ECO'd shard the figures are 450.8 and 94.1 ps at SS and 291.0 and
-57.0 ps at FF. The latest sinks are chain-entry registers of ``u_shard3``,
+With the ECO'd shard the figures are 445.0 and 94.6 ps at SS and 289.4 and
+52.2 ps at FF. The latest sinks are chain-entry registers of the shards,
 which ECO 1's added wires make up to 18 ps later by coupling, and the
-earliest are program-table memories and registers of the ingress side at
-about 357 ps.
+earliest are a program-table memory at 350.4 ps and registers of the ingress
+side from 359.6 ps.
 
 The parser and the engine pool time against the mean arrival, as the budgets
 above do.
@@ -226,9 +226,9 @@ taken at ``lk{L}``.
 The ECO'd shard's views replace the frozen ones. ``build/handoff/eco1/`` holds
 the ECO'd shard and the top built on it, whose own netlist, wires and
 parasitics are the frozen top's and whose GDS is merged again with the ECO'd
-shard. Its SDCs are written on those layouts in the same way. In run r29
+shard. Its SDCs are written on those layouts in the same way. In run r30
 each set had 29 views and all 12 of its SDC read-backs passed, with a largest
-residual of 0.001 ps at a port. The ECO'd shard's worst setup slack at SS is
+residual of 0.002 ps at a port. The ECO'd shard's worst setup slack at SS is
 +22.3 ps in the sign-off (+26.4 ps frozen) and its hold at FF +15.2 ps
 (+15.1 ps frozen). In the flow's timing the ECO's own path from the
 write-back registers to the S1 registers keeps +17.9 ps and the write-buffer

@@ -570,12 +570,12 @@ offered and its ready was low.
 The figure is printed with six decimals, with the window's descriptor and
 cycle counts (``FIGURE window_descriptors`` and ``FIGURE window_cycles``). The
 sign-off runs use seed 1, the bench's default. Seeds 1 to 8 each give
-2.000000, with 20,000 descriptors and no stall cycle (run r29).
+2.000000, with 20,000 descriptors and no stall cycle (run r30).
 
 ``+test=throughput`` repeats the workload without evictions on six seeds from
 the run's seed, each after a reset, and counts three windows of 10,000 cycles
 from cycle 2,000. Every window must hold exactly 20,000 descriptors. Seeds 1
-to 48 give 2.000000 in all 144 windows (run r29).
+to 48 give 2.000000 in all 144 windows (run r30).
 
 ``+test=latency`` sends one descriptor and one tail-call at a time, and prints
 ``FIGURE dispatch_latency N`` and ``FIGURE tailcall_latency N``, each the
@@ -757,8 +757,10 @@ Run r29 laid ECO 1 into the shard laid out again from the RTL with the lane
 turn, the room of three and the readies' reset (``make eco``). The figures
 below come from that layout, the sign-off's whole run of
 ``signoff/flow_shard_eco1.toml`` on it, and ``make s1-paths``,
-``make eco-s1-paths`` and ``make eco-flat``. Release 1.2's ECO (run r21, on
-the shard of run r17) is described in run records r19 and r21.
+``make eco-s1-paths`` and ``make eco-flat``. Run r30 signed off the same
+shard layouts again, with the same slack, under a new top, whose flat
+timing the last row gives. Release 1.2's ECO (run r21, on the shard of run
+r17) is described in run records r19 and r21.
 
 ==========================================  ================  ============
 Figure                                      ECO 1 (r29)       Frozen (r29)
@@ -772,7 +774,7 @@ Write-back registers to S1 registers        +17.9 ps          no such path
 Write-buffer registers to S1 registers      +14.0 ps          +119.1 ps
 Write-back registers to write-buffer data   +14.4 ps          +104.8 ps
 Bank read data to S1 registers              +402.1 ps         +509.7 ps
-Flat timing, func SS setup / FF hold        +13.9 / +15.3 ps  +54.6 / +15.3 ps
+Flat timing (r30), func SS setup / FF hold  +13.9 / +15.3 ps  +60.4 / +15.3 ps
 ==========================================  ================  ============
 
 The transplant added 1,484 cells and reused 2,384 frozen nets, the repair

@@ -11,18 +11,24 @@ four instances of one hardened partition, `flow_shard`, with 28 SRAM macros.
 
 ![Routed top level](runs/bianca_disp_small.png)
 
-**Current design: both levels laid out and signed off in run r29, from the
-files of commit `a84dcc0`; later commits change only the bench-chain copy's
-pattern, the lane views of the mutant proofs, documents and run records.**
-The block shares its resources between lanes as follows (specification,
+**Current design: the top laid out again and all four configurations
+signed off in run r30, from the files of commit `5b9195b`; later commits
+change only documents, run records, pictures and the reasons in
+`signoff/pending`.** The shard's
+files and layout are those of run r29, byte for byte, and ECO 1 applies to
+it as before. The block shares its resources as follows (specification,
 section Shard pipeline; interface specification, sections Engine choice and
-credits, and Reset):
+credits, Dispatch lanes and Reset):
 
 * At S0 of a shard the two ingress lanes take turns at going first when both
   heads want one bank or the last result slot, chain entry, park record or
   queue place, so neither lane waits without bound behind the other.
 * When dispatch lane 1 is refused because lane 0 took the last credit its
   mask allows, lane 1 chooses first until it dispatches.
+* The result collector fills the dispatch lanes from the longest of the
+  shards' result queues, and a queue head that has been passed over in four
+  cycles that take a result goes first, so every result is taken within
+  eight such cycles.
 * A shard's write-back ready allows a bank's next buffer count plus the
   write-backs accepted for it up to three, and each bank's write buffer has
   four entries, its largest reachable occupancy under that rule, so
@@ -31,82 +37,89 @@ credits, and Reset):
   edge before the logic behind it, so no port takes a transfer while that
   logic is held in reset.
 
-The testbench checks each at the ports (`lane_share`, `engine_share`,
-`throughput`, `reset_edge`; tb/README.rst). The sign-off takes at most twelve
-bench runs, so three of them share a run with related tests. Run record
-runs/r29_port_faults.rst holds the runs of release 1.2 and of this design
-side by side. All four configurations were signed off with `--record`, with
-the project's own checks and flat timing (excerpt runs/r29_signoff.txt).
-Release 1.2 is commit `795a3e2`, release 1.1 `08c5cfe` and release 1.0
-`f0daabf`; each can still be built from its commit, and the layouts of
-those releases are not the current ones.
+The testbench checks each at the ports (`lane_share`, `lane_turn`,
+`engine_share`, `lone_result`, `throughput`, `reset_edge`; tb/README.rst).
+The sign-off takes at most twelve bench runs, so some share a run with
+related tests. Run records runs/r29_port_faults.rst and
+runs/r30_result_wait.rst hold the runs of the earlier designs and of this
+one side by side. All four configurations were signed off with `--record`,
+with the project's own checks and flat timing (excerpt
+runs/r30_signoff.txt). No ECO or metal change of the top was needed, so no
+such script or patch is left over from the earlier layouts. Release 1.2 is
+commit `795a3e2`, release 1.1 `08c5cfe` and release 1.0 `f0daabf`; each can
+still be built from its commit, and the layouts of those releases are not
+the current ones.
 
-The frozen RTL is that of commit `2322c70`, and ECO 1 (`eco/e1.patch`,
-specification section ECO 1) removes erratum E1 from the routed shard in all
-four instances. The final DEFs are `133112fb` (frozen shard),
-`2cad5134` (ECO'd shard) and `30d7fcad` (top, frozen and after ECO 1).
+The frozen RTL is that of commit `763fccd` (the shard's files are unchanged
+since `2322c70`), and ECO 1 (`eco/e1.patch`, specification section ECO 1)
+removes erratum E1 from the routed shard in all four instances. The final
+DEFs are `133112fb` (frozen shard), `2cad5134` (ECO'd shard) and `0c14dbab`
+(top, frozen and after ECO 1).
 
-| Configuration | Verdict (r29, `--record`) | Open |
+| Configuration | Verdict (r30, `--record`) | Open |
 |---|---|---|
-| `flow_shard_eco1` | **SIGNOFF PASS**, 29 checks pass (record written) | none; mutants 29 of 30 and 19 of 20 in control (31 and 108 survive); with `--release` after the run: **SIGNOFF PASS**, 30 checks, record passes |
+| `flow_shard_eco1` | **SIGNOFF PASS**, 29 checks pass (record written) | none; mutants 29 of 30 and 19 of 20 in control (31 and 108 survive) |
 | `bianca_disp_eco1` | SIGNOFF OPEN, 28 checks pass (record written) | frozen and its five goals, on `tool:` rows (below); `make eco-top-same` passes |
-| `flow_shard` (frozen) | SIGNOFF OPEN, 24 checks pass (record written) | E1's rows: bench, coverage, mutants, gatesim; without e1 (`flow_shard_no_e1`, CI of `8c02cb0`): mutants 29 of 30 and 19 of 20 |
-| `bianca_disp` (frozen) | SIGNOFF OPEN, 24 checks pass (record written); goals 7 of 7 | E1's rows (bench, coverage, mutants, gatesim, levels); without e1 (`bianca_disp_no_e1`, CI of `8c02cb0`): mutants 28 of 30 and 20 of 20 |
+| `flow_shard` (frozen) | SIGNOFF OPEN, 24 checks pass (record written) | E1's rows: bench, coverage, mutants, gatesim; without e1 (`flow_shard_no_e1`, CI of `5b9195b`): mutants 29 of 30 and 19 of 20 |
+| `bianca_disp` (frozen) | SIGNOFF OPEN, 24 checks pass (record written); goals 7 of 7 | E1's rows (bench, coverage, mutants, gatesim, levels); without e1 (`bianca_disp_no_e1`, CI of `5b9195b`): mutants 28 of 30 and 20 of 20 |
 
 | Survivor of the draw | Place | Answer | Result |
 |---|---|---|---|
-| shard 31 | `rtl/shard/flow_shard.v:303`, bit 0 of bank 1's count in the write-back room sum | none: under the room of three with four entries it only moves the edges at which `wb_ready` falls, which the interface leaves open; with the bench's probes no buffer exceeds four | survives (caught in release 1.2, when the room was two); `make bench-mutants` fails on it, listed in `signoff/pending` |
-| shard 108 (107 in release 1.2) | `rtl/shard/chain_table.v:259`, reset term of entry 14's list clock-gate enable inverted | none: head and tail are read only while the entry holds parked records, and the first park after a reset writes both | **open**: proved at the chain table's ports under two slot conditions, the first proved at the shard, the second checked by simulation (`make m107-proof`, `make m107-induction`, `make bench-chain`); the equivalence proof of the whole shard gives no answer |
-| top 9 (8 in release 1.2) | `rtl/top/prog_table.v:24`, lane 1's table bank 1 read whenever the read index names it | proof in two parts: the lane uses no table word outside the cycle after its read, and the extra reads change no word read then | proved (`top_m8_lane`, `top_m8_table`) |
+| shard 31 | `rtl/shard/flow_shard.v:303`, bit 0 of bank 1's count in the write-back room sum | none: under the room of three with four entries it only moves the edges at which `wb_ready` falls, which the interface leaves open; with the bench's probes no buffer exceeds four | survives; `make bench-mutants` fails on it, listed in `signoff/pending` |
+| shard 108 | `rtl/shard/chain_table.v:259`, reset term of entry 14's list clock-gate enable inverted | none: head and tail are read only while the entry holds parked records, and the first park after a reset writes both | **open**: proved at the chain table's ports under two slot conditions, the first proved at the shard, the second checked by simulation (`make m107-proof`, `make m107-induction`, `make bench-chain`); the equivalence proof of the whole shard gives no answer |
+| top 9 | `rtl/top/prog_table.v:24`, lane 1's table bank 1 read whenever the read index names it | proof in two parts: the lane uses no table word outside the cycle after its read, and the extra reads change no word read then | proved (`top_m8_lane`, `top_m8_table`) |
 | top 19 | `rtl/top/dispatch_lane.v:168`, lane 1's dispatch register gate always on | proof: `dsp1_data` changes only while `dsp1_valid` is low, where the interface leaves it undefined | proved (`top_m19`); the same unit compared in every cycle differs (`top_m19_raw`) |
+| top 108 (control) | `rtl/shard/issue_ctrl.v:127`, lane 1 hands the turn back when both lanes issue | `lane_turn` checks the order of dispatches that the turn gives | caught (drawn with the new top RTL; `make bench-mutants` holds it as `t108`) |
 
-Every check of the sign-off command that passed in release 1.2 passes again
-at each configuration.
-The layout figures below are run r29's.
+Every check of the sign-off command that passed in run r29 passes again at
+each configuration. The layout figures below are run r30's.
 
-| The top | Limit or goal | Release 1.2 (r26) | Current (r29) |
+| The top | Limit or goal | Run r29 | Current (r30) |
 |---|---|---|---|
-| Routed cells | `cells = 32000` in the locked limits, read on the routed netlist | 30,605 | **30,246** |
-| Cell area | goal at most 4,690 um2 | 4,478.6 um2 | **4,454.2 um2** |
-| Power on the workload, frozen / ECO 1 | | 201.84 / 203.07 mW | 202.62 / 203.90 mW |
-| The top's own share (less the four shards' runs) | goal at most 36.0 mW | 34.57 mW | **35.35 mW** |
-| Wire length | | 595,711 um | 586,626 um |
+| Routed cells | `cells = 32000` in the locked limits, read on the routed netlist | 30,246 | **30,326** |
+| Cell area | goal at most 4,690 um2 | 4,454.2 um2 | **4,501.5 um2** |
+| Power on the workload, frozen / ECO 1 | | 202.62 / 203.90 mW | 203.17 / 204.45 mW |
+| The top's own share (less the four shards' runs), frozen / ECO 1 | goal at most 36.0 mW | 35.35 / 35.40 mW | **35.89 / 35.96 mW** |
+| Wire length | | 586,626 um | 595,129 um |
 
-| Target | Limit | ECO 1 (r29) | Frozen (r29) |
+| Target | Limit | ECO 1 (r30) | Frozen (r30) |
 |---|---|---|---|
 | Sign-off verdict, shard / top | SIGNOFF PASS | SIGNOFF PASS / OPEN on the `tool:` rows alone | OPEN on E1's rows / OPEN on E1's rows |
 | Outline, shard / top | 24,001 / 136,505 um2 | 24,000.6 / 136,504.8 um2, unchanged | 24,000.6 / 136,504.8 um2 |
 | ECO changes at the shard | goals of the ECO section | 1,676 cells added, 0 removed, 90 resized, 35 moved, 9,664 nets rerouted (sign-off's count) | |
-| Setup slack, shard / top, sign-off at every corner | 0 at 1.176 ns, SS with 5% OCV | +22.3 ps / +65.6 ps | +26.4 ps / +65.6 ps |
-| Hold slack, shard / top | 0, 8 ps uncertainty | +15.2 ps / +13.6 ps | +15.1 ps / +13.6 ps |
-| Flat timing across both levels, func SS setup / FF hold | 0 | +13.9 / +15.3 ps | +54.6 / +15.3 ps |
-| Insertion delay, pin to any flop or SRAM | at most 590 ps | 450.8 ps SS, 291.0 ps FF | 437.5 ps SS, 283.1 ps FF |
-| Clock skew, both levels flat | at most 100 ps | 94.1 ps SS, 57.0 ps FF | 80.7 ps SS, 49.2 ps FF |
-| Static IR drop, shard / top | 0.75% / 2.25% | 0.53% / 1.41% | 0.53% / 1.41% |
+| Setup slack, shard / top, sign-off at every corner | 0 at 1.176 ns, SS with 5% OCV | +22.3 ps / +61.7 ps | +26.4 ps / +84.8 ps |
+| Hold slack, shard / top | 0, 8 ps uncertainty | +15.2 ps / +13.2 ps | +15.1 ps / +13.2 ps |
+| Flat timing across both levels, func SS setup / FF hold | 0 | +13.9 / +15.3 ps | +60.4 / +15.3 ps |
+| Insertion delay, pin to any flop or SRAM | at most 590 ps | 445.0 ps SS, 289.4 ps FF | 431.6 ps SS, 281.6 ps FF |
+| Clock skew, both levels flat | at most 100 ps | 94.6 ps SS, 52.2 ps FF | 81.2 ps SS, 44.3 ps FF |
+| Static IR drop, shard / top | 0.75% / 2.25% | 0.53% / 1.71% | 0.53% / 1.71% |
 | DRC and LVS, both levels | no marker beyond a stock block's | pass, pass | pass, pass |
 | Equivalence of the routed netlists | proved | shard equal to the patched RTL (equivalence check and sign-off) | both levels equal to the RTL |
 | Erratum E1 (`+test=e1`) | | **passes** (bench and gate level) | fails, as known |
 | Lookups a cycle (`+test=workload`, seed 1) | at least 2.0 | 2.000000 (20,000 descriptors in 10,000 cycles, 0 stalls) | 2.000000; seeds 1 to 8 each 2.000000 |
 | Lookups a cycle over long runs (`+test=throughput`) | 2.0 in every window | 18 of 18 windows, 6 of 6 seeds | the same; seeds 1 to 48, 144 of 144 windows |
 | Descriptor to dispatch / tail-call to re-dispatch | at most 12 / 5 cycles | 9 / 2 | 9 / 2 |
+| Lone packet of a quiet shard while three shards are fed and credits are slow (`lone_result`) | at most 100 cycles (the test's bound) | 62 cycles | the same |
 | Lone packet on `ing1` against a bank kept busy by `ing0` (`lane_share`) | at most 24 cycles (the test's bound) | 13 cycles; 704 and 710 descriptors when both lanes offer the bank | the same |
-| Longest wait behind one busy engine (`engine_share`) | at most 600 cycles (the test's bound) | 369 / 332 cycles (lanes 0 / 1); tail-call on `tc1` 3 cycles | the same |
+| Lane turn at S0 (`lane_turn`) | dispatch order of the turn | 20 of 20 parts in order | the same |
+| Longest wait behind one busy engine (`engine_share`) | at most 600 cycles (the test's bound) | 396 / 308 cycles (lanes 0 / 1); tail-call on `tc1` 3 cycles | the same |
 | Readies low / `dsp{L}_valid` low after `rst_n` falls (`reset_edge`) | after edge 1 / edge 2 | edge 1 / edge 2 (the bench reads them at edges 2 and 3) | the same |
-| Cells, synthesized: shard / top / total | about 23,000 / 16,000 / 108,000 | 39,340 / 17,930 / 175,290 | 38,900 / 17,930 / 173,530 |
-| Cells, routed: shard / top | `cells = 46000` / `cells = 32000` in the locked limits (twice the estimates) | 50,625 / 30,246 | 48,949 / 30,246 |
-| Scan chains | 36, none over 1,500 flops | 8 a shard, 4 at the top, at most 1,390; every chain shifts (frozen and ECO 1) | |
+| Cells, synthesized: shard / top / total | about 23,000 / 16,000 / 108,000 | 39,340 / 17,999 / 175,359 | 38,900 / 17,999 / 173,599 |
+| Cells, routed: shard / top | `cells = 46000` / `cells = 32000` in the locked limits (twice the estimates) | 50,625 / 30,326 | 48,949 / 30,326 |
+| Scan chains | 36, none over 1,500 flops | 8 a shard, 4 at the top, at most 1,393; every chain shifts (frozen and ECO 1) | |
 | No control output unknown after reset (netlists) | none | none, at both levels, frozen and ECO 1 | |
-| SLVT share, shard / top | at most 32% | 3.6% / 6.3% | 3.4% / 6.3% |
-| Coverage (lines / branches) | at least 90% | shard 98.8% / 98.9%, top 99.4% / 99.1%, with e1 | shard 98.8% / 98.8%, top 99.4% / 99.1%, without e1 (CI of `8c02cb0`) |
-| Mutants caught (all / control) | 85% / 70% | shard 96.7% / 95% (31 and 108 survive), top 93.3% / 100% (9 and 19 survive, proved to change no defined port), with e1 | shard 96.7% / 95% (31 and 108 survive), top 93.3% / 100% (9 and 19 survive, proved to change no defined port), without e1 (CI of `8c02cb0`) |
+| SLVT share, shard / top | at most 32% | 3.6% / 6.2% | 3.4% / 6.2% |
+| Coverage (lines / branches) | at least 90% | shard 98.8% / 98.9%, top 99.4% / 99.1%, with e1 | shard 98.8% / 98.8%, top 99.4% / 99.1%, without e1 (CI of `5b9195b`) |
+| Mutants caught (all / control) | 85% / 70% | shard 96.7% / 95% (31 and 108 survive), top 93.3% / 100% (9 and 19 survive, proved to change no defined port), with e1 | shard 96.7% / 95% (31 and 108 survive), top 93.3% / 100% (9 and 19 survive, proved to change no defined port), without e1 (CI of `5b9195b`) |
 
 The routed shard holds 48,949 cells frozen and 50,625 after ECO 1, 2,949
 and 4,625 over the 46,000 that the locked limits give as the shard's
 ceiling (twice its estimate of 23,000); the fourth write-buffer entry of
-each bank accounts for 544 of the 549 flip-flops that a shard gained. The routed top
-holds 30,246 cells, under its ceiling of 32,000. The sign-off judges both
-figures on the synthesized netlists (38,900 and 17,930 cells, `size`
-passes); against the routed count the shard's is a miss, listed below.
+each bank accounts for 544 of the 549 flip-flops that a shard gained in run
+r29. The routed top holds 30,326 cells, under its ceiling of 32,000. The
+sign-off judges both figures on the synthesized netlists (38,900 and 17,999
+cells, `size` passes); against the routed count the shard's is a miss,
+listed below.
 
 MID_CHAIN, the number of chain entries a shard, is 32 (doc/specification.rst,
 section Size). Coverage, mutants and gate-level runs need every bench run to
@@ -177,11 +190,11 @@ Open:
   content equals the final layout ('frozen.start is the final layout
   itself'), and ECO 1 leaves the top's DEF, netlist and parasitics byte for
   byte as the frozen top's. It was tried again with signoff 1.6d in every
-  release run since r22 and again in r29, with the same result. `make
+  release run since r22 and again in r29 and r30, with the same result. `make
   eco-top-same` stands in (it compares the three files, and fails on another
   start). While these rows stand, the ECO'd top gives SIGNOFF OPEN with
   `--record` and SIGNOFF FAIL with `--release`, whose bars take no open item.
-* Shard mutant 108 of run r29's draw (107 in release 1.2; the reset term of
+* Shard mutant 108 of the shard's draw (107 in release 1.2; the reset term of
   chain entry 14's list clock-gate enable inverted) survives at both shard
   configurations (control 19 of 20). It is proved at the chain table's ports
   under two slot conditions (`make m107-proof`), the first condition is proved
@@ -200,7 +213,7 @@ Open:
   `signoff/pending`).
 * The top's mutants 9 and 19 are proved to change no port that the interface
   defines (`make mutant-proofs`, the top's proofs rerun on the RTL of run
-  r29), but the sign-off does not know the proofs, so its figure at the top
+  r30), but the sign-off does not know the proofs, so its figure at the top
   stays 28 of 30 (93.3%, above the 85% bar).
 
 Weaknesses found and not changed:
@@ -208,9 +221,18 @@ Weaknesses found and not changed:
 * The routed shard holds 48,949 cells frozen and 50,625 after ECO 1, over
   the locked 46,000 (twice the estimate of 23,000); the sign-off's `size`
   judges the synthesized netlist and passes.
-* The flat SS clock skew is 94.1 ps after ECO 1 (80.7 ps frozen) against
+* The flat SS clock skew is 94.6 ps after ECO 1 (81.2 ps frozen) against
   100 ps. ECO 1's new wires make the latest chain-entry registers up to 18 ps
   later by coupling (run record r29).
+* The top's own power share is 35.96 mW with ECO 1 and 35.89 mW frozen,
+  against its goal of 36.0 mW; the collector's counts and the new layout
+  added about 0.55 mW (run record r30).
+* The bound of `lone_result` (100 cycles) holds the packet's latency bound
+  and the 48 cycles without a credit, and its last 40 cycles are an
+  allowance for the eight takes and the words ahead of the packet, not a
+  derivation. The collector's bound of eight cycles that take a result
+  follows from the module's rule by reasoning (specification, section Top
+  pipeline), not from a proof.
 * The bounds of `lane_share` (24 cycles, 40% of the descriptors for the
   smaller lane) and `engine_share` (600 and 16 cycles) were set from seeds 1
   to 7 of the mended RTL, not derived.
@@ -225,7 +247,7 @@ Weaknesses found and not changed:
 * The new selects of ECO 1 stand at the mean of their pins, not beside their
   registers as review finding F3 asked (measured on release 1.0's layout,
   not again).
-* The top keeps 3,660 hold buffers (4,158 in release 1.1), most on paths from
+* The top keeps 3,644 hold buffers (4,158 in release 1.1), most on paths from
   the input ports. A port's data starts at the early arrival of the register
   nearest the mean and is checked at the late arrival of the capture
   register, and the 5% derates on the two trees, counted without their
@@ -238,13 +260,17 @@ Weaknesses found and not changed:
 * A written flag raised early on park records 0, 1 and 63 cannot be shown by
   any traffic, since only a record third in the write queue is written that
   late.
-* The top holds 5,560 flops against the specification's bound of 6,000.
+* The top holds 5,574 flops against the specification's bound of 6,000.
+* `lane_turn` checks the turn only where a bank holds a head; a head held by
+  a release, a result slot, a chain entry, a park record or a queue place is
+  not covered (tb/README.rst, section Not checked).
 
-`make ci` passed on a clean clone of commit `038a85d` with an empty HOME in
-91 minutes (17 steps, 0 failed; `make m107-proof` 1,447 s), the ECO's two
-bench runs, both levels' mutant runs without e1 and `make bench-chain`
-included (run record r29). `make m107-induction` is not part of it. After
-the recorded run, `flow_shard_eco1` with `--release` gave **SIGNOFF PASS**
-with 30 checks, record passing; `bianca_disp_eco1` was not run with
-`--release`, where its `tool:` rows fail as in every release since 1.0.
+`make ci` passed on a clean clone of commit `5b9195b` with an empty HOME in
+102 minutes (17 steps, 0 failed; `make m107-proof` 1,482 s, `make
+bench-chain` 2,960 s), the ECO's two bench runs and both levels' mutant runs
+without e1 included (run record r30). `make m107-induction` is not part of
+it. After the recorded run, `flow_shard_eco1` with `--release` gave
+**SIGNOFF PASS** with 30 checks, record passing; `bianca_disp_eco1` was not
+run with `--release`, where its `tool:` rows fail as in every release since
+1.0.
 
