@@ -71,7 +71,7 @@ First review
      - A round-robin collector loses a slot whenever both lanes hit one shard, and the backlog drifts until ingress stalls.
      - A queue for each shard, two results a cycle from one queue, lanes filled from the longest queues, and a head passed over in four cycles that take a result goes first.
      - bench ``test=workload``, ``test=throughput``, ``test=lone_result``
-     - pass: 2.000000 lookups a cycle in every window, a lone result dispatched within 62 cycles (run r30)
+     - pass: 2.000000 lookups a cycle in every window of seeds 1 to 48, a lone result dispatched within 62 cycles (run r30); seeds 49 to 1,002 miss 2.0 by one to three descriptors in 27 of 2,862 windows (run r31)
    * - R9
      - medium
      - A reset of the block alone: old credit pulses raise counters past 4, and a stale write-back frees a new entry.
@@ -181,7 +181,7 @@ freeze is named in the README.
      - The workload printed its throughput with three decimals, so 19,999 descriptors in 10,000 cycles passed a goal of 2.0 as 2.000.
      - The exact ratio with six decimals, the figure and stall count of seeds 1 to 8 in the specification, and the cause of each stall in run record r15.
      - bench ``test=workload``, seeds 1 to 8
-     - seeds 1 to 8: 2.000000 each (r29; seed 6 gave 1.999900 before the room of three, r15); ``test=throughput`` holds 2.0 in every window of six seeds
+     - seeds 1 to 8: 2.000000 each (r29; seed 6 gave 1.999900 before the room of three, r15); ``test=throughput`` holds 2.0 in every window of seeds 1 to 48 (r30), and in 2,835 of 2,862 windows of seeds 49 to 1,002 (r31)
    * - D3
      - medium
      - The top grew from 17,783 synthesized cells to 45,536 routed, the shard from 39,169 to 52,589, with no account of the added cells.

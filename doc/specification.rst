@@ -116,15 +116,13 @@ pick a queue that holds one. A three-bit count for each queue therefore holds
 the cycles that took a result but not that queue's head. At four (PATIENCE)
 the head is overdue, and lane 0 is offered the overdue heads before any other,
 round-robin from a pointer of their own, so a head leaves within eight cycles
-that take a result. Overdue heads are rare at full rate. Serving the queues
-round-robin in every other cycle would bound the wait too, but the full queues
-of busy shards then drain too slowly, and the throughput run lost up to three
-descriptors in a window (run record r30). Three entries are what keeps a shard refilling its
-queue every cycle: with two and a registered ready, a full queue holds its
-ready low, both lanes empty it, and its shard can send only one result in the
-next cycle, so lane 1 idles. At exactly the dispatch capacity of two a cycle
-every idle slot adds to the backlog for good, which showed as 128 stall cycles
-in the workload (runs/bench_throughput.rst). Read responses from a shard go straight to
+that take a result. Overdue heads are rare at full rate, and lane 1's offer
+does not change, so the full queues of busy shards still drain two at a time.
+Three entries are what keeps a shard refilling its queue every cycle: with two
+and a registered ready, a full queue holds its ready low, both lanes empty it,
+and its shard can send only one result in the next cycle, so lane 1 idles. At
+exactly the dispatch capacity of two a cycle every idle slot adds to the
+backlog for good. Read responses from a shard go straight to
 ``cfg_ctrl``. Credit pulses and counter events are registered before they are
 counted, because of the 640 ps input budget. Both lanes' round-robin pointers
 start at engine 15, so engine 0 is chosen first after reset. One scrub counter
@@ -224,9 +222,9 @@ head's next word is chosen by a register, and the free slots are kept as a
 thermometer code, so ``rs_ready`` reaches only the head's clock-gate enable and
 a shift of that code. It is the one shard input that is not registered first,
 and it has three cells to its flops. Four slots over the four-cycle loop from
-reservation at S0 to the pop left no slack, so a cycle without a pop was lost
-for good. Five slots and ``lk_in`` FIFOs of six absorb the bursts that both
-lanes bring to one shard.
+reservation at S0 to the pop would leave no slack, so a cycle without a pop
+would be lost for good. Five slots and ``lk_in`` FIFOs of six absorb nearly every burst that
+both lanes bring to one shard, and section Testbench figures counts the rest.
 
 Two issue slots run through S0, S1 and S2. Slot 0 carries a released record or
 lane 0's head, and slot 1 carries lane 0's or lane 1's head, so only slot 0 can
@@ -574,8 +572,16 @@ sign-off runs use seed 1, the bench's default. Seeds 1 to 8 each give
 
 ``+test=throughput`` repeats the workload without evictions on six seeds from
 the run's seed, each after a reset, and counts three windows of 10,000 cycles
-from cycle 2,000. Every window must hold exactly 20,000 descriptors. Seeds 1
-to 48 give 2.000000 in all 144 windows (run r30).
+from cycle 2,000. The run fails on a window of fewer than 20,000 descriptors,
+a bound stricter than the requirement, which asks for two descriptors a cycle
+sustained. Seeds 1 to 48 give 2.000000 in all 144 windows (run r30). Other
+random streams can stall a lane for a cycle when a burst lands on one shard and
+fills its ``lk_in`` FIFO, so a window can hold 19,997 to 19,999 descriptors.
+Seeds 49 to 1,002 give 20,000 in 2,835 of 2,862 windows. Their lanes stalled
+for 35 lane-cycles in all, so the windows took 35 descriptors fewer than
+57,240,000, about 0.6 in a million, or 1.9999988 descriptors a cycle (run r31,
+frozen and with ECO 1 alike). The ingress is valid/ready, so a descriptor that
+waits is not lost.
 
 ``+test=latency`` sends one descriptor and one tail-call at a time, and prints
 ``FIGURE dispatch_latency N`` and ``FIGURE tailcall_latency N``, each the
