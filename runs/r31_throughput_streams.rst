@@ -89,3 +89,10 @@ What was not run
 The bench's bound stays as it is: ``throughput`` fails on any window under
 20,000 descriptors, and its own seeds 1 to 6, those of the sign-off and of
 CI, pass it.
+
+The sign-off's ``tool:`` row ``bianca_disp_eco1:frozen`` was tried again in
+this run (signoff 1.6d, ``--only frozen`` on the layouts of run r30), with the
+same refusal::
+
+    OPEN  frozen       0 of 1 items passed, 22 s
+            error run: frozen.start is the final layout itself

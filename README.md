@@ -192,7 +192,7 @@ Open:
   content equals the final layout ('frozen.start is the final layout
   itself'), and ECO 1 leaves the top's DEF, netlist and parasitics byte for
   byte as the frozen top's. It was tried again with signoff 1.6d in every
-  release run since r22 and again in r29 and r30, with the same result. `make
+  release run since r22 and again in r29, r30 and r31, with the same result. `make
   eco-top-same` stands in (it compares the three files, and fails on another
   start). While these rows stand, the ECO'd top gives SIGNOFF OPEN with
   `--record` and SIGNOFF FAIL with `--release`, whose bars take no open item.
